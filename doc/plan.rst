@@ -306,14 +306,14 @@ Access slots
 ``chan_seq`` owns both macros and grants one access per macro and cycle in
 this order of priority:
 
-1. The swap, by a fixed table. In each swap window it uses a macro in at most
-   16 of the 24 cycles, and never in more than 4 cycles in a row, and each of
-   the final-store cycles uses at most one macro.
+1. The swap, by a fixed table. It never uses a macro in more than 3 cycles
+   in a row, and the final store uses at most one macro in each cycle.
 2. Rate writes from ``loop_filter`` (W0 of a live channel), from a queue of
    ``L`` entries.
 3. Host reads and writes.
 
-Every rate write reaches its macro within 6 cycles of its request. A host
+Every rate write reaches its macro within 4 cycles of its request. Rate
+requests come at least two cycles apart. A host
 access that waits is held, never dropped.
 
 Lane
@@ -462,8 +462,10 @@ cycle ``t + 25`` onward, exactly, if that cycle is within the round (that is,
 ``t + 25 <= 127``). Otherwise the lane drops them and the channel takes them
 from W0 at its next round. This makes every result a function of the samples
 alone, whatever the host does. The new W0 reaches the context store within 24
-cycles of the close, and ``loop_filter`` delivers the rates to the lane by
-cycle ``t + 24`` at the latest.
+cycles of the close. The budget is split as follows: the lane presents the dump
+at most 3 cycles after ``t``, ``loop_filter`` returns the rates to the lane and
+requests the W0 write at most 16 cycles after the dump, and ``chan_seq`` issues
+that write to its macro at most 4 cycles after the request.
 
 Loop filter
 ===========
@@ -567,7 +569,7 @@ The filter RAM has one port, granted in this order when it is free:
 A burst that has started is never broken. The worst case for the rate return
 is three dumps in one cycle while a record write has just started: 7 cycles of
 that burst, 6 cycles of reads, 2 cycles until the last read data is
-registered and 4 pipeline cycles, 19 cycles in all, within the 24 allowed.
+registered and 1 cycle to compute, 16 cycles from the dump to the last rate.
 
 A snapshot never interleaves with the record write of the same channel, so
 every record read by the host is from one epoch. ``VALID`` of a channel is set
@@ -904,12 +906,15 @@ Lane
      - Clock enable of the lane: high in the swap and run cycles of an
        enabled channel, and in at least one cycle after its last run cycle
    * - ``dump_*``
-     - ``dump_valid`` is high for one cycle, the cycle after the closing run
-       cycle ``t``. The sums, the channel and the rates used in cycle ``t`` are
-       held until the next dump
+     - ``dump_valid`` is high for one cycle, at most 3 cycles after the closing
+       run cycle ``t``. The sums, the channel and the rates used in cycle ``t``
+       are held until the next dump
    * - ``rate_valid``, ``rate_fc``, ``rate_fk``
-     - One cycle, no later than cycle ``t + 24``. The lane loads the rates at
+     - One cycle, no later than cycle ``t + 22``. The lane loads the rates at
        the end of cycle ``t + 24`` if that is a run cycle of the same round
+   * - State after a run
+     - The lane's state words are final 4 cycles after its last run cycle, so
+       stores of a swap start in its fifth cycle or later
 
 Memories
 --------
