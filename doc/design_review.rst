@@ -1,0 +1,165 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases
+through it, and then corrected. The table keeps each failing case, its
+severity, the fix and the test or run that covers it. Rows 12 to 17 come from a
+second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The SPI domain was released by a synchronizer on ``spi_sclk``, which
+       runs only inside a frame, so the first two header bits of every frame
+       were lost. A reset of the whole domain on ``spi_cs_n`` instead cleared
+       the last write 25 ns after its last edge, before ``core_clk`` took it.
+     - high
+     - ``spi_cs_n`` clears only the bit counter and shift register, released
+       at its fall and timed as recovery against the first rising edge
+       (13.5 ns). The request and acknowledge registers take the chip reset
+       alone.
+     - Bench run ``test=spi``: frames right after reset release and a write
+       whose ``spi_cs_n`` rises 25 ns after the last edge. Recovery check in
+       func mode.
+   * - 2
+     - Mode 0 sends the first read bit 25 ns after the last address bit, but
+       the request crossing takes up to 22.6 ns and the filter RAM read 15 ns
+       more.
+     - high
+     - Eight dummy cycles after the header, F0/F1 reads and then host reads
+       first at the filter RAM, and prefetch of the next word of a burst.
+     - Bench run ``test=spi``: back-to-back reads at 20 MHz while every lane
+       closes epochs.
+   * - 3
+     - A record read overlapped its rewrite about once in 70 reads, and the
+       filter RAM has no room for a second copy.
+     - high
+     - A snapshot of the six result words in one burst that never
+       interleaves with the record write, and an epoch count in the record.
+     - Bench runs ``test=tracking`` and ``test=host``: records read during
+       epoch closes, each checked against the model.
+   * - 4
+     - A channel sits in its lane 152 of every 1,662 cycles, and a host write
+       in that time was lost to the swap-out.
+     - high
+     - The host writes a channel only while it is disabled. Enables take
+       effect at the next block, and a write to an enabled channel is refused
+       and flagged.
+     - Bench run ``test=host``: start and stop in mid-traffic, a write to a
+       live channel.
+   * - 5
+     - A soft reset moved the Gray block counter by several bits at once, so
+       the reader could start a block being rewritten or see a false overrun.
+     - high
+     - Neither soft reset moves the counter. Capture stops and restarts at
+       block ends, and the reader loads the synchronized count on release of
+       the tracking reset.
+     - Bench run ``test=resets``: each soft reset alone in mid-traffic.
+       Bench run ``test=overrun``.
+   * - 6
+     - Soft-reset bits are scan flops, so a 1 shifting through one reset
+       thousands of flops during shift, and an idle ``spi_cs_n`` froze the SPI
+       flops.
+     - high
+     - With ``test_mode`` at 1 every asynchronous reset comes from the
+       ``core_rst_n`` pin, and the soft resets and ``spi_cs_n`` are blocked.
+     - Scan shift simulation of every chain on the netlist.
+   * - 7
+     - The SRAM Liberty times ``DOUT`` only from ``CLK``, and port A of the
+       sample buffer stayed on ``fe_clk`` in bist mode, so BIST reads were
+       untimed and showed as a crossing.
+     - high
+     - ``BIST_CLK`` is tied to the net of ``CLK``, port A of the sample buffer
+       switches to ``core_clk`` in bist mode, and SRAM clocks stay ungated.
+     - Bist mode timing, and the BIST run on the netlist.
+   * - 8
+     - The SRAM inputs need up to 1.4 ns of hold at the slow corner against
+       about 0.3 ns from a launching flop, which would take about 1,800 delay
+       cells at the macro pins.
+     - high
+     - Each macro is clocked about 0.8 ns ahead of the registers that drive
+       it, and byte masks are tied high where whole words are written.
+     - Hold at both corners on every macro pin, and the hold buffer count in
+       the run records.
+   * - 9
+     - A record of more than six words overflowed the filter RAM at
+       ``LANES = 4``, and the stacked floorplan had no room for a third context
+       macro.
+     - medium
+     - Eight words per channel, which fills the RAM exactly at ``LANES = 4``,
+       and the floorplan derived again once ``LANES`` is set.
+     - The ``LANES`` decision and the outline at the first synthesis.
+   * - 10
+     - Full-scale samples alternating +3 and -3 pack to the same word, so the
+       broadcast word never toggled in the power virus.
+     - medium
+     - The virus inverts I and Q in every word, runs BOC and the highest rates
+       on every channel, closes an epoch on every lane in every round, and
+       reads SPI back to back.
+     - Bench run ``test=virus`` and the power ratio against ``test=tracking``.
+   * - 11
+     - The unit table summed to 32,300 cells, not the 31,000 stated.
+     - low
+     - Corrected.
+     - Cell count at the first synthesis.
+   * - 12
+     - A chip reset in the middle of a write burst released the SPI frame
+       logic while ``spi_cs_n`` was still low, so the rest of the frame
+       decoded as a new header and could write an arbitrary register.
+     - high
+     - After a chip reset the frame logic stays cleared until ``spi_cs_n`` has
+       been high, so only the next fall of ``spi_cs_n`` starts a frame.
+     - Bench run ``test=spi``: chip reset in mid-frame.
+   * - 13
+     - A channel disabled during a block still runs to the block end. A write
+       checked only against ``ENABLE`` was taken and then overwritten by the
+       swap and the loop filter without any error.
+     - high
+     - A channel counts as enabled while ``ENABLE`` or ``EN_EFF`` is set.
+       Writes are refused and flagged until both are clear, and ``EN_EFF`` is
+       readable.
+     - Bench run ``test=host``: a write after ``ENABLE`` is cleared while
+       ``EN_EFF`` is set.
+   * - 14
+     - The GPS L5 XA register is cut short at chip 8,190 and restarted, which
+       a generator of two free LFSRs and one code length cannot do, and a
+       model written from the same plan repeats the fault.
+     - high
+     - LFSR 1 reloads its seed at the programmable index ``RELOAD1``, in either
+       step of a two-chip advance. The model is checked against published code
+       values.
+     - Model checks against IS-GPS-705, lane vectors through the reload, and
+       bench run ``test=l5code``.
+   * - 15
+     - A tracking reset in the middle of a record write or a swap left mixed
+       records and contexts, which the channels then used and published as
+       valid.
+     - high
+     - A tracking reset clears the band's ``ENABLE``, ``EN_EFF``, ``LOCK`` and
+       ``VALID``, and a record is valid again only after its channel completes
+       a new epoch.
+     - Bench run ``test=resets``: tracking reset during record writes.
+   * - 16
+     - Scan capture (``test_mode`` 1, ``test_se`` 0) was in no mode, so hold
+       between the former clock domains, all on ``core_clk``, was never timed.
+     - high
+     - The shift-mode SDC leaves ``test_se`` free, so that functional paths
+       are timed on the 50 ns ``core_clk`` with no hold cuts between the
+       former domains.
+     - Shift mode timing, setup and hold at both corners.
+   * - 17
+     - The new rate reached the lane whenever the loop filter finished, which
+       host snapshots could delay, so the same samples gave different sums.
+     - medium
+     - The lane uses the new rate exactly 24 cycles after the epoch closes, or
+       from the channel's next round if the round ends first.
+     - Lane vectors with rate returns between 1 and 22 cycles, and bench run
+       ``test=tracking`` with and without SPI reads.
