@@ -368,7 +368,7 @@ Wipe-off gives ``BI = I cos + Q sin`` and ``BQ = Q cos - I sin``, each from
 Code
 ----
 
-Sample ``k`` has the code fraction sum ``U_k = PK + k FK`` (33 bits), its
+Sample ``k`` has the code fraction sum ``U_k = PK + k FK`` (34 bits), its
 chip carry ``C_k = U_k div 2^32`` (0 to 2) and its half-chip bit
 ``H_k = bit 31 of U_k``. With ``CW[x]`` the chip at window position ``x``
 (position 0 is chip ``N-1``), and chip bit 0 read as +1 and 1 as -1:
