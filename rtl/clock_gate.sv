@@ -5,4 +5,11 @@ module clock_gate (
   output logic gclk
 );
 
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
 endmodule

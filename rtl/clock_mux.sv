@@ -5,4 +5,11 @@ module clock_mux (
   output logic clk
 );
 
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk)
+  );
+
 endmodule

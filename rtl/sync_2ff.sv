@@ -7,4 +7,16 @@ module sync_2ff #(
   output logic [WIDTH-1:0] q
 );
 
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q <= '0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
 endmodule
