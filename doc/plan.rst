@@ -756,8 +756,8 @@ a synchronizer. Clock gates take ``test_se`` on their test enable.
 In bist mode ``mbist_ctrl`` runs March C-
 (``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)``) on every macro
 at once, each through its own collar, with solid data backgrounds. On the
-two-port sample buffer the collar writes and reads on port A and repeats the
-last element's reads on port B. Every macro's ``BIST_EN`` is high during the
+two-port sample buffer the collar writes on port A and makes every read on
+both ports at once, so that port B sees both backgrounds at every address. Every macro's ``BIST_EN`` is high during the
 test and low otherwise, with one idle cycle on each side of a change. The
 sequencer and the host's memory accesses are held off while ``test_bist`` is 1.
 ``test_done`` rises when every collar has finished, and ``test_fail`` is high

@@ -24,8 +24,8 @@ module mbist_collar #(
 );
 
   // March C- elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
-  // 4 down(r1,w0), 5 up(r0), and on a two-port macro 6 up(r0) on port B
-  localparam logic [2:0] LAST_ELEMENT = TWO_PORT ? 3'd6 : 3'd5;
+  // 4 down(r1,w0), 5 up(r0)
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic                  settle;
   logic                  running;
@@ -41,8 +41,6 @@ module mbist_collar #(
 
   logic [1:0]            check;
   logic [1:0]            expected;
-  logic [1:0]            on_b;
-  logic [DATA_WIDTH-1:0] read_data;
   logic                  mismatch;
 
   assign two_ops = element != 3'd0 && element < 3'd5;
@@ -52,12 +50,13 @@ module mbist_collar #(
 
   // macro BIST pins
   assign a_wen = running && (element == 3'd0 || second);
-  assign a_ren = running && !second && element != 3'd0 && element != 3'd6;
+  assign a_ren = running && !second && element != 3'd0;
   assign a_men = a_wen || a_ren;
   assign a_addr = address;
   assign a_din = {DATA_WIDTH{element[0]}};
 
-  assign b_ren = TWO_PORT && running && element == 3'd6;
+  // a two-port macro is read on both ports at once, so port B sees both backgrounds and every address
+  assign b_ren = TWO_PORT && a_ren;
   assign b_men = b_ren;
   assign b_addr = address;
 
@@ -104,19 +103,16 @@ module mbist_collar #(
   end
 
   // compare two cycles after the read, macro then output register
-  assign read_data = TWO_PORT && on_b[1] ? b_dout : a_dout;
-  assign mismatch = read_data != {DATA_WIDTH{expected[1]}};
+  assign mismatch = a_dout != {DATA_WIDTH{expected[1]}} || (TWO_PORT && b_dout != {DATA_WIDTH{expected[1]}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= '0;
       expected <= '0;
-      on_b <= '0;
       bist_fail <= 1'b0;
     end else begin
       check <= {check[0], a_ren || b_ren};
       expected <= {expected[0], expect_one};
-      on_b <= {on_b[0], b_ren};
       bist_fail <= bist_fail || (check[1] && mismatch);
     end
   end
