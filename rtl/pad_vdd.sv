@@ -1,0 +1,6 @@
+module pad_vdd ();
+
+  (* keep *)
+  sg13g2_IOPadVdd u_cell ();
+
+endmodule
