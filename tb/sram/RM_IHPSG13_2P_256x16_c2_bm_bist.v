@@ -90,12 +90,17 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
         end
     endtask
 
-    // Both ports keep a record of their last access, so that an access of
-    // the other port at the same time and address can be made undefined in
-    // whichever order the two edges are processed. Edges of unrelated clocks
-    // never coincide, so those accesses see the memory as it is.
-    time a_time;
-    time b_time;
+    // Both ports keep a record of their last access, and the records are
+    // compared at the next falling edge, once both edges of a time step have
+    // been processed, so that the order of the two always blocks does not
+    // matter. Edges of unrelated clocks never coincide, so those accesses see
+    // the memory as it is.
+    realtime a_time;
+    realtime b_time;
+    reg a_read_q;
+    reg b_read_q;
+    reg a_write_q;
+    reg b_write_q;
     reg a_valid;
     reg b_valid;
     reg a_read;
@@ -231,18 +236,11 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
                 a_dout <= {DW{1'bx}};
         end
 
-        // collision with port B in the same cycle
-        if (b_valid && b_time == $time && b_addr_rec == a_addr) begin
-            if (a_write && b_write)
-                corrupt(a_addr);
-            if (a_write && b_read)
-                b_dout <= {DW{1'bx}};
-            if (a_read && b_write)
-                a_dout <= {DW{1'bx}};
-        end
-        a_valid = a_read || a_write;
-        a_time = $time;
-        a_addr_rec = a_addr;
+        a_valid <= a_read || a_write;
+        a_read_q <= a_read;
+        a_write_q <= a_write;
+        a_time <= $realtime;
+        a_addr_rec <= a_addr;
 
         a_bist_en_last <= A_BIST_EN;
         a_access_last <= a_func_access !== 1'b0 || a_bist_access !== 1'b0;
@@ -304,18 +302,11 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
                 b_dout <= {DW{1'bx}};
         end
 
-        // collision with port A in the same cycle
-        if (a_valid && a_time == $time && a_addr_rec == b_addr) begin
-            if (b_write && a_write)
-                corrupt(b_addr);
-            if (b_write && a_read)
-                a_dout <= {DW{1'bx}};
-            if (b_read && a_write)
-                b_dout <= {DW{1'bx}};
-        end
-        b_valid = b_read || b_write;
-        b_time = $time;
-        b_addr_rec = b_addr;
+        b_valid <= b_read || b_write;
+        b_read_q <= b_read;
+        b_write_q <= b_write;
+        b_time <= $realtime;
+        b_addr_rec <= b_addr;
 
         b_bist_en_last <= B_BIST_EN;
         b_access_last <= b_func_access !== 1'b0 || b_bist_access !== 1'b0;
@@ -323,6 +314,18 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
         b_bist_write_last <= b_bist_write !== 1'b0;
         b_func_addr_last <= B_ADDR;
         b_bist_addr_last <= B_BIST_ADDR;
+    end
+
+    // collision of the two ports at one edge and address
+    always @(negedge a_clk or negedge b_clk) begin
+        if (a_valid && b_valid && a_time == b_time && a_addr_rec == b_addr_rec) begin
+            if (a_write_q && b_write_q)
+                corrupt(a_addr_rec);
+            if (a_write_q && b_read_q)
+                b_dout <= {DW{1'bx}};
+            if (b_write_q && a_read_q)
+                a_dout <= {DW{1'bx}};
+        end
     end
 
 endmodule

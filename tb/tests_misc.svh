@@ -1,0 +1,217 @@
+  // memory BIST
+  task automatic test_bist_run();
+    longint start;
+    longint cycles;
+    bit [31:0] value;
+    int last;
+    watchdog_ns = 3.0e6;
+    source[0] = SOURCE_NOISE;
+    source[1] = SOURCE_NOISE;
+    test_bist = 1'b1;
+    chip_reset();
+    start = core_edges;
+    reg_read(REG_BIST_STATUS, value);
+    check(!value[8], "BIST_STATUS done right after reset");
+    reg_expect(context_addr(0, 0, 0, 0), 0, "context read in bist mode");
+    check_status(REFUSED, REFUSED, "context read in bist mode");
+    status_clear(REFUSED);
+    reg_write(filter_addr(1, 3, 0), 32'h1234_5678);
+    check_status(REFUSED, REFUSED, "filter write in bist mode");
+    status_clear(REFUSED);
+    while (test_done !== 1'b1 && core_edges < start + 20000)
+      @(posedge core_clk);
+    cycles = core_edges - start;
+    check(test_done === 1'b1, "test_done low 20,000 core_clk cycles after reset");
+    check(cycles > 1000 && cycles < 10000,
+          $sformatf("BIST took %0d core_clk cycles", cycles));
+    note($sformatf("BIST done after %0d core_clk cycles", cycles));
+    check(test_fail === 1'b0, "test_fail high after BIST");
+    reg_expect(REG_BIST_STATUS, 32'h100, "BIST_STATUS after BIST");
+    check_status(BIST_DONE, BIST_DONE, "STATUS after BIST");
+    reg_write(REG_IRQ_EN, BIST_DONE);
+    wait_edge(fe_edges + 5);
+    check(host_irq === 1'b1, "host_irq low with BIST_DONE enabled");
+    status_clear(BIST_DONE);
+    wait_edge(fe_edges + 5);
+    check(host_irq === 1'b0, "host_irq high after BIST_DONE is cleared");
+    wait_edge(fe_edges + 500);
+    check(test_done === 1'b1 && test_fail === 1'b0, "BIST result not held");
+    reg_expect(REG_BIST_STATUS, 32'h100, "BIST_STATUS held");
+
+    // back to functional use
+    test_bist = 1'b0;
+    chip_reset();
+    #(20.0);
+    check(test_done === 1'b0 && test_fail === 1'b0, "BIST result after a chip reset");
+    reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after a chip reset");
+    bring_up("bist");
+    last = case_event(0);
+    wait_block(0, 0, 0.02);
+    write_enable(0, enables_at(0, 0));
+    write_enable(1, enables_at(1, 0));
+    traffic_until(2'b11, 0, last, 0.05);
+    stop_capture(last);
+    finish_runs("after BIST", 1);
+    for (int band = 0; band < 2; band++)
+      check_band_flags(band, enables_at(band, last), "after BIST");
+    check_status(OVERRUN_L1 | OVERRUN_L5 | REFUSED, 0, "after BIST");
+  endtask
+
+  // gain steps seen at the pins against the model
+  task automatic check_gain_steps(input int band, input int part, input longint origin,
+                                  input int early, input int late, input longint limit);
+    bit [2:0] gain;
+    longint window_end;
+    int seen;
+    int expected;
+    int logged;
+    logged = 0;
+    for (int i = 0; i < gain_log_count[band]; i++)
+      if (gain_log_edge[band][i] < limit)
+        logged++;
+    gain = 3'd4;
+    seen = 0;
+    expected = 0;
+    for (int i = 0; i < 8192 && case_extra[i] != 32'hFFFF_FFFF; i++)
+      if (case_extra[i][31:28] == band && case_extra[i][27:24] == part
+          && case_extra[i][2:0] != gain) begin
+        gain = case_extra[i][2:0];
+        window_end = origin + 4 * longint'(case_extra[i][23:4] + 1) - 1;
+        expected++;
+        if (seen >= logged) begin
+          fail($sformatf("band %0d part %0d: gain %0d due after edge %0d never came", band, part,
+                         gain, window_end));
+        end else begin
+          check_equal(64'(gain_log_value[band][seen]), 64'(gain),
+                      $sformatf("band %0d part %0d gain step %0d", band, part, expected));
+          check(gain_log_edge[band][seen] >= window_end - early
+                && gain_log_edge[band][seen] <= window_end + late,
+                $sformatf("band %0d part %0d gain %0d at edge %0d for the window ending at %0d",
+                          band, part, gain, gain_log_edge[band][seen], window_end));
+        end
+        seen++;
+      end
+    check_equal(64'(logged), 64'(expected),
+                $sformatf("band %0d part %0d gain changes", band, part));
+    note($sformatf("band %0d part %0d: %0d gain steps", band, part, expected));
+  endtask
+
+  function automatic bit [2:0] last_gain(input int band, input int part);
+    bit [2:0] gain;
+    gain = 3'd4;
+    for (int i = 0; i < 8192 && case_extra[i] != 32'hFFFF_FFFF; i++)
+      if (case_extra[i][31:28] == band && case_extra[i][27:24] == part)
+        gain = case_extra[i][2:0];
+    return gain;
+  endfunction
+
+  task automatic pps_enable_check(input string where);
+    int rises;
+    rises = pps_rises;
+    ctrl_write(ctrl_shadow | PPS_EN);
+    wait_edge(spi_rise_edge + 8);
+    check(pps_rises == rises + 1, $sformatf("%s: host_pps did not rise", where));
+    check(pps_rise_edge <= spi_rise_edge + 5,
+          $sformatf("%s: host_pps rose %0d fe_clk cycles after the write", where,
+                    pps_rise_edge - spi_rise_edge));
+  endtask
+
+  task automatic test_agc();
+    int split;
+    int blocks;
+    longint guess;
+    longint first_origin;
+    watchdog_ns = 3.0e6;
+    load_case("agc");
+    load_extra("gains.hex");
+    split = case_event(0);
+    blocks = case_event(1);
+    source[0] = SOURCE_NOISE;
+    source[1] = SOURCE_NOISE;
+    chip_reset();
+    ctrl_write(CAP_RST_L1 | CAP_RST_L5);
+    wait_edge(fe_edges + 2 * BLOCK + 64);
+    for (int band = 0; band < 2; band++) begin
+      spi_data[0] = 32'(case_event(2));
+      spi_data[1] = 32'(case_event(3));
+      spi_data[2] = 32'(case_event(4));
+      spi_frame(1'b0, band_reg(band, AGC_WINDOW), 3);
+    end
+    calibrate(2'b11, 0);
+    for (int band = 0; band < 2; band++) begin
+      gain_log_count[band] = 0;
+      gain_logging[band] = 1'b1;
+    end
+
+    // first setting, aligned by the calibration
+    wait_block(0, split - 1, 0.1);
+    for (int band = 0; band < 2; band++)
+      reg_expect(band_reg(band, AGC_GAIN), 32'(last_gain(band, 0)), "AGC_GAIN after the steps");
+    ctrl_write(CAP_RST_L1 | CAP_RST_L5);
+    wait_block(0, split, 0.5);
+    for (int band = 0; band < 2; band++) begin
+      gain_logging[band] = 1'b0;
+      check_gain_steps(band, 0, data_origin[band], 0, 16, block_edge(band, split));
+      reg_expect(band_reg(band, AGC_GAIN), 4, "AGC_GAIN with capture stopped");
+      check_gain_pins(band, 3'd4, "capture stopped");
+    end
+
+    // second setting, counts kept clear of the window edges
+    for (int band = 0; band < 2; band++) begin
+      spi_data[0] = 32'(case_event(5));
+      spi_data[1] = 32'(case_event(6));
+      spi_data[2] = 32'(case_event(7));
+      spi_frame(1'b0, band_reg(band, AGC_WINDOW), 3);
+      gain_log_count[band] = 0;
+      gain_logging[band] = 1'b1;
+    end
+    first_origin = data_origin[0];
+    ctrl_write(32'h0);
+    guess = fe_edges + 4;
+    for (int band = 0; band < 2; band++) begin
+      data_origin[band] = guess - longint'(BLOCK) * split;
+      cap_held[band] = 1'b0;
+    end
+    wait_block(0, blocks - 1, 0.5);
+    for (int band = 0; band < 2; band++) begin
+      reg_expect(band_reg(band, AGC_GAIN), 32'(last_gain(band, 1)),
+                 "AGC_GAIN after the second steps");
+      gain_logging[band] = 1'b0;
+      check_gain_steps(band, 1, data_origin[band], 12, 28, fe_edges);
+    end
+    check(first_origin != data_origin[0], "bench: no capture restart");
+
+    // pulse per second
+    reg_write(REG_PPS_PERIOD, 32'd999);
+    reg_write(REG_PPS_WIDTH, 32'd100);
+    check(host_pps === 1'b0, "host_pps high before PPS_EN");
+    pps_enable_check("first enable");
+    for (int i = 0; i < 3; i++) begin
+      wait_edge(pps_rise_edge + 1000 + 4);
+      check_equal(64'(pps_last_width), 100, "PPS width");
+      check_equal(64'(pps_last_period), 1000, "PPS period");
+    end
+    wait_edge(pps_rise_edge + 30);
+    ctrl_write(ctrl_shadow & ~PPS_EN);
+    wait_edge(spi_rise_edge + 6);
+    check(host_pps === 1'b0, "host_pps still high after PPS_EN is cleared");
+    begin
+      int rises;
+      rises = pps_rises;
+      wait_edge(fe_edges + 1500);
+      check(pps_rises == rises, "host_pps pulsed while PPS_EN is clear");
+    end
+    pps_enable_check("second enable");
+    wait_edge(pps_rise_edge + 1000 + 4);
+    check_equal(64'(pps_last_period), 1000, "PPS period after a restart");
+    ctrl_write(ctrl_shadow & ~PPS_EN);
+    reg_write(REG_PPS_PERIOD, 32'd9);
+    reg_write(REG_PPS_WIDTH, 32'd1);
+    pps_enable_check("short pulses");
+    for (int i = 0; i < 4; i++) begin
+      wait_edge(pps_rise_edge + 10 + 2);
+      check_equal(64'(pps_last_width), 1, "short PPS width");
+      check_equal(64'(pps_last_period), 10, "short PPS period");
+    end
+    ctrl_write(ctrl_shadow & ~PPS_EN);
+  endtask
