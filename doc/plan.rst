@@ -759,7 +759,9 @@ at once, each through its own collar, with solid data backgrounds. On the
 two-port sample buffer the collar writes on port A and makes every read on
 both ports at once, so that port B sees both backgrounds at every address. Every macro's ``BIST_EN`` is high during the
 test and low otherwise, with one idle cycle on each side of a change. The
-sequencer and the host's memory accesses are held off while ``test_bist`` is 1.
+sequencer and the host's memory accesses are held off while ``test_bist`` is 1,
+and the sequencer's read count follows the write count, so that no overrun is
+flagged.
 ``test_done`` rises when every collar has finished, and ``test_fail`` is high
 if any read missed. Each macro's fail bit is readable in ``BIST_STATUS``.
 

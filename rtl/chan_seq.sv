@@ -86,7 +86,7 @@ module chan_seq #(
   assign wr_block[1] = block_gray[2] ^ block_gray[1];
   assign wr_block[0] = block_gray[2] ^ block_gray[1] ^ block_gray[0];
   assign backlog = wr_block - rd_block;
-  assign behind = primed && (backlog[2] || backlog[1]);
+  assign behind = primed && !bist_mode && (backlog[2] || backlog[1]);
 
   // block schedule
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,10 +112,11 @@ module chan_seq #(
       case (phase)
         IDLE: begin
           // the synchronizer is out of reset already, so r starts at the count
-          if (!primed) begin
+          // and follows it while the memories are under test
+          if (!primed || bist_mode) begin
             rd_block <= wr_block;
             primed <= 1'b1;
-          end else if (backlog != 3'd0 && !bist_mode) begin
+          end else if (backlog != 3'd0) begin
             phase <= START;
             cycle_count <= 11'd1;
             if (behind) begin

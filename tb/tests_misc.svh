@@ -27,7 +27,7 @@
     note($sformatf("BIST done after %0d core_clk cycles", cycles));
     check(test_fail === 1'b0, "test_fail high after BIST");
     reg_expect(REG_BIST_STATUS, 32'h100, "BIST_STATUS after BIST");
-    check_status(BIST_DONE, BIST_DONE, "STATUS after BIST");
+    check_status(BIST_DONE | OVERRUN_L1 | OVERRUN_L5, BIST_DONE, "STATUS after BIST");
     reg_write(REG_IRQ_EN, BIST_DONE);
     wait_edge(fe_edges + 5);
     check(host_irq === 1'b1, "host_irq low with BIST_DONE enabled");
@@ -37,6 +37,7 @@
     wait_edge(fe_edges + 500);
     check(test_done === 1'b1 && test_fail === 1'b0, "BIST result not held");
     reg_expect(REG_BIST_STATUS, 32'h100, "BIST_STATUS held");
+    check_status(OVERRUN_L1 | OVERRUN_L5, 0, "STATUS held under BIST");
 
     // back to functional use
     test_bist = 1'b0;
