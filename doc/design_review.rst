@@ -96,7 +96,8 @@ second reading of the plan.
      - medium
      - Eight words per channel, which fills the RAM exactly at ``LANES = 4``,
        and the floorplan derived again once ``LANES`` is set.
-     - The ``LANES`` decision and the outline at the first synthesis.
+     - The ``LANES`` decision at the first synthesis (``LANES = 2``), with the
+       outline derived for it.
    * - 10
      - Full-scale samples alternating +3 and -3 pack to the same word, so the
        broadcast word never toggled in the power virus.
@@ -109,7 +110,8 @@ second reading of the plan.
      - The unit table summed to 32,300 cells, not the 31,000 stated.
      - low
      - Corrected.
-     - Cell count at the first synthesis.
+     - Cell count at the first synthesis: 61,297 at ``LANES = 3``, 48,524 at
+       ``LANES = 2``.
    * - 12
      - A chip reset in the middle of a write burst released the SPI frame
        logic while ``spi_cs_n`` was still low, so the rest of the frame

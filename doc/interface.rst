@@ -202,7 +202,7 @@ The L1 band's registers start at 0x0100 and the L5 band's at 0x0200.
      - ``ENABLE``
      - RW
      - 0
-     - One bit per channel, 23:0
+     - One bit per channel, 15:0
    * - 0x01
      - ``EN_EFF``
      - R
@@ -311,7 +311,7 @@ Contexts and filter RAM
      - R, W while the channel is disabled
 
 The word formats are in the plan (context store, filter RAM). Offsets 10 to 15
-of a channel's context block, and channels 24 and up, read 0 and ignore writes.
+of a channel's context block, and channels 16 and up, read 0 and ignore writes.
 
 Access rules
 ============

@@ -4,8 +4,8 @@ Ibague-CORR specification
 
 Ibague-CORR is a dual-band GNSS correlator and tracking baseband chip for LEO
 satellite receivers. It captures 2-bit I and Q samples of the L1/E1 and L5/E5a
-bands at 40.96 Msps, correlates them in three lanes per band with eight
-time-shared channels per lane (48 channels), closes a carrier loop and a code
+bands at 40.96 Msps, correlates them in two lanes per band with eight
+time-shared channels per lane (32 channels), closes a carrier loop and a code
 loop for every channel once per code epoch, and serves the results to a host
 over SPI. The chip is built flat with its pad ring in IHP SG13G2 and runs its
 core at 133 MHz.
@@ -31,7 +31,7 @@ Names
    * - Band engine, two instances
      - ``corr_band`` with parameter ``BAND`` (0 for L1/E1, 1 for L5/E5a)
    * - Lanes per band
-     - ``LANES`` (2 to 4, set to 3)
+     - ``LANES`` (2 to 4, set to 2 from the first synthesis)
    * - Clocks, SDC names equal to the ports
      - ``core_clk``, ``fe_clk``, ``spi_sclk``
    * - Modes
@@ -295,7 +295,8 @@ A channel context is five 64-bit words.
 Bits 63:60 of W3 and W4 are zero. Word ``k`` of channel ``c`` has the linear
 index ``i = 5c + k`` and lies in macro ``i mod 2`` at address ``i div 2``, so
 successive words alternate between the two macros and a swap moves two words in
-a cycle. At ``LANES = 3`` the 24 contexts fill 120 of the 128 words.
+a cycle. At ``LANES = 2`` the 16 contexts fill 80 of the 128 words, and at
+``LANES = 3`` 24 contexts would fill 120.
 
 Only ``loop_filter`` and the host write W0. The store of a context writes W1
 to W4 and never W0, so that a rate update can never be lost to a swap.
@@ -567,8 +568,8 @@ The filter RAM has one port, granted in this order when it is free:
 4. Host reads and writes of single words.
 
 A burst that has started is never broken. The worst case for the rate return
-is three dumps in one cycle while a record write has just started: 7 cycles of
-that burst, 6 cycles of reads, 2 cycles until the last read data is
+is three dumps in one cycle (at ``LANES = 3``; two at ``LANES = 2``) while a
+record write has just started: 7 cycles of that burst, 6 cycles of reads, 2 cycles until the last read data is
 registered and 1 cycle to compute, 16 cycles from the dump to the last rate.
 
 A snapshot never interleaves with the record write of the same channel, so
@@ -827,6 +828,17 @@ core supply pad.
 Sizes and margins
 =================
 
+Lanes
+-----
+
+The first synthesis of the whole RTL (Yosys with the slow-corner library,
+hierarchy kept, ABC mapping for delay, no buffers) counted 61,297 cells at
+``LANES = 3`` and 48,524 at ``LANES = 2``. A lane takes about 6,400 cells, the
+loop filter about 6,900 in each band and the register file about 3,000.
+``LANES = 2`` comes nearest the planned 32,000 cells, so the chip has two lanes
+per band and 32 channels. The context store keeps two macros per band and the
+filter RAM is half used.
+
 Outline
 -------
 
@@ -875,9 +887,9 @@ Workloads
 
 The power-virus run inverts I and Q in every word, so that every bit of the
 broadcast word toggles in every cycle, turns BOC on and sets the highest code
-and carrier rates on all 48 channels, uses the shortest code (256 chips) so
+and carrier rates on all 32 channels, uses the shortest code (256 chips) so
 that every lane closes an epoch in every round, and reads results over SPI back
-to back. The tracking run tracks 48 channels on noise-like samples that carry
+to back. The tracking run tracks 32 channels on noise-like samples that carry
 the bands' own codes. The standard-cell power of the virus is to be at least
 1.3 times that of the tracking run.
 

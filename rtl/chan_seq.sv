@@ -1,5 +1,5 @@
 module chan_seq #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,6 +1,6 @@
 module corr_band #(
   parameter int BAND = 0,
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,

@@ -1,5 +1,5 @@
 module loop_filter #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

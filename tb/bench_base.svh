@@ -130,8 +130,8 @@
     reset_seen = 1'b1;
     resets_done++;
     ctrl_shadow = 32'h0;
-    enable_shadow[0] = 24'h0;
-    enable_shadow[1] = 24'h0;
+    enable_shadow[0] = '0;
+    enable_shadow[1] = '0;
     cap_held[0] = 1'b0;
     cap_held[1] = 1'b0;
     fork

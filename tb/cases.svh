@@ -9,7 +9,7 @@
   bit [31:0] case_extra [0:8191];
   string     case_name = "";
   int        case_runs = 0;
-  bit [23:0] enable_shadow [2] = '{24'h0, 24'h0};
+  bit [CHANNELS-1:0] enable_shadow [2] = '{'0, '0};
 
   task automatic load_case(input string name);
     string folder;
@@ -118,23 +118,23 @@
     return 1'b1;
   endfunction
 
-  function automatic bit [23:0] enables_at(input int band, input int block);
-    bit [23:0] mask;
-    mask = 24'h0;
+  function automatic bit [CHANNELS-1:0] enables_at(input int band, input int block);
+    bit [CHANNELS-1:0] mask;
+    mask = '0;
     for (int run = 0; run < case_runs; run++)
       if (run_band(run) == band && run_start(run) <= block && block < run_stop(run))
         mask[run_chan(run)] = 1'b1;
     return mask;
   endfunction
 
-  task automatic write_enable(input int band, input bit [23:0] mask);
+  task automatic write_enable(input int band, input bit [CHANNELS-1:0] mask);
     enable_shadow[band] = mask;
     reg_write(band_reg(band, ENABLE), 32'(mask));
   endtask
 
   // enables for the block being captured, written if they change
   task automatic apply_enables(input int band, input int block);
-    bit [23:0] mask;
+    bit [CHANNELS-1:0] mask;
     mask = enables_at(band, block);
     if (mask != enable_shadow[band])
       write_enable(band, mask);
@@ -242,18 +242,19 @@
   endtask
 
   // band flags after the runs
-  task automatic check_band_flags(input int band, input bit [23:0] running, input string where);
-    bit [23:0] lock;
-    bit [23:0] valid;
-    int last [24];
-    for (int c = 0; c < 24; c++)
+  task automatic check_band_flags(input int band, input bit [CHANNELS-1:0] running,
+                                  input string where);
+    bit [CHANNELS-1:0] lock;
+    bit [CHANNELS-1:0] valid;
+    int last [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++)
       last[c] = -1;
     for (int run = 0; run < case_runs; run++)
       if (run_band(run) == band && run_records(run) > 0)
         last[run_chan(run)] = run;
-    lock = 24'h0;
-    valid = 24'h0;
-    for (int c = 0; c < 24; c++)
+    lock = '0;
+    valid = '0;
+    for (int c = 0; c < CHANNELS; c++)
       if (last[c] >= 0) begin
         valid[c] = 1'b1;
         lock[c] = run_word(last[c], 44) != 0;

@@ -25,6 +25,9 @@ module ibague_corr_tb;
   wire        test_done;
   wire        test_fail;
 
+  localparam int LANES = 2;
+  localparam int CHANNELS = 8 * LANES;
+
   ibague_corr dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),

@@ -19,7 +19,8 @@ OUT = ROOT / "tests" / "cases"
 FS = 40.96e6
 BLOCK_WORDS = 128
 BLOCK_SAMPLES = 512
-CHANNELS = 24
+LANES = 2
+CHANNELS = 8 * LANES
 NONE = 0xFFFFFFFF
 
 CONFIG_WORDS = 64 + 48 * 128
@@ -152,7 +153,8 @@ class Case:
             context, f0, f1 = list(run.context), run.f0, run.f1
             for block in range(run.start, run.stop):
                 words = self.words[run.band][block * BLOCK_WORDS:(block + 1) * BLOCK_WORDS]
-                result = run_band(regs, gains, {run.chan: (context, f0, f1)}, [words])[run.chan]
+                result = run_band(regs, gains, {run.chan: (context, f0, f1)}, [words],
+                                  lanes=LANES)[run.chan]
                 for record, rate, lock, dump in zip(result.records, result.rates,
                                                     result.locks, result.dumps):
                     run.records.append((record, rate, block, dump.round, dump.t, lock,
@@ -240,7 +242,7 @@ def noise_words(rng, blocks):
     return synthesize(rng, blocks * BLOCK_SAMPLES, [])
 
 
-# tracking: 24 GPS L1 C/A and 24 GPS L5 I5 satellites with Doppler
+# tracking: a GPS L1 C/A or L5 I5 satellite with Doppler on every channel
 
 def tracking_case():
     rng = np.random.default_rng(11)
@@ -335,7 +337,7 @@ def lockstep_case():
     fcs = [int(rng.integers(-2**22, 2**22)) & M32 for _ in range(CHANNELS)]
     pcs = [int(rng.integers(0, 2**32)) for _ in range(CHANNELS)]
     satellites = [Satellite(SHORT_REGS, seeds[c], n, pk, fk, fcs[c], pcs[c], 0.25, c % 2)
-            for c in (0, 9, 18)]
+            for c in (9 * lane for lane in range(LANES))]
     shared = synthesize(rng, blocks * BLOCK_SAMPLES, satellites)
     words = [shared, list(shared)]
     gains = pack_gains(1, 1, 0, 0, 0)
@@ -355,7 +357,7 @@ def lockstep_case():
             lanes = [run for run in case.runs if run.band == 0 and run.chan % 8 == round_index]
             for run in lanes:
                 times |= {r[4] for r in run.records if r[2] == block and r[3] == round_index}
-            together += len(lanes) == 3 and len(times) == 1 and all(
+            together += len(lanes) == LANES and len(times) == 1 and all(
                 any(r[2] == block and r[3] == round_index for r in run.records)
                 for run in lanes)
     if together < 20:
@@ -440,7 +442,8 @@ def l5code_case():
     words = [noise_words(rng, blocks),
              synthesize(rng, blocks * BLOCK_SAMPLES, satellites)]
     for chan, satellite in enumerate(satellites):
-        runs.append(tracked_run(1, 2 * chan + chan // 8, 0, stop, satellite, 0, 0x2000 * chan))
+        runs.append(tracked_run(1, chan * CHANNELS // len(setups), 0, stop, satellite, 0,
+                                0x2000 * chan))
     case = Case("l5code", [SHORT_REGS, L5_REGS], [0, pack_gains(0, 0, 0, 0, 0)], words, runs,
                 events=[blocks - 1, stop])
     case.simulate()
@@ -491,12 +494,12 @@ def resets_case():
         runs.append(tracked_run(1, chan, 0, l5_stop, satellites[1][chan], 0, 0x100 * chan))
 
     # l1 up to the capture reset
-    for chan in (0, 1, 2, 8, 16):
+    for chan in (0, 1, 2) + tuple(8 * lane for lane in range(1, LANES)):
         runs.append(tracked_run(0, chan, 0, capture_block + 1, satellites[0][chan], 0,
                                 0x1000 * chan))
 
     # l1 through the tracking reset, with states after every block
-    for chan in (3, 11, 19, 4, 12, 20):
+    for chan in (8 * lane + r for r in (3, 4) for lane in range(LANES)):
         runs.append(tracked_run(0, chan, trk_start, trk_block + 1, satellites[0][chan], 0,
                                 0x1000 * chan + 0x100, states=True))
 
@@ -504,7 +507,7 @@ def resets_case():
     # the start block and in the next
     for attempt in range(SWEEP_ATTEMPTS):
         start = SWEEP_FIRST + SWEEP_STRIDE * attempt
-        for lane in range(3):
+        for lane in range(LANES):
             chan = 8 * lane + SWEEP_ROUND
             satellite = satellites[0][chan]
             n = satellite.regs.length - 1 - 3
@@ -516,7 +519,7 @@ def resets_case():
                 events=[capture_block, resume, trk_start, trk_block, trk_release,
                         SWEEP_FIRST, SWEEP_STRIDE, SWEEP_ATTEMPTS, l5_stop])
     case.simulate()
-    for run in case.runs[-3 * SWEEP_ATTEMPTS:]:
+    for run in case.runs[-LANES * SWEEP_ATTEMPTS:]:
         blocks_closed = [r[2] for r in run.records]
         if blocks_closed != [run.start, run.start + 1]:
             raise RuntimeError(f"resets: sweep run closes in blocks {blocks_closed}")
@@ -567,7 +570,7 @@ def bist_case():
     rate = round(0.49 * 2**32)
     satellites = [[], []]
     for band in (0, 1):
-        for chan in range(3):
+        for chan in range(LANES):
             satellites[band].append(Satellite(SHORT_REGS, int(rng.integers(1, 2**14)),
                                         int(rng.integers(0, 256)), int(rng.integers(0, 2**32)),
                                         rate, int(rng.integers(-2**22, 2**22)),
@@ -575,7 +578,7 @@ def bist_case():
     words = [synthesize(rng, blocks * BLOCK_SAMPLES, satellites[band]) for band in (0, 1)]
     runs = []
     for band in (0, 1):
-        for lane in range(3):
+        for lane in range(LANES):
             runs.append(tracked_run(band, 8 * lane + 2, 0, blocks, satellites[band][lane], 0,
                                     0x40 * lane))
     case = Case("bist", [SHORT_REGS, SHORT_REGS], [0, pack_gains(1, 0, 0, 0, 0)], words, runs,

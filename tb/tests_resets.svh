@@ -33,7 +33,7 @@
   task automatic random_state_reset(input int round_index);
     bit [31:0] kept [2][2][18];
     bit [31:0] length;
-    bit [23:0] mask;
+    bit [CHANNELS-1:0] mask;
     int words;
     source[0] = SOURCE_NOISE;
     source[1] = SOURCE_NOISE;
@@ -52,21 +52,21 @@
       spi_data[10] = spi_data[9] + (random32() & 32'h3FF);
       spi_frame(1'b0, band_reg(band, CODE_T1), 11);
 
-      // words of channels 22 and 23, never enabled
+      // words of the last two channels, never enabled
       for (int c = 0; c < 2; c++) begin
         for (int i = 0; i < 18; i++)
           kept[band][c][i] = random32();
         for (int i = 0; i < 10; i++)
           spi_data[i] = kept[band][c][i];
-        spi_frame(1'b0, context_addr(band, 22 + c, 0, 0), 10);
+        spi_frame(1'b0, context_addr(band, CHANNELS - 2 + c, 0, 0), 10);
         for (int i = 0; i < 8; i++)
           spi_data[i] = kept[band][c][10 + i];
-        spi_frame(1'b0, filter_addr(band, 22 + c, 0), 8);
+        spi_frame(1'b0, filter_addr(band, CHANNELS - 2 + c, 0), 8);
       end
 
       // random contexts with a legal code rate and chip index
-      mask = 24'h0;
-      for (int c = 0; c < 16; c++)
+      mask = '0;
+      for (int c = 0; c < CHANNELS - 2; c++)
         if (random32() % 5 == 0) begin
           mask[c] = 1'b1;
           for (int i = 0; i < 10; i++)
@@ -92,7 +92,7 @@
     // traffic
     repeat (random_range(3, 8)) begin
       if (random32() % 2)
-        snapshot_read(random32() % 2, random_range(0, 23));
+        snapshot_read(random32() % 2, random_range(0, CHANNELS - 1));
       else
         spi_frame(1'b1, 15'(random32() % 2 ? 32'h0100 : 32'h0200), 18);
       #(random_real(0.0, 4000.0));
@@ -102,8 +102,8 @@
     words = random_range(1, 4);
     if (random32() % 2) begin
       spi_reset_bit = random_range(0, 16 + 8 + 32 * words - 1);
-      spi_frame(1'b1, 15'(32'h2000 + (random32() % 2) * 32'h0100 + random_range(0, 191)),
-                words);
+      spi_frame(1'b1, 15'(32'h2000 + (random32() % 2) * 32'h0100
+                          + random_range(0, 8 * CHANNELS - 1)), words);
       wait (core_rst_n === 1'b1);
     end else begin
       #(random_real(0.0, 5000.0));
@@ -114,16 +114,16 @@
     // the memories keep their words
     for (int band = 0; band < 2; band++)
       for (int c = 0; c < 2; c++) begin
-        spi_frame(1'b1, context_addr(band, 22 + c, 0, 0), 10);
+        spi_frame(1'b1, context_addr(band, CHANNELS - 2 + c, 0, 0), 10);
         for (int i = 0; i < 10; i++)
           check_equal(64'(spi_data[i]), 64'(kept[band][c][i]),
                       $sformatf("band %0d channel %0d context half %0d after a chip reset",
-                                band, 22 + c, i));
-        spi_frame(1'b1, filter_addr(band, 22 + c, 0), 8);
+                                band, CHANNELS - 2 + c, i));
+        spi_frame(1'b1, filter_addr(band, CHANNELS - 2 + c, 0), 8);
         for (int i = 0; i < 8; i++)
           check_equal(64'(spi_data[i]), 64'(kept[band][c][10 + i]),
                       $sformatf("band %0d channel %0d filter word %0d after a chip reset",
-                                band, 22 + c, i));
+                                band, CHANNELS - 2 + c, i));
       end
   endtask
 
@@ -245,7 +245,7 @@
     bit [31:0] count;
     bit [31:0] count5;
     bit [31:0] value;
-    bit [23:0] mask;
+    bit [CHANNELS-1:0] mask;
     realtime moment;
     watchdog_ns = 9.0e6;
 
@@ -290,7 +290,7 @@
           check_final_context(run, "capture reset");
       end
     check_status(OVERRUN_L1 | OVERRUN_L5 | REFUSED, 0, "capture reset");
-    write_enable(0, 24'h0);
+    write_enable(0, '0);
     calibrate(2'b01, resume);
     quiet_block_count(0, count, block);
     expect_block_count(0, block + 1, count + 1, "capture restart: L1 BLOCK_COUNT");
@@ -320,7 +320,7 @@
     check_status(REFUSED, 0, "L5 access during the L1 tracking reset");
     traffic_until(2'b10, 0, trk_release, 0.3);
     ctrl_write(ctrl_shadow & ~TRK_RST_L1);
-    enable_shadow[0] = 24'h0;
+    enable_shadow[0] = '0;
     for (run = 0; run < case_runs; run++)
       if (run_band(run) == 0 && run_start(run) == trk_start && run_chan(run) % 8 == 3)
         check_cut_run(run, trk_block - 1, "after the tracking reset");
@@ -330,7 +330,7 @@
     expect_block_count(0, block + 1, count + 1, "after the tracking reset: L1 BLOCK_COUNT");
     check_status(OVERRUN_L1 | OVERRUN_L5, 0, "after the tracking reset");
 
-    // tracking resets aimed at the record writes of three lanes
+    // tracking resets aimed at the record writes of every lane
     hits = 0;
     for (int attempt = 0; attempt < attempts; attempt++) begin
       start = sweep_first + sweep_stride * attempt;
@@ -356,7 +356,7 @@
       check_flags_clear(0, "tracking reset at a record write");
       traffic_until(2'b10, 0, start + 3, 0.05);
       ctrl_write(ctrl_shadow & ~TRK_RST_L1);
-      enable_shadow[0] = 24'h0;
+      enable_shadow[0] = '0;
       news = 0;
       olds = 0;
       for (run = 0; run < case_runs; run++)

@@ -97,14 +97,14 @@
 
   // last record of every channel, and the state of every `stride`th one
   task automatic finish_runs(input string where, input int stride);
-    int last [2][24];
+    int last [2][CHANNELS];
     for (int b = 0; b < 2; b++)
-      for (int c = 0; c < 24; c++)
+      for (int c = 0; c < CHANNELS; c++)
         last[b][c] = -1;
     for (int run = 0; run < case_runs; run++)
       last[run_band(run)][run_chan(run)] = run;
     for (int b = 0; b < 2; b++)
-      for (int c = 0; c < 24; c++)
+      for (int c = 0; c < CHANNELS; c++)
         if (last[b][c] >= 0) begin
           check_final_record(last[b][c], where);
           if (stride > 0 && c % stride == 0)
@@ -158,7 +158,7 @@
       snapshots_checked++;
       band = 1 - band;
       if (band == 0)
-        chan = (chan + 5) % 24;
+        chan = (chan + 5) % CHANNELS;
     end
     wait_block(0, last, 0.2);
     ctrl_write(ctrl_shadow | CAP_RST_L1 | CAP_RST_L5);
@@ -243,10 +243,18 @@
     spi_frame(1'b1, filter_addr(0, 7, 0), 8);
     for (int i = 0; i < 8; i++)
       check_equal(64'(spi_data[i]), 64'(pattern[i]), $sformatf("filter burst word %0d", i));
-    reg_write(context_addr(0, 24, 0, 0), 32'h1234_5678);
-    reg_expect(context_addr(0, 24, 0, 0), 0, "context of channel 24");
-    reg_write(filter_addr(1, 24, 0), 32'h1234_5678);
-    reg_expect(filter_addr(1, 24, 0), 0, "filter word of channel 24");
+
+    // first channel past the last lane, and channel 0 that it would alias
+    reg_write(context_addr(0, 0, 0, 0), 32'h0F1E_2D3C);
+    reg_write(filter_addr(1, 0, 0), 32'h4B5A_6978);
+    reg_write(context_addr(0, CHANNELS, 0, 0), 32'h1234_5678);
+    reg_expect(context_addr(0, CHANNELS, 0, 0), 0, $sformatf("context of channel %0d", CHANNELS));
+    reg_write(filter_addr(1, CHANNELS, 0), 32'h1234_5678);
+    reg_expect(filter_addr(1, CHANNELS, 0), 0, $sformatf("filter word of channel %0d", CHANNELS));
+    reg_expect(context_addr(0, 0, 0, 0), 32'h0F1E_2D3C,
+               $sformatf("context of channel 0 after a write to channel %0d", CHANNELS));
+    reg_expect(filter_addr(1, 0, 0), 32'h4B5A_6978,
+               $sformatf("filter word of channel 0 after a write to channel %0d", CHANNELS));
     check_status(REFUSED, 0, "bursts");
 
     // frames cut short
@@ -513,6 +521,6 @@
       check_final_context(run, "l5code");
       check_final_record(run, "l5code");
     end
-    check_band_flags(1, 24'h0, "l5code");
+    check_band_flags(1, '0, "l5code");
     check_status(OVERRUN_L1 | OVERRUN_L5 | REFUSED, 0, "l5code");
   endtask
