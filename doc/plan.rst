@@ -918,7 +918,7 @@ Lane
        its own
    * - ``lane_active``
      - Clock enable of the lane: high in the swap and run cycles of an
-       enabled channel, and in at least one cycle after its last run cycle
+       enabled channel, and in at least two cycles after its last run cycle
    * - ``dump_*``
      - ``dump_valid`` is high for one cycle, at most 3 cycles after the closing
        run cycle ``t``. The sums, the channel and the rates used in cycle ``t``

@@ -298,14 +298,14 @@ module corr_lane (
 
   clock_gate u_gate_sums_low (
     .clk     (gclk),
-    .en      (load_w3 || valid_a),
+    .en      (load_w3 || valid_b),
     .test_en (test_se),
     .gclk    (clk_sums_low)
   );
 
   clock_gate u_gate_sums_high (
     .clk     (gclk),
-    .en      (load_w4 || valid_a),
+    .en      (load_w4 || valid_b),
     .test_en (test_se),
     .gclk    (clk_sums_high)
   );
@@ -319,7 +319,7 @@ module corr_lane (
 
   clock_gate u_gate_dump (
     .clk     (gclk),
-    .en      (closing_a),
+    .en      (closing_b),
     .test_en (test_se),
     .gclk    (clk_dump)
   );
@@ -468,7 +468,6 @@ module corr_lane (
 
   logic signed [5:0]  part_old [6];
   logic signed [5:0]  part_new [6];
-  logic        [19:0] total [6];
 
   always_comb begin
     for (int s = 0; s < 6; s++) begin
@@ -491,7 +490,40 @@ module corr_lane (
       pair_new = 5'(new_term[1]) + 5'(new_term[2]) + signed'({4'd0, new_carry});
       part_old[s] = 6'(pair_01) + 6'(pair_23);
       part_new[s] = 6'(pair_new) + 6'(new_term[3]);
-      total[s] = acc[s] + 20'(signed'({part_old[s], split_odd}));
+    end
+  end
+
+  // sum stage, so that the accumulate has a cycle of its own
+  logic signed [5:0]  part_old_b [6];
+  logic signed [5:0]  part_new_b [6];
+  logic               split_odd_b;
+  logic               valid_b;
+  logic               closing_b;
+  logic        [19:0] total [6];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 6; s++) begin
+        part_old_b[s] <= '0;
+        part_new_b[s] <= '0;
+      end
+      split_odd_b <= 1'b0;
+      valid_b <= 1'b0;
+      closing_b <= 1'b0;
+    end else begin
+      for (int s = 0; s < 6; s++) begin
+        part_old_b[s] <= part_old[s];
+        part_new_b[s] <= part_new[s];
+      end
+      split_odd_b <= split_odd;
+      valid_b <= valid_a;
+      closing_b <= closing_a;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      total[s] = acc[s] + 20'(signed'({part_old_b[s], split_odd_b}));
     end
   end
 
@@ -507,7 +539,7 @@ module corr_lane (
       acc_w3[2] <= ctx_wdata[59:40];
     end else begin
       for (int s = 0; s < 3; s++) begin
-        acc_w3[s] <= closing_a ? 20'(signed'({part_new[s], split_odd})) : total[s];
+        acc_w3[s] <= closing_b ? 20'(signed'({part_new_b[s], split_odd_b})) : total[s];
       end
     end
   end
@@ -523,7 +555,7 @@ module corr_lane (
       acc_w4[2] <= ctx_wdata[59:40];
     end else begin
       for (int s = 0; s < 3; s++) begin
-        acc_w4[s] <= closing_a ? 20'(signed'({part_new[s + 3], split_odd})) : total[s + 3];
+        acc_w4[s] <= closing_b ? 20'(signed'({part_new_b[s + 3], split_odd_b})) : total[s + 3];
       end
     end
   end
@@ -534,7 +566,7 @@ module corr_lane (
     if (!rst_n) begin
       dump_valid <= 1'b0;
     end else begin
-      dump_valid <= closing_a;
+      dump_valid <= closing_b;
     end
   end
 

@@ -298,8 +298,9 @@ module lane_tb;
       run_next = 1'b0;
       word_next = '0;
 
-      // odd rounds stop the lane clock from cycle T + 2, as early as allowed
+      // odd rounds stop the lane clock from cycle T + 3, as early as allowed
       if (k % 2 == 1) begin
+        @(negedge clk);
         @(negedge clk);
         @(negedge clk);
         lane_active = 1'b0;
