@@ -49,3 +49,33 @@ hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the flow after synthesis"
+
+# budgets that the specification leaves to the design: test status outputs
+# and scan inputs on core_clk, board loads of the host outputs, and every
+# port in scan shift
+[[timing.port]]
+name = ["test_done", "test_fail"]
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+load_ff = 5000
+
+[[timing.port]]
+name = ["test_si*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["spi_miso", "host_irq", "host_pps"]
+modes = ["func", "bist"]
+load_ff = 5000
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 5000
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"

@@ -1,0 +1,203 @@
+source flow/settings.tcl
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/3_place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set failures 0
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+# outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+check {abs([microns [$die dx]] - $die_side) < 0.01 && abs([microns [$die dy]] - $die_side) < 0.01} \
+  "die is $die_side um square"
+check {abs([microns [$core dx]] - $core_side) < $site_width && abs([microns [$core dy]] - $core_side) < $row_height} \
+  "core is $core_side um square"
+set stat [open $out/reports/synth_stat.txt]
+regexp {Chip area for module '\\ibague_corr': ([0-9.]+)} [read $stat] -> synth_area
+close $stat
+set planned [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
+set actual [expr {($synth_area + $macro_area) / ($core_side * $core_side)}]
+check {abs($planned - $utilization) < 0.01} [format "planned utilization %.1f%% against %.0f%%" [expr {100 * $planned}] [expr {100 * $utilization}]]
+check {abs($actual - $utilization) < 0.02} [format "utilization of the synthesized cells %.1f%% against %.0f%%" [expr {100 * $actual}] [expr {100 * $utilization}]]
+
+# macros, their orientations and keep-outs
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [plain [$inst getName]]
+  set orient [$inst getOrient]
+  set lower [string match [lindex $bands 0].* $name]
+  set path [string range $name [string length [lindex $bands [expr {!$lower}]].] end]
+  set expected [lindex [dict get $macro_place $path] 3]
+  if {!$lower} {
+    set expected [dict get {R0 MX MX R0} $expected]
+  }
+  check {$orient in {R0 MX} && $orient eq $expected} "$name is $orient, $expected faces its pins to the lanes"
+  set box [$inst getBBox]
+  check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
+    "$name inside the core"
+  set halo [expr {round($macro_halo * 1000) - 1}]
+  lappend macro_boxes [list $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+check {[llength $macro_boxes] == 8} "[llength $macro_boxes] macros"
+set rows_in_halo 0
+foreach row [$block getRows] {
+  foreach keepout $macro_boxes {
+    if {[overlaps [$row getBBox] {*}[lrange $keepout 1 4]]} {
+      incr rows_in_halo
+    }
+  }
+}
+check {$rows_in_halo == 0} "no row within $macro_halo um of a macro"
+set cells_in_halo 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || ![$inst isPlaced]} {
+    continue
+  }
+  foreach keepout $macro_boxes {
+    if {[overlaps [$inst getBBox] {*}[lrange $keepout 1 4]]} {
+      incr cells_in_halo
+    }
+  }
+}
+check {$cells_in_halo == 0} "no cell within $macro_halo um of a macro"
+
+# pads by side and order
+set sides [dict create south {} west {} north {} east {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [lindex [split [plain [$inst getName]] .] 0]
+  if {[$box yMax] <= [$core yMin]} {
+    dict lappend sides south [list [$box xMin] $name]
+  } elseif {[$box yMin] >= [$core yMax]} {
+    dict lappend sides north [list [$box xMin] $name]
+  } elseif {[$box xMax] <= [$core xMin]} {
+    dict lappend sides west [list [$box yMin] $name]
+  } else {
+    dict lappend sides east [list [$box yMin] $name]
+  }
+}
+foreach side {south west north east} {
+  set found [lmap item [lsort -integer -index 0 [dict get $sides $side]] {string range [lindex $item 1] 6 end}]
+  check {$found eq [set pads_$side]} "$side pads in order: $found"
+}
+
+# scan chains, traced from the scan-in pads
+set first_stages {}
+set file [open $out/synchronizers.txt]
+set sync_paths [lmap line [split [string trim [read $file]] \n] {string cat $line .}]
+close $file
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+      check 0 "[plain [$inst getName]] is not a scan flop"
+    }
+    continue
+  }
+  lappend flops $inst
+  set name [plain [$inst getName]]
+  foreach path $sync_paths {
+    if {[string first $path $name] != 0} {
+      continue
+    }
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [string first $path [plain [[$load getInst] getName]]] == 0} {
+        lappend first_stages $inst
+      }
+    }
+  }
+}
+
+proc loads_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set lengths {}
+set stitched 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set pad [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_pad_test_si_$chain*]
+  set net [[$block findInst $pad] findITerm p2c]
+  set net [$net getNet]
+  set length 0
+  set last NULL
+  set ending ""
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [loads_through_buffers $net] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        set next [$iterm getInst]
+      } elseif {$pin eq "A" && [string match scan_out_* [[$iterm getInst] getName]]} {
+        set ending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm Q] getNet]
+  }
+  set reaches_pad 0
+  if {$ending ne ""} {
+    foreach iterm [$ending getITerms] {
+      if {[string match u_pad_test_so_$chain* [plain [[$iterm getInst] getName]]]} {
+        set reaches_pad 1
+      }
+    }
+  }
+  check {$reaches_pad} "chain $chain runs from test_si\[$chain\] to test_so\[$chain\]"
+  check {$last ne "NULL" && $last ni $first_stages} "chain $chain does not end on a synchronizer's first stage"
+  lappend lengths $length
+  incr stitched $length
+}
+check {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} \
+  "$scan_chains chains of $lengths flops"
+check {$stitched == [llength $flops]} "$stitched of [llength $flops] scan flops on a chain"
+
+# signal routing layers
+set layers [[ord::get_db] getTech]
+check {[[$layers findRoutingLayer [$block getMinRoutingLayer]] getName] eq [lindex $signal_layers 0] &&
+  [[$layers findRoutingLayer [$block getMaxRoutingLayer]] getName] eq [lindex $signal_layers 1] &&
+  $signal_layers eq {Metal1 Metal5}} "signals route on [join $signal_layers { to }]"
+
+puts "$failures failed"
+exit [expr {$failures > 0}]
