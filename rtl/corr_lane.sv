@@ -236,6 +236,8 @@ module corr_lane (
   logic [15:0] word_a;
   logic        valid_a;
   logic        closing_a;
+  logic        valid_b;
+  logic        closing_b;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,9 +499,8 @@ module corr_lane (
   logic signed [5:0]  part_old_b [6];
   logic signed [5:0]  part_new_b [6];
   logic               split_odd_b;
-  logic               valid_b;
-  logic               closing_b;
   logic        [19:0] total [6];
+
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
