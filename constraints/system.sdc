@@ -36,9 +36,11 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 set_max_delay 17.518 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 # memory test status and scan inputs
+# test_done and test_fail change once per test, so the tester is given no
+# share of the period and the pad may take all of it
 set test_outputs [get_ports {test_done test_fail}]
 set_load 5.0 $test_outputs
-set_output_delay -clock core_clk -max 2.0 $test_outputs
+set_output_delay -clock core_clk -max 0.0 $test_outputs
 set_output_delay -clock core_clk -min 0.0 $test_outputs
 set scan_inputs [get_ports {test_si[*]}]
 set_input_delay -clock core_clk -max 2.0 $scan_inputs

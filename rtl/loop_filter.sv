@@ -151,6 +151,12 @@ module loop_filter #(
   logic [15:0]      d_dd;
   logic [15:0]      d_cross;
   logic             d_dot_neg;
+  logic             e_valid;
+  logic [1:0]       e_lane;
+  logic [1:0]       e_slot;
+  logic [31:0]      e_fc_terms [4];
+  logic [31:0]      e_fk_terms [3];
+  logic [15:0]      e_df;
 
   // record slots, filled by the pipeline and emptied by the record write
   logic [SLOTS-1:0][4:0]  slot_chan;
@@ -166,7 +172,7 @@ module loop_filter #(
   logic gclk;
 
   assign wake = (|dump_valid) || hb_req || lock_clear || (|pending) || (used != 3'd0) || host_pend ||
-                f0_next || snap_active || rec_active || a_valid || b_valid || c_valid || d_valid ||
+                f0_next || snap_active || rec_active || a_valid || b_valid || c_valid || d_valid || e_valid ||
                 fr_en || (|ht_valid) || (|rate_valid) || rate_req;
 
   clock_gate u_gate (
@@ -304,7 +310,7 @@ module loop_filter #(
       end
       used <= used + {2'd0, grant_f1} - {2'd0, rec_last};
       for (int e = 0; e < SLOTS; e++) begin
-        if (d_valid && d_slot == e[1:0]) begin
+        if (e_valid && e_slot == e[1:0]) begin
           ready[e] <= 1'b1;
         end else if (rec_last && rd_slot == e[1:0]) begin
           ready[e] <= 1'b0;
@@ -367,17 +373,18 @@ module loop_filter #(
     .dot_neg   (c_dot_neg)
   );
 
-  // stage d: filters with the previous discriminators from F0; DF is the
-  // cross sum negated when the dot sum is, taken as an inversion and a carry
+  // stage d: filter terms with the previous discriminators from F0; DF is
+  // the cross sum negated when the dot sum is, taken as an inversion and a
+  // carry; stage e: the filter sums, in a cycle of their own
   logic [15:0] d_df;
   logic [31:0] d_df_term;
-  logic [31:0] d_fc;
-  logic [31:0] d_fk;
+  logic [31:0] e_fc;
+  logic [31:0] e_fk;
 
   assign d_df = d_dot_neg ? (16'd0 - d_cross) : d_cross;
   assign d_df_term = (kf == 4'd0) ? {30'd0, d_dot_neg, !d_dot_neg} : (({31'd0, d_dot_neg} << kf) | 32'd1);
-  assign d_fc = sum4(d_acc_c, scale(d_cross ^ {16{d_dot_neg}}, kf), ~scale(fr_dout[31:16], kc0), d_df_term);
-  assign d_fk = sum4(dump_fk[d_lane], scale(d_dd, kk1), ~scale(fr_dout[15:0], kk0), 32'd1);
+  assign e_fc = sum4(e_fc_terms[0], e_fc_terms[1], e_fc_terms[2], e_fc_terms[3]);
+  assign e_fk = sum4(e_fk_terms[0], e_fk_terms[1], e_fk_terms[2], 32'd1);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -411,6 +418,16 @@ module loop_filter #(
       d_dd <= '0;
       d_cross <= '0;
       d_dot_neg <= 1'b0;
+      e_valid <= 1'b0;
+      e_lane <= '0;
+      e_slot <= '0;
+      for (int t = 0; t < 4; t++) begin
+        e_fc_terms[t] <= '0;
+      end
+      for (int t = 0; t < 3; t++) begin
+        e_fk_terms[t] <= '0;
+      end
+      e_df <= '0;
     end else begin
       a_valid <= grant_f1;
       a_lane <= dump_pick;
@@ -445,6 +462,18 @@ module loop_filter #(
       d_dd <= c_dd;
       d_cross <= c_cross;
       d_dot_neg <= c_dot_neg;
+
+      e_valid <= d_valid;
+      e_lane <= d_lane;
+      e_slot <= d_slot;
+      e_fc_terms[0] <= d_acc_c;
+      e_fc_terms[1] <= scale(d_cross ^ {16{d_dot_neg}}, kf);
+      e_fc_terms[2] <= ~scale(fr_dout[31:16], kc0);
+      e_fc_terms[3] <= d_df_term;
+      e_fk_terms[0] <= dump_fk[d_lane];
+      e_fk_terms[1] <= scale(d_dd, kk1);
+      e_fk_terms[2] <= ~scale(fr_dout[15:0], kk0);
+      e_df <= d_df;
     end
   end
 
@@ -478,7 +507,7 @@ module loop_filter #(
 
     clock_gate u_gate_result (
       .clk     (gclk),
-      .en      (d_valid && d_slot == e),
+      .en      (e_valid && e_slot == e),
       .test_en (test_se),
       .gclk    (clk_result)
     );
@@ -512,8 +541,8 @@ module loop_filter #(
         df <= '0;
         fc <= '0;
       end else begin
-        df <= d_df;
-        fc <= d_fc;
+        df <= e_df;
+        fc <= e_fc;
       end
     end
 
@@ -534,7 +563,7 @@ module loop_filter #(
 
     clock_gate u_gate_rate (
       .clk     (gclk),
-      .en      (d_valid && d_lane == l),
+      .en      (e_valid && e_lane == l),
       .test_en (test_se),
       .gclk    (clk_rate)
     );
@@ -544,8 +573,8 @@ module loop_filter #(
         fc <= '0;
         fk <= '0;
       end else begin
-        fc <= d_fc;
-        fk <= d_fk;
+        fc <= e_fc;
+        fk <= e_fk;
       end
     end
 
@@ -562,10 +591,10 @@ module loop_filter #(
       lock <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        rate_valid[l] <= d_valid && d_lane == l[1:0];
+        rate_valid[l] <= e_valid && e_lane == l[1:0];
       end
-      rate_req <= d_valid;
-      rate_chan <= dump_chan[d_lane];
+      rate_req <= e_valid;
+      rate_chan <= dump_chan[e_lane];
       if (lock_clear) begin
         lock <= '0;
       end else if (c_valid) begin
@@ -581,7 +610,8 @@ module loop_filter #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_busy[l] = pending[l] || (a_valid && a_lane == l[1:0]) || (b_valid && b_lane == l[1:0]) ||
-                     (c_valid && c_lane == l[1:0]) || (d_valid && d_lane == l[1:0]);
+                     (c_valid && c_lane == l[1:0]) || (d_valid && d_lane == l[1:0]) ||
+                     (e_valid && e_lane == l[1:0]);
     end
   end
 

@@ -56,7 +56,7 @@ reason = "scan flops and their chains are put in by the flow after synthesis"
 [[timing.port]]
 name = ["test_done", "test_fail"]
 modes = ["func", "bist"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 0.0]
 load_ff = 5000
 
 [[timing.port]]
