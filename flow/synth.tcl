@@ -30,7 +30,10 @@ setattr -set keep 1 t:sg13g2_IOPad*
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
 
 synth -flatten -top $design -run :fine
-synth -top $design -run fine:check
+
+# adders as Han-Carlson prefix trees; the default lowering gives ripple
+# carries that ABC keeps, which cost about 2 ns on the 32-bit sums
+synth -top $design -run fine:check -extra-map +/choices/han-carlson.v
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*

@@ -141,6 +141,7 @@ module loop_filter #(
   logic [20:0]      c_env_e;
   logic [20:0]      c_env_l;
   logic [15:0]      c_dp;
+  logic [31:0]      c_dp_term;
   logic             c_lock;
   logic [7:0]       c_ip;
   logic [7:0]       c_qp;
@@ -148,7 +149,9 @@ module loop_filter #(
   logic [1:0]       d_lane;
   logic [1:0]       d_slot;
   logic [31:0]      d_acc_c;
+  logic [21:0]      d_dd_wide;
   logic [15:0]      d_dd;
+  logic [15:0]      e_dd;
   logic [15:0]      d_cross;
   logic             d_dot_neg;
   logic             e_valid;
@@ -356,13 +359,11 @@ module loop_filter #(
   assign a_pll = a_ip[19] ? (22'd0 - {{2{a_qp[19]}}, a_qp}) : {{2{a_qp[19]}}, a_qp};
 
   // stage c: DLL, carrier term and FLL with the previous prompt from F1
-  logic [15:0] c_dd;
   logic [31:0] c_acc_c;
   logic [15:0] c_cross;
   logic        c_dot_neg;
 
-  assign c_dd = sat16({1'b0, c_env_e} - {1'b0, c_env_l});
-  assign c_acc_c = dump_fc[c_lane] + scale(c_dp, kc1);
+  assign c_acc_c = dump_fc[c_lane] + c_dp_term;
 
   lf_fll u_fll (
     .ip        (c_ip),
@@ -381,6 +382,7 @@ module loop_filter #(
   logic [31:0] e_fc;
   logic [31:0] e_fk;
 
+  assign d_dd = sat16(d_dd_wide);
   assign d_df = d_dot_neg ? (16'd0 - d_cross) : d_cross;
   assign d_df_term = (kf == 4'd0) ? {30'd0, d_dot_neg, !d_dot_neg} : (({31'd0, d_dot_neg} << kf) | 32'd1);
   assign e_fc = sum4(e_fc_terms[0], e_fc_terms[1], e_fc_terms[2], e_fc_terms[3]);
@@ -408,6 +410,7 @@ module loop_filter #(
       c_env_e <= '0;
       c_env_l <= '0;
       c_dp <= '0;
+      c_dp_term <= '0;
       c_lock <= 1'b0;
       c_ip <= '0;
       c_qp <= '0;
@@ -415,7 +418,7 @@ module loop_filter #(
       d_lane <= '0;
       d_slot <= '0;
       d_acc_c <= '0;
-      d_dd <= '0;
+      d_dd_wide <= '0;
       d_cross <= '0;
       d_dot_neg <= 1'b0;
       e_valid <= 1'b0;
@@ -428,6 +431,7 @@ module loop_filter #(
         e_fk_terms[t] <= '0;
       end
       e_df <= '0;
+      e_dd <= '0;
     end else begin
       a_valid <= grant_f1;
       a_lane <= dump_pick;
@@ -451,6 +455,7 @@ module loop_filter #(
       c_env_e <= envelope(b_abs_ie, b_abs_qe);
       c_env_l <= envelope(b_abs_il, b_abs_ql);
       c_dp <= b_dp;
+      c_dp_term <= scale(b_dp, kc1);
       c_lock <= b_lock;
       c_ip <= b_ip;
       c_qp <= b_qp;
@@ -459,7 +464,8 @@ module loop_filter #(
       d_lane <= c_lane;
       d_slot <= c_slot;
       d_acc_c <= c_acc_c;
-      d_dd <= c_dd;
+      // the DLL difference is saturated in stage d, where it has time
+      d_dd_wide <= {1'b0, c_env_e} - {1'b0, c_env_l};
       d_cross <= c_cross;
       d_dot_neg <= c_dot_neg;
 
@@ -474,6 +480,7 @@ module loop_filter #(
       e_fk_terms[1] <= scale(d_dd, kk1);
       e_fk_terms[2] <= ~scale(fr_dout[15:0], kk0);
       e_df <= d_df;
+      e_dd <= d_dd;
     end
   end
 
@@ -527,11 +534,9 @@ module loop_filter #(
     always_ff @(posedge clk_state or negedge rst_n) begin
       if (!rst_n) begin
         dp <= '0;
-        dd <= '0;
         epoch <= '0;
       end else begin
         dp <= c_dp;
-        dd <= c_dd;
         epoch <= fr_dout[15:0] + 16'd1;
       end
     end
@@ -539,9 +544,11 @@ module loop_filter #(
     always_ff @(posedge clk_result or negedge rst_n) begin
       if (!rst_n) begin
         df <= '0;
+        dd <= '0;
         fc <= '0;
       end else begin
         df <= e_df;
+        dd <= e_dd;
         fc <= e_fc;
       end
     end
