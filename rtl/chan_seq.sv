@@ -106,6 +106,12 @@ module chan_seq #(
     end else begin
       block_done <= 1'b0;
       behind_q <= behind;
+
+      // counted a cycle after the block ends, from a register, because the
+      // count is read at the far side of the chip
+      if (block_done) begin
+        block_count <= block_count + 32'd1;
+      end
       overrun <= behind && !behind_q;
       cycle_count <= cycle_count + 11'd1;
       step <= step + 7'd1;
@@ -156,7 +162,6 @@ module chan_seq #(
           phase <= IDLE;
           round <= '0;
           rd_block <= rd_block + 3'd1;
-          block_count <= block_count + 32'd1;
           block_done <= 1'b1;
           if ({5'd0, cycle_count} > block_cycles) begin
             block_cycles <= {5'd0, cycle_count};

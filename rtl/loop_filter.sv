@@ -69,25 +69,16 @@ module loop_filter #(
     scale = {{16{value[15]}}, value} << shift;
   endfunction
 
-  // sum of four terms through two carry-save stages and a carry-select adder,
-  // so that the filters fit the cycle after the F0 read
-  function automatic logic [31:0] sum4(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
-                                       input logic [31:0] d);
+  // sum of three terms and a carry in, through one carry-save stage
+  function automatic logic [31:0] sum3(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                       input logic carry_in);
     logic [31:0] sum_1;
     logic [31:0] carry_1;
-    logic [31:0] sum_2;
-    logic [31:0] carry_2;
-    logic [16:0] low;
-    logic [15:0] high_0;
-    logic [15:0] high_1;
+    logic [32:0] total;
     sum_1 = a ^ b ^ c;
     carry_1 = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
-    sum_2 = sum_1 ^ carry_1 ^ d;
-    carry_2 = {(sum_1[30:0] & carry_1[30:0]) | (sum_1[30:0] & d[30:0]) | (carry_1[30:0] & d[30:0]), 1'b0};
-    low = {1'b0, sum_2[15:0]} + {1'b0, carry_2[15:0]};
-    high_0 = sum_2[31:16] + carry_2[31:16];
-    high_1 = sum_2[31:16] + carry_2[31:16] + 16'd1;
-    sum4 = {low[16] ? high_1 : high_0, low[15:0]};
+    total = {sum_1, carry_in} + {carry_1, carry_in};
+    sum3 = total[32:1];
   endfunction
 
   logic [3:0] kc1;
@@ -157,7 +148,7 @@ module loop_filter #(
   logic             e_valid;
   logic [1:0]       e_lane;
   logic [1:0]       e_slot;
-  logic [31:0]      e_fc_terms [4];
+  logic [31:0]      e_fc_terms [3];
   logic [31:0]      e_fk_terms [3];
   logic [15:0]      e_df;
 
@@ -385,8 +376,8 @@ module loop_filter #(
   assign d_dd = sat16(d_dd_wide);
   assign d_df = d_dot_neg ? (16'd0 - d_cross) : d_cross;
   assign d_df_term = (kf == 4'd0) ? {30'd0, d_dot_neg, !d_dot_neg} : (({31'd0, d_dot_neg} << kf) | 32'd1);
-  assign e_fc = sum4(e_fc_terms[0], e_fc_terms[1], e_fc_terms[2], e_fc_terms[3]);
-  assign e_fk = sum4(e_fk_terms[0], e_fk_terms[1], e_fk_terms[2], 32'd1);
+  assign e_fc = sum3(e_fc_terms[0], e_fc_terms[1], e_fc_terms[2], 1'b0);
+  assign e_fk = sum3(e_fk_terms[0], e_fk_terms[1], e_fk_terms[2], 1'b1);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -424,7 +415,7 @@ module loop_filter #(
       e_valid <= 1'b0;
       e_lane <= '0;
       e_slot <= '0;
-      for (int t = 0; t < 4; t++) begin
+      for (int t = 0; t < 3; t++) begin
         e_fc_terms[t] <= '0;
       end
       for (int t = 0; t < 3; t++) begin
@@ -472,10 +463,11 @@ module loop_filter #(
       e_valid <= d_valid;
       e_lane <= d_lane;
       e_slot <= d_slot;
-      e_fc_terms[0] <= d_acc_c;
+      // the FLL term and its carries join the carrier sum here, so that the
+      // last stage adds three terms
+      e_fc_terms[0] <= d_acc_c + d_df_term;
       e_fc_terms[1] <= scale(d_cross ^ {16{d_dot_neg}}, kf);
       e_fc_terms[2] <= ~scale(fr_dout[31:16], kc0);
-      e_fc_terms[3] <= d_df_term;
       e_fk_terms[0] <= dump_fk[d_lane];
       e_fk_terms[1] <= scale(d_dd, kk1);
       e_fk_terms[2] <= ~scale(fr_dout[15:0], kk0);
