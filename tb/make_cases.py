@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # python3 tb/make_cases.py writes the chip-level cases under tests/cases/
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -238,10 +239,6 @@ def write_hex(path, words, digits):
     path.write_text("".join(f"{w:0{digits}x}\n" for w in words))
 
 
-def noise_words(rng, blocks):
-    return synthesize(rng, blocks * BLOCK_SAMPLES, [])
-
-
 # tracking: a GPS L1 C/A or L5 I5 satellite with Doppler on every channel
 
 def tracking_case():
@@ -412,7 +409,11 @@ def host_case():
     return case
 
 
-# gps l5 code through the xa cut-short at chip 8,190
+# gps l5 code through the xa cut-short at chip 8,190 on l5, and on l1 a short
+# code whose lfsr 1 reloads a few chips after the wrap
+
+EARLY_RELOAD_REGS = replace(SHORT_REGS, reload1=6)
+
 
 def l5code_case():
     rng = np.random.default_rng(15)
@@ -439,17 +440,44 @@ def l5code_case():
                         int(rng.integers(-2**22, 2**22)), int(rng.integers(0, 2**32)), 0.3,
                         boc)
         satellites.append(satellite)
-    words = [noise_words(rng, blocks),
-             synthesize(rng, blocks * BLOCK_SAMPLES, satellites)]
     for chan, satellite in enumerate(satellites):
         runs.append(tracked_run(1, chan * CHANNELS // len(setups), 0, stop, satellite, 0,
                                 0x2000 * chan))
-    case = Case("l5code", [SHORT_REGS, L5_REGS], [0, pack_gains(0, 0, 0, 0, 0)], words, runs,
+
+    # l1: rates of 1.04 to 1.96 chips a cycle mix one- and two-chip advances
+    # through the wrap and the reload just after it, on both lanes
+    early = (
+        # channel, chip index, code rate
+        (1, 240, 0.26),
+        (3, 250, 0.375),
+        (4, 200, 0.45),
+        (6, 120, 0.30),
+        (8, 251, 0.30),
+        (10, 230, 0.49),
+        (13, 252, 0.26),
+        (15, 180, 0.375),
+    )
+    short = []
+    for chan, n, rate in early:
+        short.append((chan, Satellite(EARLY_RELOAD_REGS, int(rng.integers(1, 2**14)), n,
+                                      int(rng.integers(0, 2**32)), round(rate * 2**32),
+                                      int(rng.integers(-2**22, 2**22)),
+                                      int(rng.integers(0, 2**32)), 0.3)))
+    for chan, satellite in short:
+        runs.append(tracked_run(0, chan, 0, stop, satellite, 0, 0x4000 + 0x100 * chan))
+
+    words = [synthesize(rng, blocks * BLOCK_SAMPLES, [s for _, s in short]),
+             synthesize(rng, blocks * BLOCK_SAMPLES, satellites)]
+    gains = pack_gains(0, 0, 0, 0, 0)
+    case = Case("l5code", [EARLY_RELOAD_REGS, L5_REGS], [gains, gains], words, runs,
                 events=[blocks - 1, stop])
     case.simulate()
-    passed = sum(1 for run in case.runs if run.records)
+    passed = sum(1 for run in case.runs if run.band == 1 and run.records)
     if passed < 8:
         raise RuntimeError("l5code: too few channels close an epoch")
+    for run in case.runs:
+        if run.band == 0 and len(run.records) < stop // 2:
+            raise RuntimeError(f"l5code: l1 channel {run.chan} closes {len(run.records)} epochs")
     return case
 
 

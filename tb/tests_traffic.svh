@@ -294,6 +294,21 @@
     reg_expect(band_reg(0, CODE_T1 + 1), 0, "registers after a reset in a frame");
     reg_expect(REG_ID, CHIP_ID, "frame after a reset in a frame");
 
+    // chip reset in a write frame whose rest, taken as a frame from any of
+    // the 20 bits after the reset, writes all ones from CTRL to PPS_WIDTH
+    spi_data[0] = 32'h0;
+    spi_data[1] = 32'h00FF_FFFF;
+    for (int i = 2; i < 7; i++)
+      spi_data[i] = 32'hFFFF_FFFF;
+    spi_reset_bit = 20;
+    spi_frame(1'b0, band_reg(0, GAINS), 7);
+    spi_frame(1'b1, REG_ID, 6);
+    check_equal(64'(spi_data[1]), 0, "rest of a frame cut by a chip reset: CTRL");
+    check_equal(64'(spi_data[3]), 0, "rest of a frame cut by a chip reset: IRQ_EN");
+    check_equal(64'(spi_data[4]), 64'h0270_FFFF, "rest of a frame cut by a chip reset: PPS_PERIOD");
+    check_equal(64'(spi_data[5]), 64'h0000_1000, "rest of a frame cut by a chip reset: PPS_WIDTH");
+    check(host_pps === 1'b0, "host_pps high after the rest of a frame cut by a chip reset");
+
     // chip reset in a read frame
     spi_reset_bit = 24 + 40;
     spi_frame(1'b1, REG_ID, 4);
@@ -503,7 +518,8 @@
     note($sformatf("%0d snapshots checked, %0d aimed at closes", snapshots_checked, aimed_reads));
   endtask
 
-  // the GPS L5 code through the XA cut-short at chip 8,190
+  // the GPS L5 code through the XA cut-short at chip 8,190, and an L1 code
+  // whose LFSR 1 reloads a few chips after the wrap
   task automatic test_l5code();
     int last;
     int stop;
@@ -513,14 +529,20 @@
     stop = case_event(1);
     wait_block(1, 0, 0.02);
     write_enable(1, enables_at(1, 0));
-    traffic_until(2'b10, 1, stop, 0.05);
+    write_enable(0, enables_at(0, 0));
+    traffic_until(2'b11, 1, stop, 0.05);
     apply_enables(1, stop);
+    apply_enables(0, stop);
     wait_block(1, stop + 1, 0.3);
-    reg_expect(band_reg(1, EN_EFF), 0, "l5code: EN_EFF after the stop");
+    for (int band = 0; band < 2; band++)
+      reg_expect(band_reg(band, EN_EFF), 0, $sformatf("l5code: band %0d EN_EFF after the stop",
+                                                      band));
     for (int run = 0; run < case_runs; run++) begin
       check_final_context(run, "l5code");
       check_final_record(run, "l5code");
     end
-    check_band_flags(1, '0, "l5code");
+    for (int band = 0; band < 2; band++)
+      check_band_flags(band, '0, "l5code");
     check_status(OVERRUN_L1 | OVERRUN_L5 | REFUSED, 0, "l5code");
+    note($sformatf("%0d snapshots checked, %0d aimed at closes", snapshots_checked, aimed_reads));
   endtask
