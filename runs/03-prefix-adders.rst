@@ -1,0 +1,55 @@
+==================================
+Prefix adders and the last stages
+==================================
+
+The paths left at beb9b30 were all adders, and the path reports showed them as
+ripple carries, chains of about 30 NAND gates that ABC had kept from Yosys's
+default lowering::
+
+  -0.562  u_band_l1.u_loop.c_lane[0] -> u_band_l1.u_loop.d_acc_c[31]
+
+Synthesis now lowers adders to Han-Carlson prefix trees (``-extra-map``). The
+cell area grew from 730,447 to 777,222 um2, so the outline was derived again:
+394 rows and a die of 2,210 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Worst path
+   * - beb9b30 RTL, 6c8db2f flow
+     - prefix adders
+     - -0.410
+     - -38.6
+     - loop filter carrier accumulate
+   * - 6c8db2f
+     - DP shift a stage earlier, DLL saturation a stage later
+     - -0.501
+     - -20.0
+     - block counter enable
+   * - 0d1a402
+     - block count from a register, three-term filter sums
+     - -0.891
+     - -26.5
+     - L1 code generator, lane 0 to lane 1
+
+Each change removed the paths it aimed at, and the total negative slack fell
+from -38.6 to -20.0 ns, but the worst path moves between runs by several
+hundred picoseconds with the placement. At 0d1a402 it runs from the code rate
+through the code-phase adder whose carry selects the generator step, in the
+one-cycle loop of the lane::
+
+  -0.553  u_band_l5.g_lane[1].u_lane.fk[1] -> u_band_l5.g_lane[1].u_lane.s1[10]
+  -0.891  u_band_l1.g_lane[0].u_lane.code_len[1] -> u_band_l1.g_lane[1].u_lane.window[4]
+
+The first is again a ripple carry of about 28 NAND3 gates, although the adder
+was lowered as a prefix tree, so ABC's area recovery rebuilt it. The second
+starts at the band's registered copy of the code length, placed by lane 0 and
+read by lane 1.
+
+Not met: the placed target of -0.38 ns (5% of the period). Next: an ABC delay
+target, so that area recovery keeps the prefix trees on the critical paths,
+and a copy of the static code settings in each lane.

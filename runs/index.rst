@@ -1,0 +1,96 @@
+====
+Runs
+====
+
+Each row is one run of the flow, with the commit of the RTL and scripts that
+made it. Setup is at the slow corner in func mode and hold at the fast corner,
+both with placement parasitics and ideal clocks, 5% OCV and the specification's
+uncertainty. Global routing, the clock trees and DRC have not been run yet, so
+those columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - Lane count (:doc:`01-first-synthesis`)
+     - 7f5c4dc
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 61,297 at 3 lanes, 48,524 at 2
+     -
+   * - Lanes in one cycle (:doc:`02-placement-lanes`)
+     - defb51f
+     - detailed placement
+     - -1.759
+     - -302.0
+     - -0.288
+     -
+     -
+     - 58,154
+     - 63.0%
+   * - Settings wires (:doc:`02-placement-lanes`)
+     - 97325d7
+     - detailed placement
+     - -1.218
+     - -107.3
+     - -0.289
+     -
+     -
+     - not kept
+     - not kept
+   * - Ripple adders (:doc:`02-placement-lanes`)
+     - beb9b30
+     - detailed placement
+     - -0.562
+     - -62.7
+     - -0.288
+     -
+     -
+     - 55,060
+     - 64.3%
+   * - Prefix adders (:doc:`03-prefix-adders`)
+     - beb9b30 RTL, 6c8db2f flow
+     - detailed placement
+     - -0.410
+     - -38.6
+     - -0.286
+     -
+     -
+     - not kept
+     - not kept
+   * - Loop filter stage c (:doc:`03-prefix-adders`)
+     - 6c8db2f
+     - detailed placement
+     - -0.501
+     - -20.0
+     - -0.283
+     -
+     -
+     - not kept
+     - not kept
+   * - Three-term sums (:doc:`03-prefix-adders`)
+     - 0d1a402
+     - detailed placement
+     - -0.891
+     - -26.5
+     - -0.281
+     -
+     -
+     - 55,491
+     - 62.0%
+
+The cell counts of placed runs include the scan flops, the repair buffers and
+the pads. Utilization counts placed cells and macros over the core.
