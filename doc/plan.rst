@@ -568,9 +568,11 @@ The filter RAM has one port, granted in this order when it is free:
 4. Host reads and writes of single words.
 
 A burst that has started is never broken. The worst case for the rate return
-is three dumps in one cycle (at ``LANES = 3``; two at ``LANES = 2``) while a
-record write has just started: 7 cycles of that burst, 6 cycles of reads, 2 cycles until the last read data is
-registered and 1 cycle to compute, 16 cycles from the dump to the last rate.
+at ``LANES = 2`` is both lanes dumping in one cycle just after a record write
+has started: 7 more cycles of that burst, 3 cycles of reads until the second
+lane's last F0/F1 read, and 6 pipeline cycles from that read to the rate
+(two stages for the read data, then the discriminators, the filter terms and
+the filter sums), 16 cycles from the dump to the last rate.
 
 A snapshot never interleaves with the record write of the same channel, so
 every record read by the host is from one epoch. ``VALID`` of a channel is set
