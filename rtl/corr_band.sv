@@ -61,35 +61,15 @@ module corr_band #(
   logic [15:0] word;
   logic        stopped;
 
-  // static settings, registered beside the lanes so that the register
-  // file's long wires stay out of the code generator and filter paths
-  logic [13:0] set_t1;
-  logic [13:0] set_o1;
-  logic [13:0] set_seed1;
-  logic [13:0] set_t2;
-  logic [13:0] set_o2;
-  logic [13:0] set_len;
-  logic [13:0] set_reload1;
+  // the gain settings, registered beside the loop filter so that the
+  // register file's long wires stay out of its filter paths; the lanes keep
+  // their own copies of the code settings
   logic [19:0] set_gains;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      set_t1 <= '0;
-      set_o1 <= '0;
-      set_seed1 <= '0;
-      set_t2 <= '0;
-      set_o2 <= '0;
-      set_len <= 14'h3ff;
-      set_reload1 <= '0;
       set_gains <= '0;
     end else begin
-      set_t1 <= code_t1;
-      set_o1 <= code_o1;
-      set_seed1 <= code_seed1;
-      set_t2 <= code_t2;
-      set_o2 <= code_o2;
-      set_len <= code_len;
-      set_reload1 <= code_reload1;
       set_gains <= gains;
     end
   end
@@ -246,13 +226,13 @@ module corr_band #(
       .rst_n        (trk_rst_n),
       .test_se      (test_se),
       .lane_active  (lane_active[i]),
-      .code_t1      (set_t1),
-      .code_o1      (set_o1),
-      .code_seed1   (set_seed1),
-      .code_t2      (set_t2),
-      .code_o2      (set_o2),
-      .code_len     (set_len),
-      .code_reload1 (set_reload1),
+      .code_t1      (code_t1),
+      .code_o1      (code_o1),
+      .code_seed1   (code_seed1),
+      .code_t2      (code_t2),
+      .code_o2      (code_o2),
+      .code_len     (code_len),
+      .code_reload1 (code_reload1),
       .run_next     (run_next),
       .word_next    (word_next),
       .ctx_load     (ctx_load[i]),

@@ -179,14 +179,44 @@ module corr_lane (
   logic        last_1;
   logic        last_2;
 
+  // the lane's own copy of the static code settings, so that the code loop
+  // reads them from beside it; they change only while no channel runs
+  logic [13:0] local_t1;
+  logic [13:0] local_o1;
+  logic [13:0] local_seed1;
+  logic [13:0] local_t2;
+  logic [13:0] local_o2;
+  logic [13:0] local_len;
+  logic [13:0] local_reload1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_t1 <= '0;
+      local_o1 <= '0;
+      local_seed1 <= '0;
+      local_t2 <= '0;
+      local_o2 <= '0;
+      local_len <= 14'h3ff;
+      local_reload1 <= '0;
+    end else begin
+      local_t1 <= code_t1;
+      local_o1 <= code_o1;
+      local_seed1 <= code_seed1;
+      local_t2 <= code_t2;
+      local_o2 <= code_o2;
+      local_len <= code_len;
+      local_reload1 <= code_reload1;
+    end
+  end
+
   code_gen u_code_gen (
-    .code_t1      (code_t1),
-    .code_o1      (code_o1),
-    .code_seed1   (code_seed1),
-    .code_t2      (code_t2),
-    .code_o2      (code_o2),
-    .code_len     (code_len),
-    .code_reload1 (code_reload1),
+    .code_t1      (local_t1),
+    .code_o1      (local_o1),
+    .code_seed1   (local_seed1),
+    .code_t2      (local_t2),
+    .code_o2      (local_o2),
+    .code_len     (local_len),
+    .code_reload1 (local_reload1),
     .s1           (s1),
     .s2           (s2),
     .seed2        (seed2),

@@ -50,6 +50,41 @@ was lowered as a prefix tree, so ABC's area recovery rebuilt it. The second
 starts at the band's registered copy of the code length, placed by lane 0 and
 read by lane 1.
 
-Not met: the placed target of -0.38 ns (5% of the period). Next: an ABC delay
-target, so that area recovery keeps the prefix trees on the critical paths,
-and a copy of the static code settings in each lane.
+Each lane now keeps its own registered copy of the code settings, since the
+band's single copy sat by lane 0 (next commit). That removed the path between
+the lanes, and WNS came to -0.734 ns (TNS -44.1 ns), with the worst path again
+the code-phase adder of one lane, from ``fk[0]`` through about 30 NAND3 gates
+to the generator select::
+
+  -0.734  u_band_l1.g_lane[0].u_lane.fk[0] -> u_band_l1.g_lane[0].u_lane.window[2]
+
+ABC's own timing report shows why its area recovery keeps such chains: under
+the library's 100k wire-load model it sees a critical path of 170,145 ps,
+through unbuffered high-fanout nets, so every shorter path is relaxed towards
+it. A delay target in the ABC script (4,500 ps on ``map``, ``upsize`` and
+``dnsize``) gave the same netlist, since that target cannot be met either.
+
+Not met: the placed target of -0.38 ns (5% of the period). Next: have ABC map
+without the wire-load model, or with the high-fanout nets buffered first, so
+that its critical path is a real one, and then, if the lane's code loop is
+still short, compute the chip advance from the registered phase a cycle ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Cells
+   * - 0d1a402
+     - one copy of the code settings per band
+     - -0.891
+     - -26.5
+     - 55,491
+   * - next
+     - one copy per lane
+     - -0.734
+     - -44.1
+     - 55,290
+
