@@ -51,7 +51,7 @@ starts at the band's registered copy of the code length, placed by lane 0 and
 read by lane 1.
 
 Each lane now keeps its own registered copy of the code settings, since the
-band's single copy sat by lane 0 (next commit). That removed the path between
+band's single copy sat by lane 0 (f41968f). That removed the path between
 the lanes, and WNS came to -0.734 ns (TNS -44.1 ns), with the worst path again
 the code-phase adder of one lane, from ``fk[0]`` through about 30 NAND3 gates
 to the generator select::
@@ -82,7 +82,7 @@ still short, compute the chip advance from the registered phase a cycle ahead.
      - -0.891
      - -26.5
      - 55,491
-   * - next
+   * - f41968f
      - one copy per lane
      - -0.734
      - -44.1

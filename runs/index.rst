@@ -91,6 +91,16 @@ those columns are empty.
      -
      - 55,491
      - 62.0%
+   * - Settings in each lane (:doc:`03-prefix-adders`)
+     - f41968f
+     - detailed placement
+     - -0.734
+     - -44.1
+     - -0.286
+     -
+     -
+     - 55,290
+     - 62.0%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

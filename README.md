@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Placed chip](runs/placed.png)
 
-The picture is the placed chip of commit 0d1a402: the L1 band in the south
+The picture is the placed chip of commit f41968f: the L1 band in the south
 half and the L5 band in the north half, each with its sample buffer and filter
 RAM at the outer edge and its two context macros on either side of its lanes.
 
@@ -26,16 +26,16 @@ have not been made yet. The RTL is not frozen.
 | Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | bench `test=virus`, ab04165 |
 | Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 18 s | `signoff --only lock,design,bench`, ab04165 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (one set aside), 20 of 20 | `signoff --only mutants`, ab04165 |
-| Setup, slow corner, func | WNS 0 after sign-off; within 5% of the period at placement | -0.891 ns (TNS -26.5 ns), placement parasitics, ideal clocks | [runs](runs/index.rst), 0d1a402 |
-| Hold, fast corner | 0 | -0.281 ns with ideal clocks, SRAM clock advance not built yet | 0d1a402 |
-| Cells | 32,000 planned, at most 96,000 synthesized | 47,909 synthesized, 55,491 placed | 0d1a402 |
-| Core utilization | 54% at the start | 54% synthesized, 62.0% placed | 0d1a402 |
-| Die | square, outline fixed at RTL freeze | 2,210 um | 0d1a402 |
-| Scan | four chains balanced within one flop | 2,114, 2,113, 2,113 and 2,113 flops | 0d1a402 |
+| Setup, slow corner, func | WNS 0 after sign-off; within 5% of the period at placement | -0.734 ns (TNS -44.1 ns), placement parasitics, ideal clocks; best -0.410 ns (beb9b30 RTL, 6c8db2f flow) | [runs](runs/index.rst), f41968f |
+| Hold, fast corner | 0 | -0.286 ns with ideal clocks, worst at the SRAM inputs, whose clock advance is not built yet | f41968f |
+| Cells | 32,000 planned, at most 96,000 synthesized | 47,822 synthesized, 55,290 placed | f41968f |
+| Core utilization | 54% at the start | 54% synthesized, 62.0% placed | f41968f |
+| Die | square, outline fixed at RTL freeze | 2,210 um | f41968f |
+| Scan | four chains balanced within one flop | 2,114, 2,113, 2,113 and 2,113 flops | f41968f |
 | Static IR drop at virus power | 1.6% (19.2 mV) | not run | |
 | Virus against tracking power | at least 1.3 | not measured | |
-| Memory BIST | passes on every macro in the final netlist | passes on the RTL (bench `test=bist`); netlist not simulated | 0d1a402 |
-| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early sign-off of the placed database: SIGNOFF PARTIAL, with lock, sdc, constrained and exceptions passing | 0d1a402 |
+| Memory BIST | passes on every macro in the final netlist | passes on the RTL (bench `test=bist`); netlist not simulated | ab04165 |
+| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early sign-off of the placed database: SIGNOFF PARTIAL, with lock, sdc, constrained and exceptions passing | CI at 57db681 |
 
 Open items are listed in `signoff/pending`. The lane count was set to 2 at the
 first synthesis, which counted 61,297 cells at three lanes and 48,524 at two
