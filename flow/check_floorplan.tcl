@@ -58,8 +58,14 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
     "$name inside the core"
+  check {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0 && [$inst isFixed]} "$name fixed on the 5 nm grid"
+  foreach other $macro_boxes {
+    lassign $other other_name
+    set other_box [[$block findInst [lindex $other 5]] getBBox]
+    check {![overlaps $box [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} "$name clear of $other_name"
+  }
   set halo [expr {round($macro_halo * 1000) - 1}]
-  lappend macro_boxes [list $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend macro_boxes [list $name [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [$inst getName]]
 }
 check {[llength $macro_boxes] == 8} "[llength $macro_boxes] macros"
 set rows_in_halo 0
@@ -192,6 +198,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 check {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} \
   "$scan_chains chains of $lengths flops"
 check {$stitched == [llength $flops]} "$stitched of [llength $flops] scan flops on a chain"
+
+# supplies: every power and ground pin of every instance on a net
+set unconnected 0
+set first_unconnected ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$first_unconnected eq ""} {
+        set first_unconnected "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+check {$unconnected == 0} "$unconnected supply pins unconnected $first_unconnected"
 
 # signal routing layers
 set layers [[ord::get_db] getTech]

@@ -13,6 +13,9 @@ set_case_analysis 0 [get_ports {test_mode test_se test_bist}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# the repair buffers join the supplies
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
