@@ -31,11 +31,11 @@ have not been made yet. The RTL is not frozen.
 | Cells | 32,000 planned, at most 96,000 synthesized | 47,822 synthesized, 55,290 placed | f41968f |
 | Core utilization | 54% at the start | 54% synthesized, 62.0% placed | f41968f |
 | Die | square, outline fixed at RTL freeze | 2,210 um | f41968f |
-| Scan | four chains balanced within one flop | 2,114, 2,113, 2,113 and 2,113 flops | f41968f |
+| Scan | four chains balanced within one flop | 2,114, 2,113, 2,113 and 2,113 flops, no lockup latches yet, no shift simulation yet | f41968f |
 | Static IR drop at virus power | 1.6% (19.2 mV) | not run | |
 | Virus against tracking power | at least 1.3 | not measured | |
 | Memory BIST | passes on every macro in the final netlist | passes on the RTL (bench `test=bist`); netlist not simulated | ab04165 |
-| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early sign-off of the placed database: SIGNOFF PARTIAL, with lock, sdc, constrained and exceptions passing | CI at 57db681 |
+| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early sign-off of the placed database: SIGNOFF PARTIAL, with lock, sdc, constrained and exceptions passing | CI at ed804f4 |
 
 Open items are listed in `signoff/pending`. The lane count was set to 2 at the
 first synthesis, which counted 61,297 cells at three lanes and 48,524 at two
