@@ -41,12 +41,25 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $liberty {*}$dont_use_args
 opt
 
+# ABC maps with a copy of the library without its area-based wire loads: at
+# this size they give every net the 100k load, ABC then sees a 170 ns path
+# through the high-fanout nets and relaxes the real ones into ripple chains
+set library_file [open $liberty]
+set library_text [chan read $library_file]
+close $library_file
+regsub {wire_load_selection \("[^"]*"\) \{[^\}]*\}} $library_text {} library_text
+regsub {default_wire_load_selection[^;]*;} $library_text {} library_text
+set abc_liberty $out/abc_slow.lib
+set library_file [open $abc_liberty w]
+puts -nonewline $library_file $library_text
+close $library_file
+
 # mapped for delay at the slow corner, with no buffering, which placement does
 set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell $abc_driver"
 puts $constr "set_load $abc_load_ff"
 close $constr
-abc -liberty $liberty -constr $out/abc.constr {*}$dont_use_args \
+abc -liberty $abc_liberty -constr $out/abc.constr {*}$dont_use_args \
   -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
 setundef -zero
