@@ -64,10 +64,17 @@ through unbuffered high-fanout nets, so every shorter path is relaxed towards
 it. A delay target in the ABC script (4,500 ps on ``map``, ``upsize`` and
 ``dnsize``) gave the same netlist, since that target cannot be met either.
 
-Not met: the placed target of -0.38 ns (5% of the period). Next: have ABC map
-without the wire-load model, or with the high-fanout nets buffered first, so
-that its critical path is a real one, and then, if the lane's code loop is
-still short, compute the chip advance from the registered phase a cycle ahead.
+ABC now maps with a run-time copy of the library without its wire-load
+selection (c47f75c). Its own critical path fell to 14,128 ps, and the placed run
+gave WNS -0.601 ns and TNS -41.0 ns, with the worst path still the lane's
+code-phase adder into the generator select::
+
+  -0.601  u_band_l1.g_lane[0].u_lane -> u_band_l1.g_lane[0].u_lane.window[4]
+
+Not met: the placed target of -0.38 ns (5% of the period). Next: buffer the
+high-fanout nets ahead of ABC, so that its critical path is a real one, and
+compute the chip advance from the registered phase a cycle ahead, which takes
+the 34-bit adder out of the one-cycle code loop.
 
 .. list-table::
    :header-rows: 1
@@ -87,4 +94,9 @@ still short, compute the chip advance from the registered phase a cycle ahead.
      - -0.734
      - -44.1
      - 55,290
+   * - c47f75c
+     - ABC without wire loads
+     - -0.601
+     - -41.0
+     - 55,181
 

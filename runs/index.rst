@@ -101,6 +101,16 @@ those columns are empty.
      -
      - 55,290
      - 62.0%
+   * - ABC without wire loads (:doc:`03-prefix-adders`)
+     - c47f75c
+     - detailed placement
+     - -0.601
+     - -41.0
+     - -0.285
+     -
+     -
+     - 55,181
+     - 61.9%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

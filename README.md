@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Placed chip](runs/placed.png)
 
-The picture is the placed chip of commit f41968f: the L1 band in the south
+The picture is the placed chip of commit c47f75c: the L1 band in the south
 half and the L5 band in the north half, each with its sample buffer and filter
 RAM at the outer edge and its two context macros on either side of its lanes.
 
@@ -26,10 +26,10 @@ have not been made yet. The RTL is not frozen.
 | Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | bench `test=virus`, ab04165 |
 | Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 18 s | `signoff --only lock,design,bench`, ab04165 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (one set aside), 20 of 20 | `signoff --only mutants`, ab04165 |
-| Setup, slow corner, func | WNS 0 after sign-off; within 5% of the period at placement | -0.734 ns (TNS -44.1 ns), placement parasitics, ideal clocks; best -0.410 ns (beb9b30 RTL, 6c8db2f flow) | [runs](runs/index.rst), f41968f |
-| Hold, fast corner | 0 | -0.286 ns with ideal clocks, worst at the SRAM inputs, whose clock advance is not built yet | f41968f |
-| Cells | 32,000 planned, at most 96,000 synthesized | 47,822 synthesized, 55,290 placed | f41968f |
-| Core utilization | 54% at the start | 54% synthesized, 62.0% placed | f41968f |
+| Setup, slow corner, func | WNS 0 after sign-off; within 5% of the period at placement | -0.601 ns (TNS -41.0 ns), placement parasitics, ideal clocks; best -0.410 ns (beb9b30 RTL, 6c8db2f flow) | [runs](runs/index.rst), c47f75c |
+| Hold, fast corner | 0 | -0.285 ns with ideal clocks, worst at the SRAM inputs, whose clock advance is not built yet | c47f75c |
+| Cells | 32,000 planned, at most 96,000 synthesized | 47,822 synthesized, 55,181 placed | c47f75c |
+| Core utilization | 54% at the start | 54% synthesized, 61.9% placed | c47f75c |
 | Die | square, outline fixed at RTL freeze | 2,210 um | f41968f |
 | Scan | four chains balanced within one flop | 2,114, 2,113, 2,113 and 2,113 flops, no lockup latches yet, no shift simulation yet | f41968f |
 | Static IR drop at virus power | 1.6% (19.2 mV) | not run | |
