@@ -10,12 +10,14 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 SETTINGS := flow/settings.tcl flow/open.tcl
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place flow report check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route flow report check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
 pdn: $(B)/2_2_pdn.odb
 place: $(B)/3_place.odb
+cts: $(B)/4_cts.odb
+route: $(B)/5_route.odb
 report: $(B)/reports/summary.txt $(B)/reports/placed.png
 flow: place report
 
@@ -63,6 +65,26 @@ $(B)/placed.key: $(B)/3_2_scan.odb flow/detail.tcl $(SETTINGS) $(SDC) FORCE
 $(B)/3_place.odb: $(B)/placed.key
 	$(call run,$(OPENROAD) flow/detail.tcl,detail)
 
+$(B)/cts.key: $(B)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(SETTINGS) $(SDC) FORCE
+	$(key)
+$(B)/4_1_cts.odb: $(B)/cts.key
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+
+$(B)/repair.key: $(B)/4_1_cts.odb flow/repair.tcl $(SETTINGS) $(SDC) FORCE
+	$(key)
+$(B)/4_cts.odb: $(B)/repair.key
+	$(call run,$(OPENROAD) flow/repair.tcl,repair)
+
+$(B)/grt.key: $(B)/4_cts.odb flow/route.tcl $(SETTINGS) $(SDC) FORCE
+	$(key)
+$(B)/5_1_grt.odb: $(B)/grt.key
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+$(B)/drt.key: $(B)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS) FORCE
+	$(key)
+$(B)/5_route.odb: $(B)/drt.key
+	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
+
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/reports/summary.txt: $(B)/report.key
@@ -72,3 +94,45 @@ $(B)/reports/placed.png: $(B)/report.key
 
 check-floorplan: $(B)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
+
+# power of the bench workloads and static IR drop
+POWER_ODB ?= $(B)/3_place.odb
+POWER_WINDOW ?= +window_from=8 +window_blocks=4
+P := $(B)/power
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+POWER_SIM := tb/power/power_top.sv tb/ibague_corr_tb.sv $(RTL_FILES) $(sort $(wildcard tb/sram/*.v)) \
+  tb/power/pad_cells.v $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+
+.PHONY: power ir
+
+power: $(P)/summary.txt
+ir: $(P)/ir_summary.txt
+
+$(P)/sim.key: $(POWER_SIM) $(wildcard tb/*.svh) FORCE
+	$(key)
+$(P)/obj/power_top: $(P)/sim.key
+	$(call run,verilator --binary --timing --trace-saif -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module power_top -Itb --Mdir $(P)/obj -o power_top \
+	  $(POWER_SIM),power_sim)
+
+$(P)/activity.key: $(P)/obj/power_top flow/power_ir.py $(wildcard tests/cases/virus/* tests/cases/tracking/*) FORCE
+	$(key)
+$(P)/%.activity: $(P)/activity.key
+	$(P)/obj/power_top +test=$* +period_ns=7.518 $(POWER_WINDOW) +activity=$(P)/$*.saif \
+	  > $(P)/$*.sim.log 2>&1 || { tail -n 30 $(P)/$*.sim.log; exit 1; }
+	python3 flow/power_ir.py activity --saif $(P)/$*.saif --log $(P)/$*.sim.log --out $@
+
+$(P)/power.key: $(POWER_ODB) $(P)/virus.activity $(P)/tracking.activity flow/power.tcl $(SETTINGS) \
+  constraints/func.sdc FORCE
+	$(key)
+$(P)/summary.txt: $(P)/power.key
+	$(call run,POWER_ODB=$(POWER_ODB) POWER_RUN=virus $(OPENROAD) flow/power.tcl,power_virus)
+	$(call run,POWER_ODB=$(POWER_ODB) POWER_RUN=tracking $(OPENROAD) flow/power.tcl,power_tracking)
+	python3 flow/power_ir.py summary --folder $(P) --out $@
+
+$(P)/ir.key: $(POWER_ODB) $(P)/summary.txt flow/ir.tcl flow/settings.tcl flow/power_ir.py FORCE
+	$(key)
+$(P)/ir_summary.txt: $(P)/ir.key
+	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=virus IR_SCALE=1.25 $(OPENROAD) flow/ir.tcl,ir_virus)
+	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=tracking IR_SCALE=1.0 $(OPENROAD) flow/ir.tcl,ir_tracking)
+	python3 flow/power_ir.py ir --results $(P)/virus_x1.25.ir.txt $(P)/tracking.ir.txt --maps $(P) --out $@

@@ -42,6 +42,10 @@ set test_outputs [get_ports {test_done test_fail}]
 set_load 5.0 $test_outputs
 set_output_delay -clock core_clk -max 0.0 $test_outputs
 set_output_delay -clock core_clk -min 0.0 $test_outputs
+# test_done and test_fail change only in the cycle in which the test ends and then hold until reset
+# (assertion a_status_static in mbist_ctrl), so their pad paths have four cycles
+set_multicycle_path -setup 4 -to $test_outputs
+set_multicycle_path -hold 3 -to $test_outputs
 set scan_inputs [get_ports {test_si[*]}]
 set_input_delay -clock core_clk -max 2.0 $scan_inputs
 set_input_delay -clock core_clk -min 0.0 $scan_inputs

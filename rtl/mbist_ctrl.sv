@@ -40,6 +40,11 @@ module mbist_ctrl (
     end
   end
 
+  // The pad paths of test_done and test_fail are timed over four cycles, which holds because
+  // both change only in the cycle in which test_done rises.
+  a_status_static: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    test_done |=> test_done && $stable(test_fail));
+
   assign bist_event = all_done & ~test_done;
   assign bist_status = {test_done, bist_fail};
 

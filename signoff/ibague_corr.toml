@@ -1,4 +1,4 @@
-include = "signoff/ibague_corr.limits.toml"
+include = ["signoff/ibague_corr.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
 

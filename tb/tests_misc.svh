@@ -1,3 +1,117 @@
+  // test mode, in which spi_sclk and fe_clk come from core_clk and one frame
+  // runs from the release of the chip reset, whatever spi_cs_n does
+  longint test_frame_edge = 0;
+
+  task automatic test_mode_frame(input bit read, input bit [14:0] address, input int words);
+    bit [15:0] header;
+    int total;
+    int data_bit;
+    header = {read, address};
+    total = 16 + (read ? 8 : 0) + 32 * words;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    test_mode = 1'b1;
+    spi_mosi = header[15];
+
+    // released 1 ns after a falling edge, so that the next rising edge takes
+    // the first header bit
+    chip_reset(14.0 * core_period + 1.0);
+    test_frame_edge = core_edges;
+    for (int i = 0; i < total; i++) begin
+      @(posedge core_clk);
+      #(0.5);
+      if (read && i >= 24) begin
+        data_bit = i - 24;
+        spi_data[data_bit / 32][31 - data_bit % 32] = spi_miso;
+      end else if (spi_miso !== 1'b0) begin
+        fail($sformatf("test mode: spi_miso is %b at bit %0d of a %s frame", spi_miso, i,
+                       read ? "read" : "write"));
+      end
+      @(negedge core_clk);
+      if (i + 1 < 16) begin
+        spi_mosi = header[14 - i];
+      end else if (read || i + 1 == total) begin
+        spi_mosi = 1'b0;
+      end else begin
+        data_bit = i + 1 - 16;
+        spi_mosi = spi_data[data_bit / 32][31 - data_bit % 32];
+      end
+    end
+  endtask
+
+  task automatic test_mode_checks(input int run);
+    bit [31:0] expected;
+    longint pps_rise;
+    longint pps_fall;
+    longint irq_rise;
+    int band;
+    int chan;
+    band = run_band(run);
+    chan = run_chan(run);
+
+    // context read
+    // spi_cs_n is held low only for the idle-output monitor. The eight dummy
+    // cycles at core_clk rate are too short for a memory read, so the first
+    // word may come back as zeros.
+    spi_cs_n = 1'b0;
+    test_mode_frame(1'b1, context_addr(band, chan, 0, 0), 10);
+    for (int i = 0; i < 10; i++) begin
+      expected = run_word(run, 32 + i);
+      if (i == 0)
+        check(spi_data[0] == 0 || spi_data[0] == expected,
+              $sformatf("test mode: context half 0 is %h", spi_data[0]));
+      else
+        check_equal(64'(spi_data[i]), 64'(expected),
+                    $sformatf("test mode: band %0d channel %0d context half %0d", band, chan, i));
+    end
+    note($sformatf("test mode: first word of a context read %s", spi_data[0] == 0 ? "dropped"
+                   : "in time"));
+
+    // control write with spi_cs_n high
+    core_rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_data[0] = PPS_EN | TRK_RST_L1 | TRK_RST_L5;
+    spi_data[1] = 32'h0;
+    spi_data[2] = BLOCK_L1 | BLOCK_L5;
+    spi_data[3] = 32'h0270_FFFF;
+    spi_data[4] = 32'h0000_1000;
+    pps_rise = -1;
+    pps_fall = -1;
+    irq_rise = -1;
+    test_frame_edge = 0;
+    fork
+      test_mode_frame(1'b0, REG_CTRL, 5);
+    join_none
+    wait (test_frame_edge > 0);
+    while (core_edges < test_frame_edge + 6000) begin
+      @(posedge core_clk);
+      #(0.5);
+      if (host_pps === 1'b1 && pps_rise < 0)
+        pps_rise = core_edges - test_frame_edge;
+      if (host_pps === 1'b0 && pps_rise >= 0 && pps_fall < 0)
+        pps_fall = core_edges - test_frame_edge;
+      if (host_irq === 1'b1 && irq_rise < 0)
+        irq_rise = core_edges - test_frame_edge;
+    end
+    note($sformatf("test mode: host_pps %0d to %0d, host_irq from %0d core_clk cycles", pps_rise,
+                   pps_fall, irq_rise));
+
+    // CTRL is taken at bit 47 and IRQ_EN at bit 111, and no block can be
+    // processed before 512 + 1,234 cycles from the release
+    check(pps_rise > 48 && pps_rise <= 48 + 16,
+          $sformatf("test mode: host_pps rose %0d cycles after the release", pps_rise));
+    check_equal(64'(pps_fall - pps_rise), 64'h1000, "test mode: PPS width in core_clk cycles");
+    check(irq_rise >= 512 + BLOCK_CYCLES_PLAN,
+          $sformatf("test mode: host_irq rose %0d cycles after the release", irq_rise));
+
+    // back to functional mode
+    core_rst_n = 1'b0;
+    test_mode = 1'b0;
+    chip_reset();
+    spi_cs_rise_time = $realtime;
+    check_reset_values("after test mode");
+  endtask
+
   // memory BIST
   task automatic test_bist_run();
     longint start;
@@ -56,6 +170,7 @@
     for (int band = 0; band < 2; band++)
       check_band_flags(band, enables_at(band, last), "after BIST");
     check_status(OVERRUN_L1 | OVERRUN_L5 | REFUSED, 0, "after BIST");
+    test_mode_checks(last_on_channel(0, 2));
   endtask
 
   // gain steps seen at the pins against the model

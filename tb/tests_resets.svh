@@ -504,8 +504,11 @@
     bit [31:0] status;
     bit [31:0] value;
     bit [31:0] count;
+    bit [31:0] count_before;
     int polls;
     int block;
+    int block_before;
+    int snapshot_count;
     watchdog_ns = 4.0e6;
     bring_up("overrun");
     fast_block = case_event(0);
@@ -520,6 +523,7 @@
     for (int band = 0; band < 2; band++)
       reg_expect(band_reg(band, LOCK), mask[band], "lock before the overrun");
     check(host_irq === 1'b0, "host_irq before the overrun");
+    quiet_block_count(0, count_before, block_before);
 
     // blocks every 8.2 us against 9.3 us of processing
     fe_period = 16.0 * time_scale;
@@ -535,6 +539,11 @@
       reg_expect(band_reg(band, LOCK), 0, "LOCK after an overrun");
     check(host_irq === 1'b1, "host_irq low after an overrun");
     wait_edge(fe_edges + BLOCK * fast_blocks);
+
+    // blocks every 5.1 us, so that the reader falls two blocks behind and
+    // starts again from the newest one
+    fe_period = 10.0 * time_scale;
+    wait_edge(fe_edges + BLOCK * 3);
     fe_period = FE_NOMINAL * time_scale;
 
     // recovery
@@ -549,6 +558,11 @@
       wait_block(0, block + i, 0.85);
       reg_expect(band_reg(0, BLOCK_COUNT), count + i, "BLOCK_COUNT after the overrun");
     end
+    check(count - count_before < 32'(block - block_before),
+          $sformatf("no block skipped: %0d blocks processed of %0d captured", count - count_before,
+                    block - block_before));
+    note($sformatf("overrun: %0d blocks processed of %0d captured", count - count_before,
+                   block - block_before));
     check_status(OVERRUN_L1 | OVERRUN_L5, 0, "after the overrun");
     for (int band = 0; band < 2; band++) begin
       reg_expect(band_reg(band, EN_EFF), mask[band], "EN_EFF after the overrun");
@@ -556,11 +570,28 @@
     end
 
     // later epochs close into whole records
+    // F0 and F1 are read ahead of the snapshot, so a record written between
+    // them is read again once.
     wait_block(0, block + 20, 0.0);
     for (int band = 0; band < 2; band++)
       for (int run = 0; run < case_runs; run++)
         if (run_band(run) == band) begin
-          spi_frame(1'b1, filter_addr(band, run_chan(run), 0), 8);
+          snapshot_count = -1;
+          for (int attempt = 0; attempt < 2; attempt++) begin
+            spi_frame(1'b1, filter_addr(band, run_chan(run), 0), 8);
+            value = spi_data[3];
+            if (attempt == 1 || (spi_data[6][15:0] == spi_data[1][15:0]
+                                 && spi_data[5] == spi_data[0]
+                                 && spi_data[1][31:16] == {value[31:24], value[15:8]}))
+              break;
+            note($sformatf("band %0d channel %0d record written during its read, read again",
+                           band, run_chan(run)));
+            snapshot_count = spi_data[6][15:0];
+          end
+          if (snapshot_count >= 0)
+            check_equal(64'(spi_data[1][15:0]), 64'(snapshot_count),
+                        $sformatf("band %0d channel %0d epoch count read again", band,
+                                  run_chan(run)));
           check(spi_data[1][15:0] - 16'(run_word(run, 7)) >= 16'd2,
                 $sformatf("band %0d channel %0d closed no epoch after the overrun", band,
                           run_chan(run)));
@@ -570,7 +601,6 @@
           check_equal(64'(spi_data[5]), 64'(spi_data[0]),
                       $sformatf("band %0d channel %0d R3 against F0 after the overrun", band,
                                 run_chan(run)));
-          value = spi_data[3];
           check_equal(64'(spi_data[1][31:16]), 64'({value[31:24], value[15:8]}),
                       $sformatf("band %0d channel %0d F1 against R1 after the overrun", band,
                                 run_chan(run)));

@@ -1,0 +1,217 @@
+proc tree_root {inst} {
+  # follow buffers, gates and the functional input of muxes up to the clock pad
+  while 1 {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return [$inst getName]
+    }
+    if {[string match sg13g2_slgcp* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match sg13g2_mux2* $master]} {
+      set input [$inst findITerm A0]
+    } else {
+      set input [$inst findITerm A]
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return [[$input getNet] getName]
+    }
+    set inst [$driver getInst]
+  }
+}
+
+proc leaf_kind {net} {
+  # registers, macros, or a mix with tree cells, which is left alone
+  set kind ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match RM_* $master]} {
+      set this macro
+    } elseif {[regexp {^sg13g2_(buf|dly|slgcp|mux|inv)} $master]} {
+      return ""
+    } else {
+      set this register
+    }
+    if {$kind ne "" && $kind ne $this} {
+      return ""
+    }
+    set kind $this
+  }
+  return $kind
+}
+
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set kind [leaf_kind [[$inst findITerm X] getNet]]
+    if {$kind eq ""} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    lappend leaves [list $inst $kind [tree_root $inst] $arrival]
+  }
+  return $leaves
+}
+
+proc add_delay {inst count cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name clkdly_$::delay_index
+    incr ::delay_index
+    set delay [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net $output
+  }
+  $input connect $net
+}
+
+proc macro_clocks {} {
+  # each macro's clock pins by net, so that CLK and BIST_CLK of a port stay together
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        dict lappend groups [list $inst [$iterm getNet]] $iterm
+      }
+    }
+  }
+  return $groups
+}
+
+proc add_macro_delay {pins count cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set net [[lindex $pins 0] getNet]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  foreach pin $pins {
+    $pin disconnect
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set name clkdly_$::delay_index
+    incr ::delay_index
+    set delay [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net $output
+  }
+  foreach pin $pins {
+    $pin connect $net
+  }
+}
+
+proc mixed_groups {} {
+  # registers that share a net with tree cells, by net
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set tree_cell [expr {[string match sg13g2_slgcp* $master] || [string match *clk_mux* [$inst getName]]}]
+    if {![string match clkbuf_* [$inst getName]] && !$tree_cell} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[leaf_kind $net] ne ""} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match clkload* [$load getName]]} {
+        continue
+      }
+      if {![regexp {^(sg13g2_(buf|dly|slgcp|mux|inv)|RM_)} [[$load getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] > 0} {
+      lappend groups [list $inst $registers]
+    }
+  }
+  return $groups
+}
+
+proc balance_leaves {advance step cell} {
+  set leaves [leaf_buffers]
+  set latest [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst kind root arrival
+    if {$kind eq "register" && (![dict exists $latest $root] || $arrival > [dict get $latest $root])} {
+      dict set latest $root $arrival
+    }
+  }
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf inst kind root arrival
+    if {![dict exists $latest $root]} {
+      continue
+    }
+    set target [dict get $latest $root]
+    if {$kind eq "macro"} {
+      set target [expr {$target - $advance}]
+    }
+    set count [expr {int(($target - $arrival) / $step)}]
+    if {$count > 0} {
+      add_delay $inst $count $cell
+      incr added $count
+    }
+  }
+  foreach group [mixed_groups] {
+    lassign $group inst pins
+    set root [tree_root $inst]
+    if {![dict exists $latest $root]} {
+      continue
+    }
+    set pin [lindex $pins 0]
+    set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    set count [expr {int(([dict get $latest $root] - $arrival) / $step)}]
+    if {$count > 0} {
+      add_macro_delay $pins $count $cell
+      incr added $count
+    }
+  }
+  dict for {key pins} [macro_clocks] {
+    lassign $key inst net
+    set driver [$net getFirstOutput]
+    set root [tree_root [$driver getInst]]
+    if {![dict exists $latest $root]} {
+      continue
+    }
+    set pin [lindex $pins 0]
+    set arrival [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    set count [expr {int(([dict get $latest $root] - $advance - $arrival) / $step)}]
+    if {$count > 0} {
+      add_macro_delay $pins $count $cell
+      incr added $count
+    }
+  }
+  dict for {root time} $latest {
+    puts [format "latest leaf of %s at %.3f ns" $root $time]
+  }
+  puts "$added $cell added"
+}

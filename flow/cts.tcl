@@ -1,0 +1,80 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+# The tree builder clocks a sink ahead by the max_clock_tree_path that its Liberty gives. Run-time
+# copies of the SRAM views carry the planned advance on every clock pin, so each macro gets its own
+# branch, about 0.8 ns ahead of the registers that drive it. Later stages read the kit's own views.
+set sram_clock_advance 0.8
+file mkdir $out/cts_lib
+set advance_views {}
+foreach corner $corner_names {
+  set libs {}
+  foreach lib [dict get $corner_libs $corner] {
+    if {![string match */sg13g2_sram/* $lib]} {
+      lappend libs $lib
+      continue
+    }
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set group "\n    timing () {\n      timing_type : max_clock_tree_path ;\n      timing_sense : positive_unate ;\n"
+    append group "      cell_rise (scalar) { values (\"$sram_clock_advance\") ; }\n"
+    append group "      cell_fall (scalar) { values (\"$sram_clock_advance\") ; }\n    }\n"
+    set count [regsub -all {(pin\s*\(\s*[AB]_(BIST_)?CLK\s*\)\s*\{)} $text "\\1$group" text]
+    if {$count == 0} {
+      error "no clock pin found in $lib"
+    }
+    set copy $out/cts_lib/[file tail $lib]
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    lappend libs $copy
+  }
+  dict set advance_views $corner $libs
+}
+
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  foreach lib [dict get $advance_views $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out/3_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+
+# leaves of eight at most, since the kit's Liberty limits every pin's fanout to eight
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# The branches behind the clock gates come out up to 1.4 ns later than the free ones, and the
+# tree builder's own balancing adds nothing here. Delay cells ahead of each early leaf bring it
+# to the latest leaf of its clock, and each SRAM to that time less its advance. Each pass measures
+# again, with a finer cell.
+source flow/clock_balance.tcl
+set ::delay_index 0
+foreach {step cell} {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2} {
+  balance_leaves $sram_clock_advance $step $cell
+  detailed_placement
+  estimate_parasitics -placement
+}
+check_placement -verbose
+global_connect
+
+report_clock_min_period
+report_clock_skew -setup -scenes slow
+report_clock_latency -scenes slow
+write_db $out/4_1_cts.odb
