@@ -70,10 +70,11 @@ $(B)/cts.key: $(B)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(SETTINGS) $
 $(B)/4_1_cts.odb: $(B)/cts.key
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
 
-$(B)/repair.key: $(B)/4_1_cts.odb flow/repair.tcl $(SETTINGS) $(SDC) FORCE
+$(B)/repair.key: $(B)/4_1_cts.odb flow/repair.tcl flow/repair_shift.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/4_cts.odb: $(B)/repair.key
 	$(call run,$(OPENROAD) flow/repair.tcl,repair)
+	$(call run,$(OPENROAD) flow/repair_shift.tcl,repair_shift)
 
 $(B)/grt.key: $(B)/4_cts.odb flow/route.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
@@ -136,3 +137,54 @@ $(P)/ir_summary.txt: $(P)/ir.key
 	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=virus IR_SCALE=1.25 $(OPENROAD) flow/ir.tcl,ir_virus)
 	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=tracking IR_SCALE=1.0 $(OPENROAD) flow/ir.tcl,ir_tracking)
 	python3 flow/power_ir.py ir --results $(P)/virus_x1.25.ir.txt $(P)/tracking.ir.txt --maps $(P) --out $@
+
+# netlist simulations in Icarus: a shift through every scan chain, and the outputs after reset
+SIM_DB ?= $(B)/3_place.odb
+S := $(B)/sim
+NETLIST_SIM := flow/netlist_sim.py $(sort $(wildcard tb/sram/*.v)) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: scan-sim x-sim
+
+scan-sim: $(S)/scan_sim.txt
+	@cat $<
+x-sim: $(S)/x_sim.txt
+	@cat $<
+
+$(B)/reports/scan_chains.txt: $(B)/3_2_scan.odb ;
+
+$(S)/netlist.key: $(SIM_DB) flow/write_netlist.tcl FORCE
+	$(key)
+$(S)/netlist.v: $(S)/netlist.key
+	$(call run,NETLIST_DB=$(SIM_DB) NETLIST_OUT=$@ $(OPENROAD) flow/write_netlist.tcl,netlist)
+
+$(S)/scan_sim.key: $(S)/netlist.v $(B)/reports/scan_chains.txt tb/netlist/scan_shift_tb.sv $(NETLIST_SIM) FORCE
+	$(key)
+$(S)/scan_sim.txt: $(S)/scan_sim.key
+	$(call run,python3 flow/netlist_sim.py scan --netlist $(S)/netlist.v --chains $(B)/reports/scan_chains.txt \
+	  --out $(S)/scan --result $@,scan_sim)
+
+$(S)/x_sim.key: $(S)/netlist.v tb/netlist/reset_x_tb.sv $(NETLIST_SIM) FORCE
+	$(key)
+$(S)/x_sim.txt: $(S)/x_sim.key
+	$(call run,python3 flow/netlist_sim.py reset --netlist $(S)/netlist.v --out $(S)/x --result $@,x_sim)
+
+# final views, then the GDS with the seal ring and fill
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+.PHONY: final gds
+
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+
+$(B)/final.key: $(B)/5_route.odb flow/final.tcl flow/settings.tcl FORCE
+	$(key)
+$(B)/6_final.odb: $(B)/final.key
+	$(call run,$(OPENROAD) flow/final.tcl,final)
+
+$(B)/6_final.def $(B)/6_final.v $(B)/6_final_pg.v: $(B)/6_final.odb ;
+
+$(B)/gds.key: $(B)/6_final.def flow/gds.py FORCE
+	$(key)
+$(B)/6_final.gds: $(B)/gds.key
+	$(call run,$(KLAYOUT_KIT) -r flow/gds.py -rd build=$(B),gds)

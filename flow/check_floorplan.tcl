@@ -156,8 +156,76 @@ proc loads_through_buffers {net} {
   return $found
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# clock pad of a flop in functional mode, and whether it takes the falling edge
+proc clock_source {flop} {
+  set falling 0
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_IOPad* {return [list [lindex [split [plain [$inst getName]] .] 0] $falling]}
+      sg13g2_inv_* {set falling [expr {!$falling}]; set pin A}
+      sg13g2_buf_* {set pin A}
+      sg13g2_slgcp_* {set pin CLK}
+      sg13g2_mux2_* {set pin A0}
+      default {break}
+    }
+    set net [[$inst findITerm $pin] getNet]
+  }
+  return {none 0}
+}
+
+proc tied_high {net} {
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [[$driver getMTerm] getName] eq "L_HI"}]
+}
+
+# a link between flops of different former domains or edges takes exactly one lockup latch on the
+# launching flop's clock pin, open while that pin is low, or while it is high from a falling to a
+# rising edge, and a link between alike flops takes none
+proc link_fault {launch latches capture} {
+  lassign [clock_source $launch] from_pad from_falling
+  lassign [clock_source $capture] to_pad to_falling
+  if {$from_pad eq "none" || $to_pad eq "none"} {
+    return "no clock pad found"
+  }
+  if {!$from_falling && $to_falling} {
+    return "rising to falling edge"
+  }
+  if {$from_pad eq $to_pad && $from_falling == $to_falling} {
+    return [expr {[llength $latches] == 0 ? "" : "lockup latch between alike flops"}]
+  }
+  if {[llength $latches] != 1} {
+    return "[llength $latches] lockup latches from $from_pad ([lindex {rising falling} $from_falling]) to $to_pad ([lindex {rising falling} $to_falling])"
+  }
+  set latch [lindex $latches 0]
+  set pin [expr {$from_falling == $to_falling ? "GATE_N" : "GATE"}]
+  set gate [$latch findITerm $pin]
+  if {$gate eq "NULL" || [$gate getNet] ne [[$launch findITerm CLK] getNet]} {
+    return "lockup latch not opened by $pin on the launching clock"
+  }
+  if {![tied_high [[$latch findITerm RESET_B] getNet]]} {
+    return "lockup latch reset not tied high"
+  }
+  return ""
+}
+
 set lengths {}
 set stitched 0
+set total_lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set pad [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_pad_test_si_$chain*]
   set net [[$block findInst $pad] findITerm p2c]
@@ -165,25 +233,45 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length 0
   set last NULL
   set ending ""
+  set latches {}
+  set lockups 0
+  set faults {}
   while {$net ne "NULL"} {
     set next NULL
+    set latch NULL
     foreach iterm [loads_through_buffers $net] {
       set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
       if {$pin eq "SCD"} {
         set next [$iterm getInst]
+      } elseif {$pin eq "D" && [string match sg13g2_dl?rq_* $master] && [string match scan_lockup_* [[$iterm getInst] getName]]} {
+        set latch [$iterm getInst]
       } elseif {$pin eq "A" && [string match scan_out_* [[$iterm getInst] getName]]} {
         set ending [[[$iterm getInst] findITerm X] getNet]
       }
     }
-    if {$next eq "NULL"} {
+    if {$latch ne "NULL" && $latch ni $latches} {
+      lappend latches $latch
+      incr lockups
+      set net [[$latch findITerm Q] getNet]
+      continue
+    }
+    if {$next eq "NULL" || $length > [llength $flops]} {
       break
     }
+    if {$last ne "NULL"} {
+      set fault [link_fault $last $latches $next]
+      if {$fault ne ""} {
+        lappend faults "[plain [$last getName]]: $fault"
+      }
+    }
+    set latches {}
     incr length
     set last $next
     set net [[$next findITerm Q] getNet]
   }
   set reaches_pad 0
-  if {$ending ne ""} {
+  if {$ending ne "" && [llength $latches] == 0} {
     foreach iterm [$ending getITerms] {
       if {[string match u_pad_test_so_$chain* [plain [[$iterm getInst] getName]]]} {
         set reaches_pad 1
@@ -192,9 +280,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   check {$reaches_pad} "chain $chain runs from test_si\[$chain\] to test_so\[$chain\]"
   check {$last ne "NULL" && $last ni $first_stages} "chain $chain does not end on a synchronizer's first stage"
+  set first_fault [expr {[llength $faults] ? ", not at [lindex $faults 0]" : ""}]
+  check {[llength $faults] == 0} "chain $chain has $lockups lockup latches, one at each change of clock domain or edge$first_fault"
   lappend lengths $length
   incr stitched $length
+  incr total_lockups $lockups
 }
+set placed_lockups [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]]
+check {$placed_lockups == $total_lockups} "$total_lockups of $placed_lockups lockup latches on a chain"
 check {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} \
   "$scan_chains chains of $lengths flops"
 check {$stitched == [llength $flops]} "$stitched of [llength $flops] scan flops on a chain"

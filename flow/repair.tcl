@@ -31,4 +31,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $out/4_cts.odb
+write_db $out/4_2_func.odb

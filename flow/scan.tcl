@@ -97,6 +97,7 @@ set strip [expr {8 * $row_height * 1000}]
 set keyed {}
 foreach flop $flops {
   lassign [clock_source $flop] pad falling
+  dict set clock_pad $flop $pad
   dict set falling_edge $flop $falling
   if {$flop in $second_stages} {
     continue
@@ -145,7 +146,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # stitch from the scan-in pads to gates that hold the scan-out pads low outside shift
 set and_cell [[ord::get_db] findMaster sg13g2_and2_1]
+set tie_cell [[ord::get_db] findMaster [lindex $tie_high 0]]
+set latch_low [[ord::get_db] findMaster sg13g2_dllrq_1]
+set latch_high [[ord::get_db] findMaster sg13g2_dlhrq_1]
 set report [open $out/reports/scan_chains.txt w]
+set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   set scan_in [[pad_cell $block test_si_$chain] findITerm p2c]
@@ -153,11 +158,50 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_in connect [odb::dbNet_create $block scan_in_$chain]
   }
   set previous [$scan_in getNet]
+  set launch ""
+  set chain_lockups 0
   foreach flop $members {
+    # lockup latch on the launching clock wherever the former domain or the edge changes, so that
+    # the skew between the branches of the test clock eats no hold margin
+    if {$launch ne "" && ([dict get $clock_pad $launch] ne [dict get $clock_pad $flop] ||
+        [dict get $falling_edge $launch] != [dict get $falling_edge $flop])} {
+      set from_falling [dict get $falling_edge $launch]
+      set to_falling [dict get $falling_edge $flop]
+      if {!$from_falling && $to_falling} {
+        error "chain $chain goes from rising to falling edge at [plain [$flop getName]]"
+      }
+      set name scan_lockup_${chain}_$chain_lockups
+      set launch_clock [[$launch findITerm CLK] getNet]
+
+      # a falling-edge launch into a rising-edge capture takes a latch that is open while the
+      # launching clock pin is high, since one that closes at the capture edge would race it
+      if {$from_falling == $to_falling} {
+        set latch [odb::dbInst_create $block $latch_low $name]
+        [$latch findITerm GATE_N] connect $launch_clock
+      } else {
+        set latch [odb::dbInst_create $block $latch_high $name]
+        [$latch findITerm GATE] connect $launch_clock
+      }
+      set tie [odb::dbInst_create $block $tie_cell scan_tie_${chain}_$chain_lockups]
+      set tie_net [odb::dbNet_create $block scan_tie_net_${chain}_$chain_lockups]
+      [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $previous
+      set previous [odb::dbNet_create $block scan_lockup_net_${chain}_$chain_lockups]
+      [$latch findITerm Q] connect $previous
+      lassign [$launch getLocation] x y
+      foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      incr chain_lockups
+    }
     [$flop findITerm SCD] connect $previous
     [$flop findITerm SCE] connect $scan_enable
     set previous [[$flop findITerm Q] getNet]
+    set launch $flop
   }
+  incr lockups $chain_lockups
 
   set pad [pad_cell $block test_so_$chain]
   set scan_out [$pad findITerm c2p]
@@ -169,7 +213,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbInst_destroy $tie
   }
   set gate [odb::dbInst_create $block $and_cell scan_out_$chain]
-  set gate_net [odb::dbNet_create $block scan_out_$chain]
+  set gate_net [odb::dbNet_create $block scan_out_net_$chain]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
   [$gate findITerm X] connect $gate_net
@@ -178,8 +222,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $gate setLocation [expr {round(($core_x + $core_side - 20) * 1000)}] $y
   $gate setPlacementStatus PLACED
 
-  puts $report "chain $chain: [llength $members] flops, from [plain [[lindex $members 0] getName]] to [plain [[lindex $members end] getName]]"
+  set line "chain $chain: [llength $members] flops, $chain_lockups lockup latches, from [plain [[lindex $members 0] getName]] to [plain [[lindex $members end] getName]]"
+  puts $line
+  puts $report $line
 }
+puts "$lockups lockup latches"
+puts $report "$lockups lockup latches"
 close $report
 global_connect
 

@@ -79,3 +79,8 @@ load_ff = 5000
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, put in by flow/scan.tcl where a chain changes clock edge or former clock domain, and transparent only in shift"
