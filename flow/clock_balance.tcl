@@ -43,6 +43,34 @@ proc leaf_kind {net} {
   return $kind
 }
 
+proc drives_pad {inst} {
+  # a register whose output reaches an output pad, directly or through one buffer
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match sg13g2_IOPadOut* $master]} {
+        return 1
+      }
+      if {[string match sg13g2_buf* $master] && ![$load isOutputSignal] && [drives_pad [$load getInst]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc holds_port_register {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [drives_pad [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -51,6 +79,10 @@ proc leaf_buffers {} {
     }
     set kind [leaf_kind [[$inst findITerm X] getNet]]
     if {$kind eq ""} {
+      continue
+    }
+    # output registers keep their own arrival, which is earlier and within the port skew allowed
+    if {[holds_port_register [[$inst findITerm X] getNet]]} {
       continue
     }
     set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]

@@ -56,6 +56,31 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets
 
+# The tree builder puts each root buffer at the middle of its sinks, so a clock pad would drive a
+# millimetre of wire with a 0.65 ns slew. Every cell on a pad's net moves next to the pad instead.
+set core [[ord::get_db_block] getCoreArea]
+foreach pad {u_pad_core_clk u_pad_fe_clk u_pad_spi_sclk} {
+  set inst [[ord::get_db_block] findInst $pad.u_cell]
+  set box [$inst getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 10000), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10000), [$core yMax] - 10000)}]
+  foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    $load setLocation $x $y
+    # behind a clock mux, the roots that it drives come along
+    if {[string match *clk_mux* [$load getName]]} {
+      foreach root [[[$load getFirstOutput] getNet] getITerms] {
+        if {[string match clkbuf_* [[$root getInst] getName]]} {
+          [$root getInst] setLocation $x $y
+        }
+      }
+    }
+  }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -63,7 +88,8 @@ detailed_placement
 # The branches behind the clock gates come out up to 1.4 ns later than the free ones, and the
 # tree builder's own balancing adds nothing here. Delay cells ahead of each early leaf bring it
 # to the latest leaf of its clock, and each SRAM to that time less its advance. Each pass measures
-# again, with a finer cell.
+# again, with a finer cell. Leaves of output registers keep their earlier arrival, which stays within
+# the skew allowed at the ports.
 source flow/clock_balance.tcl
 set ::delay_index 0
 foreach {step cell} {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2} {

@@ -4,6 +4,43 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# port registers next to their pads, since the front end's pad paths leave only about 8 ns for
+# the pad, the clock insertion and the register
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach pad [$block getInsts] {
+  set master [[$pad getMaster] getName]
+  if {[string match sg13g2_IOPadOut* $master]} {
+    set pin c2p
+  } elseif {[string match sg13g2_IOPadIn* $master]} {
+    set pin p2c
+  } else {
+    continue
+  }
+  set box [$pad getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5000), [$core xMax] - 5000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5000), [$core yMax] - 5000)}]
+  if {$pin eq "c2p"} {
+    # the driver of the pad, and behind buffers and inverters the register itself
+    set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+    while {$driver ne "NULL" && $driver ne ""} {
+      set inst [$driver getInst]
+      $inst setLocation $x $y
+      if {[$inst findITerm CLK] ne "NULL" || ![regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        break
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    continue
+  }
+  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+      $inst setLocation $x $y
+    }
+  }
+}
+
 # the test inputs are constant under the functional constraints, which would leave the scan enable and
 # the mode nets unbuffered
 estimate_parasitics -placement

@@ -89,6 +89,8 @@ module corr_band #(
     .stopped    (stopped)
   );
 
+  logic [2:0] gain_gray;
+
   fe_agc u_agc (
     .fe_clk     (fe_clk),
     .fe_rst_n   (fe_rst_n),
@@ -98,7 +100,8 @@ module corr_band #(
     .agc_window (agc_window),
     .agc_low    (agc_low),
     .agc_high   (agc_high),
-    .gain_gray  (fe_gain)
+    .gain_gray  (gain_gray),
+    .gain_pad   (fe_gain)
   );
 
   // Gray counts into core_clk; the block count sync stays out of the tracking
@@ -120,7 +123,7 @@ module corr_band #(
   ) u_gain_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (fe_gain),
+    .d     (gain_gray),
     .q     (gain_gray_sync)
   );
 

@@ -7,7 +7,8 @@ module fe_agc (
   input  logic [15:0] agc_window,
   input  logic [15:0] agc_low,
   input  logic [15:0] agc_high,
-  output logic [2:0]  gain_gray
+  output logic [2:0]  gain_gray,
+  output logic [2:0]  gain_pad
 );
 
   // code 4 in Gray
@@ -70,6 +71,19 @@ module fe_agc (
         count <= count_next;
         words <= words_next;
       end
+    end
+  end
+
+  // Copy of the gain code for the pads, placed next to them and driving nothing else, since the
+  // 10 pF pad paths leave little of the period. The keep stops synthesis from merging the copy.
+  (* keep *)
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      gain_pad <= GAIN_RESET;
+    end else if (clear) begin
+      gain_pad <= GAIN_RESET;
+    end else if (word_valid && window_end) begin
+      gain_pad <= gain_next ^ (gain_next >> 1);
     end
   end
 

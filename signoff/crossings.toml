@@ -8,9 +8,9 @@ reason = "block counter of the sample buffer, Gray coded, so one bit changes at 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pad_fe_l*_gain_*.c2p"]
+from = ["u_core.u_band_l1.u_agc.gain_gray", "u_core.u_band_l5.u_agc.gain_gray"]
 to = ["u_core.u_band_l1.u_gain_sync.meta", "u_core.u_band_l5.u_gain_sync.meta"]
-reason = "AGC gain code at the pad registers, Gray coded and stepped by one at most once per AGC window, read back in AGC_GAIN"
+reason = "AGC gain code, Gray coded and stepped by one at most once per AGC window, read back in AGC_GAIN"
 
 # core_clk to fe_clk
 
