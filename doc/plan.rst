@@ -427,12 +427,31 @@ of the advance:
 the code serves codes such as the GPS L5 code, whose XA register is cut short at
 chip 8,190 and restarted from all ones (IS-GPS-705, section 3.3.2.2). The two
 LFSR states for an advance of one and of two chips are formed from the
-registered state in parallel with the code phase adder, and the adder's carry
-only selects among them, so that the loop closes in one cycle.
+registered state, and the advance only selects between them, so that the loop
+closes in one cycle.
 
 The host sets up W2 of a channel consistently: ``S1`` and ``S2`` are the states
 at index ``G``, and the window holds chips ``N-1`` to ``N+3``. The reference
 model has a function that does this for any ``N``.
+
+Code sums ahead
+---------------
+
+The sums ``U_1`` to ``U_4`` of a cycle are formed in the cycle before it and
+registered. The chip carries, the half-chip bits and the advance ``A`` of a run
+cycle therefore come from flip-flops, and no adder lies in the code loop. The
+sums are taken from the ``PK`` and ``FK`` that the next cycle will have, which
+is ``U_4 mod 2^32`` for ``PK`` after a run cycle and the returned rate for
+``FK`` after the cycle that loads it. The lane holds ``FK`` in this form only,
+one cycle ahead, and the dump takes it from there because no rate load falls
+in the second cycle after a close.
+
+A load of W0 or W1 reaches the sums one cycle late, so the cycle after such a
+load must not be a run cycle. The swap table meets this at ``LANES = 2``,
+where both words of both lanes are loaded in the first half of the swap. At
+``LANES = 3`` the load of W0 of lane 2 falls in the last swap cycle, and that
+row of the table would have to move. An assertion in the lane checks the rule
+in simulation.
 
 Epochs and sums
 ---------------
@@ -662,10 +681,39 @@ the SDC by ``set_max_delay -ignore_clock_latency`` with its hold check cut.
      - spi_sclk
      - core_clk
      - ``sync_2ff``, with address and data held until acknowledged
+   * - AGC gain code, per band
+     - fe_clk
+     - core_clk
+     - Gray code, ``sync_2ff`` per bit
    * - SPI acknowledge toggle
      - core_clk
      - spi_sclk
      - ``sync_2ff``, with read data held until the next request
+
+Clock trees
+-----------
+
+Each clock has its own tree from its pad, built with leaves of at most eight
+sinks, because the kit's Liberty limits every pin to a fanout of eight. The
+clock gates of the lanes and loop filters are sinks of the free tree, so the
+registers behind them come out up to 1.4 ns later than the free registers.
+The flow therefore measures every leaf after the tree is built and puts delay
+cells ahead of each early leaf until it meets the latest leaf of its clock.
+The SRAM clock pins sit on their own branch, and are brought to the latest
+leaf less 0.8 ns, which gives each macro its planned advance. Leaves that hold
+an output register keep their own, earlier arrival. The root buffers of each
+tree are placed next to the clock pad or clock mux. The result is a
+``core_clk`` insertion delay of about 4 ns and an ``fe_clk`` insertion delay
+of about 2.4 ns at the slow corner.
+
+Port registers are placed next to their pads. The gain code leaves the chip
+from its own copy of the gain register (``gain_pad`` in ``fe_agc``), which
+drives nothing but its pad, because the 10 pF pad takes about 4.7 ns of the
+7.78 ns that the output delay leaves.
+
+A clock gate's own clock pin is reached earlier than the registers behind
+it, so a gate enable has about 1.4 ns less than the period. Every gate enable
+must therefore come from a register with little logic after it.
 
 Resets
 ======

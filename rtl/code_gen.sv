@@ -94,6 +94,18 @@ module code_gen (
   assign s2_shift2 = {s2_step1[12:0], ^(s2_step1 & code_t2)};
   assign s1_step2 = (wrap_2 || reload_2) ? code_seed1 : s1_shift2;
   assign s2_step2 = wrap_2 ? seed2 : s2_shift2;
-  assign chip_1 = ^(s1_step1 & code_o1) ^ ^(s2_step1 & code_o2);
+
+  // parities of both candidates first, to keep the late reload select after
+  // the trees
+  logic out1_shift;
+  logic out1_seed;
+  logic out2_shift;
+  logic out2_seed;
+
+  assign out1_shift = ^(s1_shift & code_o1);
+  assign out1_seed = ^(code_seed1 & code_o1);
+  assign out2_shift = ^(s2_shift & code_o2);
+  assign out2_seed = ^(seed2 & code_o2);
+  assign chip_1 = ((wrap_1 || reload_1) ? out1_seed : out1_shift) ^ (wrap_1 ? out2_seed : out2_shift);
 
 endmodule

@@ -72,7 +72,7 @@ module corr_lane (
 
   // channel state
   logic [31:0] fc;
-  logic [31:0] fk;
+  logic [31:0] fk_next;
   logic [31:0] pc;
   logic [31:0] pk;
   logic [13:0] s1;
@@ -135,39 +135,23 @@ module corr_lane (
   assign phase_3_carry = {(pc[30:0] & fc[30:0]) | (pc[30:0] & fc_double[30:0]) | (fc[30:0] & fc_double[30:0]), 1'b0};
   assign phase_3 = phase_3_sum + phase_3_carry;
 
-  // code fraction sums, chip carry in bits 33:32
-  logic [33:0] code_1;
-  logic [33:0] code_2;
-  logic [33:0] code_3;
+  // sample carries and half-chip bits, registered a cycle ahead
   logic [33:0] code_4;
-
-  logic [33:0] fk_single;
-  logic [33:0] fk_double;
-  logic [33:0] code_3_sum;
-  logic [33:0] code_3_carry;
-
-  assign fk_single = {2'b00, fk};
-  assign fk_double = {1'b0, fk, 1'b0};
-  assign code_1 = {2'b00, pk} + fk_single;
-  assign code_2 = {2'b00, pk} + fk_double;
-  assign code_4 = {2'b00, pk} + {fk, 2'b00};
-
-  assign code_3_sum = {2'b00, pk} ^ fk_single ^ fk_double;
-  assign code_3_carry = {1'b0, (pk & fk) | (pk & fk_double[31:0]) | (fk & fk_double[31:0]), 1'b0};
-  assign code_3 = code_3_sum + code_3_carry;
+  logic [1:0]  code_carry [1:3];
+  logic [3:1]  code_half;
 
   logic [1:0] carry [4];
   logic [3:0] half;
   logic [1:0] advance;
 
   assign carry[0] = 2'd0;
-  assign carry[1] = code_1[33:32];
-  assign carry[2] = code_2[33:32];
-  assign carry[3] = code_3[33:32];
-  assign half = {code_3[31], code_2[31], code_1[31], pk[31]};
+  assign carry[1] = code_carry[1];
+  assign carry[2] = code_carry[2];
+  assign carry[3] = code_carry[3];
+  assign half = {code_half, pk[31]};
   assign advance = code_4[33:32];
 
-  // generator candidates, formed in parallel with the code adder
+  // generator candidates
   logic        chip_0;
   logic        chip_1;
   logic [13:0] s1_step1;
@@ -401,7 +385,9 @@ module corr_lane (
 
   // rate return, loaded at the end of run cycle t + 24 of the same round
   logic [4:0]  rate_age;
+  logic [4:0]  rate_age_next;
   logic        rate_held;
+  logic        rate_held_next;
   logic [31:0] held_fc;
   logic [31:0] held_fk;
   logic        rate_due;
@@ -410,26 +396,33 @@ module corr_lane (
   assign rate_take = rate_valid && (rate_age != 5'd0);
   assign rate_load = run && rate_due && rate_held;
 
+  always_comb begin
+    rate_age_next = rate_age;
+    if (ctx_load) begin
+      rate_age_next = '0;
+    end else if (run && closing) begin
+      rate_age_next = 5'd1;
+    end else if (rate_due) begin
+      rate_age_next = '0;
+    end else if (rate_age != 5'd0) begin
+      rate_age_next = rate_age + 5'd1;
+    end
+
+    rate_held_next = rate_held;
+    if (ctx_load || rate_due) begin
+      rate_held_next = 1'b0;
+    end else if (rate_take) begin
+      rate_held_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       rate_age <= '0;
       rate_held <= 1'b0;
     end else begin
-      if (ctx_load) begin
-        rate_age <= '0;
-      end else if (run && closing) begin
-        rate_age <= 5'd1;
-      end else if (rate_due) begin
-        rate_age <= '0;
-      end else if (rate_age != 5'd0) begin
-        rate_age <= rate_age + 5'd1;
-      end
-
-      if (ctx_load || rate_due) begin
-        rate_held <= 1'b0;
-      end else if (rate_take) begin
-        rate_held <= 1'b1;
-      end
+      rate_age <= rate_age_next;
+      rate_held <= rate_held_next;
     end
   end
 
@@ -446,15 +439,71 @@ module corr_lane (
   always_ff @(posedge clk_rate or negedge rst_n) begin
     if (!rst_n) begin
       fc <= '0;
-      fk <= '0;
       chan <= '0;
     end else if (load_w0) begin
       fc <= ctx_wdata[31:0];
-      fk <= ctx_wdata[63:32];
       chan <= ctx_chan;
     end else begin
       fc <= held_fc;
-      fk <= held_fk;
+    end
+  end
+
+  // code sums one cycle ahead
+  // The sums of the next cycle are registered to keep the adders out of the
+  // code loop. They miss a load made in the same cycle, which is why a load of
+  // W0 or W1 must be followed by a cycle without run.
+  a_load_gap: assert property (@(posedge gclk) disable iff (!rst_n) (load_w0 || load_w1) |=> !run);
+
+  // code rate of the next cycle, the only copy of fk in the lane
+  // It holds through a multiplexer rather than a clock gate, because
+  // rate_load_next is too late for a gate enable.
+  logic rate_load_next;
+
+  assign rate_load_next = run_next && rate_held_next && (rate_age_next == 5'(RATE_DELAY));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fk_next <= '0;
+    end else if (load_w0) begin
+      fk_next <= ctx_wdata[63:32];
+    end else if (rate_load_next) begin
+      // a rate returned in cycle t + 23 passes held_fk by
+      fk_next <= rate_take ? rate_fk : held_fk;
+    end
+  end
+
+  logic [31:0] pk_next;
+  logic [33:0] fk_next_double;
+  logic [33:0] next_1;
+  logic [33:0] next_2;
+  logic [33:0] next_3;
+  logic [33:0] next_4;
+  logic [33:0] next_3_sum;
+  logic [33:0] next_3_carry;
+
+  assign pk_next = run ? code_4[31:0] : pk;
+  assign fk_next_double = {1'b0, fk_next, 1'b0};
+  assign next_1 = {2'b00, pk_next} + {2'b00, fk_next};
+  assign next_2 = {2'b00, pk_next} + fk_next_double;
+  assign next_4 = {2'b00, pk_next} + {fk_next, 2'b00};
+
+  assign next_3_sum = {2'b00, pk_next} ^ {2'b00, fk_next} ^ fk_next_double;
+  assign next_3_carry = {1'b0, (pk_next & fk_next) | (pk_next & fk_next_double[31:0]) | (fk_next & fk_next_double[31:0]), 1'b0};
+  assign next_3 = next_3_sum + next_3_carry;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_4 <= '0;
+      code_carry[1] <= '0;
+      code_carry[2] <= '0;
+      code_carry[3] <= '0;
+      code_half <= '0;
+    end else begin
+      code_4 <= next_4;
+      code_carry[1] <= next_1[33:32];
+      code_carry[2] <= next_2[33:32];
+      code_carry[3] <= next_3[33:32];
+      code_half <= {next_3[31], next_2[31], next_1[31]};
     end
   end
 
@@ -621,7 +670,9 @@ module corr_lane (
       dump_il <= total[4];
       dump_ql <= total[5];
       dump_fc <= fc;
-      dump_fk <= fk;
+      // a rate load never falls two cycles after a close, so the next rate
+      // is the current one here
+      dump_fk <= fk_next;
     end
   end
 
