@@ -895,10 +895,10 @@ Outline
 The core area follows from 54% utilization of cells and macros. The macros
 take 2 x (57,521 + 2 x 50,489 + 49,488) = 415,974 um2. The synthesis at
 ``LANES = 2`` (flat, slow-corner library, prefix-tree adders, no buffers) gives
-777,222 um2 of cells, so the core is sqrt(1,193,197 / 0.54) = 1,486 um on a
-side, rounded up to 394 rows of 3.78 um (1,489.32 um). Each side then takes an
+793,963 um2 of cells, so the core is sqrt(1,209,937 / 0.54) = 1,497 um on a
+side, rounded up to 396 rows of 3.78 um (1,496.88 um). Each side then takes an
 80 um gap for the core ring, 180 um of pad, 70 um of bond pad and 30 um of
-seal ring, which gives a square die of 2,210 um. The 1,650 um between the
+seal ring, which gives a square die of 2,217 um. The 1,650 um between the
 corners hold the 16 pads of the south side (1,280 um). The outline is derived
 again, and fixed, at RTL freeze.
 

@@ -1,9 +1,14 @@
 proc tree_root {inst} {
-  # follow buffers, gates and the functional input of muxes up to the clock pad
+  # Follow buffers, gates and the functional input of muxes up to the clock pad. Leaves behind an
+  # inverter take the falling edge, so they form a group of their own.
+  set suffix ""
   while 1 {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_IOPad* $master]} {
-      return [$inst getName]
+      return [$inst getName]$suffix
+    }
+    if {[string match sg13g2_inv* $master]} {
+      set suffix " inverted"
     }
     if {[string match sg13g2_slgcp* $master]} {
       set input [$inst findITerm CLK]
@@ -14,7 +19,7 @@ proc tree_root {inst} {
     }
     set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} {
-      return [[$input getNet] getName]
+      return [[$input getNet] getName]$suffix
     }
     set inst [$driver getInst]
   }

@@ -50,11 +50,13 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
 
-# leaves of eight at most, since the kit's Liberty limits every pin's fanout to eight
+# Leaves of eight at most, since the kit's Liberty limits every pin's fanout to eight. The tree
+# keeps the default wire rule: with double spacing on its root nets, global routing dropped the rule
+# one net at a time and did not end within an hour.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
 
 # The tree builder puts each root buffer at the middle of its sinks, so a clock pad would drive a
 # millimetre of wire with a 0.65 ns slew. Every cell on a pad's net moves next to the pad instead.

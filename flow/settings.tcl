@@ -37,7 +37,7 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set utilization 0.54
-set cell_area 777222
+set cell_area 793963
 set macro_area [expr {2 * (419.95 * 136.97 + 2 * 784.48 * 64.36 + 416.64 * 118.78)}]
 set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / $row_height) * $row_height}]
 set ring_gap 80

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # pad views by corner
 [[corner]]

@@ -1,0 +1,171 @@
+import os
+import re
+import sys
+import time
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+sram_views = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+build = os.path.abspath(globals().get("build", os.environ.get("FLOW_BUILD", "build/flow")))
+def_file = os.path.join(build, "6_final.def")
+gds_file = os.path.join(build, "6_final.gds")
+start = time.time()
+
+
+def log(message):
+    print(f"[gds {time.time() - start:6.1f} s] {message}", flush=True)
+
+
+def fail(message):
+    print(f"[gds] ERROR: {message}", flush=True)
+    sys.exit(1)
+
+
+# reader options
+with open(def_file) as stream:
+    text = stream.read()
+design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
+srams = sorted(set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\w+)", text, re.M)))
+text = None
+lefs = [os.path.join(platform, "lef", name)
+        for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+lefs += [os.path.join(sram_views, "lef", f"{name}.lef") for name in srams]
+cell_gds = [os.path.join(platform, "gds", name)
+            for name in ("sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds")]
+cell_gds += [os.path.join(sram_views, "gds", f"{name}.gds") for name in srams]
+for path in lefs + cell_gds:
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+
+# the LEF and map paths of the .lyt count from the DEF's folder, and a DEF read elsewhere
+# then loses its vias with only a warning, so every path is given here in full
+tech = pya.Technology()
+tech.load(os.path.join(platform, "sg13g2.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+# design from the DEF, cell layouts from the kit
+layout = pya.Layout()
+layout.read(def_file, options)
+if not layout.has_cell(design):
+    fail(f"no cell {design} in {def_file}")
+top_index = layout.cell(design).cell_index()
+abstracts = set()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        abstracts.add(cell.name)
+        cell.clear()
+for path in cell_gds:
+    layout.read(path)
+log(f"read {def_file} and {len(cell_gds)} cell libraries")
+
+chip = pya.Layout()
+chip.dbu = layout.dbu
+top = chip.create_cell(design)
+top.copy_tree(layout.cell(design))
+layout = None
+
+# a LEF macro that no GDS replaced stays empty, and so would a via that the DEF reader dropped
+empty = sorted(cell.name for cell in chip.each_cell()
+               if cell.is_empty() and (cell.name in abstracts or cell.name.startswith("VIA_")))
+for name in empty:
+    print(f"[gds] ERROR: cell {name} has no layout", flush=True)
+if empty:
+    fail(f"{len(empty)} cells without layout")
+vias = sum(1 for cell in chip.each_cell() if cell.name.startswith("VIA_"))
+log(f"{sum(1 for _ in chip.each_cell())} cells, {vias} via cells, none empty")
+
+# seal ring
+# The kit's sealring.py keeps its 25 um edge box, which puts the ring metal 32 to 36 um in, under the
+# bond pads at 30 um. The same PCell is placed here with a 10 um edge box, so the ring stays in the
+# outer 30 um and clears the bond pads by 8.6 um.
+edge_box = 10.0
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    fail("no SG13_dev library: run under klayout -n sg13g2 with KLAYOUT_PATH at the kit's klayout folder")
+die = pya.Region(top.shapes(chip.layer(189, 4))).bbox().to_dtype(chip.dbu)
+if die.empty():
+    fail("no die area on 189/4")
+declaration = library.layout().pcell_declaration("sealring")
+variant = chip.add_pcell_variant(library, declaration.id(), {
+    "l": f"{die.width() - 2 * edge_box:.3f}u",
+    "w": f"{die.height() - 2 * edge_box:.3f}u",
+    "edgeBox": f"{edge_box:.3f}u"})
+ring = chip.convert_cell_to_static(variant)
+chip.delete_cell(variant)
+chip.cell(ring).name = "sealring"
+top.insert(pya.DCellInstArray(ring, pya.DTrans(die.left, die.bottom)))
+ring_inside = pya.Region(chip.cell(ring).begin_shapes_rec(chip.layer(39, 0))).holes()
+if ring_inside.count() != 1:
+    fail(f"seal ring has {ring_inside.count()} inner holes")
+log("seal ring placed")
+
+
+def micron(value):
+    return int(round(value / chip.dbu))
+
+
+def square(size):
+    half = micron(size / 2)
+    return pya.Box(-half, -half, half, half)
+
+
+def layer_shapes(numbers):
+    region = pya.Region()
+    for index in chip.layer_indexes():
+        if chip.get_info(index).layer in numbers:
+            region += pya.Region(top.begin_shapes_rec(index), store)
+    return region
+
+
+def place(area, name, footprint, pitch):
+    cell = chip.create_cell(name)
+    top.fill_region(area, cell.cell_index(), square(footprint), pya.Vector(micron(pitch), 0),
+                    pya.Vector(0, micron(pitch)), pya.Point(0, 0))
+    count = sum(parent.child_inst().size() for parent in cell.each_parent_inst())
+    return cell, count
+
+
+store = pya.DeepShapeStore()
+store.threads = 4
+
+# every fill stays 5 um inside the seal ring
+inside = ring_inside.sized(-micron(5.0))
+chip_area = die.area()
+
+# Activ and GatPoly fill
+# Only the cell outlines are kept out, 1.2 um wide, which covers the Activ, GatPoly, Cont and NWell
+# spacings of the fill rules. GatPoly covers each Activ tile with a 0.2 um end cap, because the chip
+# reaches 15% GatPoly only with poly on nearly all the free area.
+outlines = pya.Region()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith("VIA_") and instance.cell_index != ring:
+        outlines.insert(instance.bbox())
+free = inside - outlines.sized(micron(1.2))
+cell, count = place(free, "fill_activ", 5.0, 5.8)
+cell.shapes(chip.layer(1, 22)).insert(square(4.6))
+cell.shapes(chip.layer(5, 22)).insert(square(5.0))
+log(f"fill_activ: {count} tiles")
+
+# metal fill
+# Tiles are placed on a 4 um footprint and then drawn as large as the layer needs to reach 45%, midway
+# in the 35% to 60% of the density rules.
+blocked = layer_shapes({26, 160}).sized(micron(1.0))
+for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4"), (67, "metal5")):
+    drawn = layer_shapes({number})
+    cell, count = place(inside - drawn.sized(micron(0.5)) - blocked, f"fill_{name}", 4.0, 5.0)
+    drawn_area = drawn.area() * chip.dbu ** 2
+    need = max(0.45 * chip_area - drawn_area, 0.0)
+    side = round(min(4.0, max(1.0, (need / max(count, 1)) ** 0.5)), 2)
+    cell.shapes(chip.layer(number, 22)).insert(square(side))
+    density = (drawn_area + count * side ** 2) / chip_area
+    log(f"fill_{name}: {count} tiles of {side:.2f} um, {100 * drawn_area / chip_area:.1f}% drawn, "
+        f"{100 * density:.1f}% with fill")
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+chip.write(gds_file, options)
+log(f"wrote {gds_file}")
