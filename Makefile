@@ -18,7 +18,7 @@ pdn: $(B)/2_2_pdn.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
-report: $(B)/reports/summary.txt $(B)/reports/placed.png
+report: $(B)/reports/summary.txt $(B)/reports/3_place.png
 flow: place report
 
 # a stage runs again only when the content of its inputs changes, since its key file is rewritten
@@ -90,7 +90,7 @@ $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETT
 	$(key)
 $(B)/reports/summary.txt: $(B)/report.key
 	$(call run,$(OPENROAD) flow/report_timing.tcl,report)
-$(B)/reports/placed.png: $(B)/report.key
+$(B)/reports/3_place.png: $(B)/report.key
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,picture)
 
 check-floorplan: $(B)/3_place.odb
@@ -172,7 +172,7 @@ $(S)/x_sim.txt: $(S)/x_sim.key
 # final views, then the GDS with the seal ring and fill
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-.PHONY: final gds
+.PHONY: final gds picture
 
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
@@ -188,3 +188,10 @@ $(B)/gds.key: $(B)/6_final.def flow/gds.py FORCE
 	$(key)
 $(B)/6_final.gds: $(B)/gds.key
 	$(call run,$(KLAYOUT_KIT) -r flow/gds.py -rd build=$(B),gds)
+
+picture: $(B)/reports/6_final.png
+
+$(B)/picture.key: $(B)/6_final.odb flow/picture.tcl flow/settings.tcl FORCE
+	$(key)
+$(B)/reports/6_final.png: $(B)/picture.key
+	$(call run,PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,picture_final)

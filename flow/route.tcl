@@ -33,12 +33,13 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $out/reports/congestion.rpt
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# No antenna repair here. With the overflow left around the middle strip, each round rerouted every
+# touched net for over half an hour, so the antennas stay open until the overflow is gone.
 check_antennas
 
 # fillers before detailed routing, without decap, which leaves Metal1 clean
