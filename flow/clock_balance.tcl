@@ -77,20 +77,23 @@ proc holds_port_register {net} {
 }
 
 proc leaf_buffers {} {
+  # tree buffers, and clock gates that drive their registers without a buffer
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    set gate [string match sg13g2_slgcp* [[$inst getMaster] getName]]
+    if {![string match clkbuf_* [$inst getName]] && !$gate} {
       continue
     }
-    set kind [leaf_kind [[$inst findITerm X] getNet]]
+    set output [expr {$gate ? "GCLK" : "X"}]
+    set kind [leaf_kind [[$inst findITerm $output] getNet]]
     if {$kind eq ""} {
       continue
     }
     # output registers keep their own arrival, which is earlier and within the port skew allowed
-    if {[holds_port_register [[$inst findITerm X] getNet]]} {
+    if {[holds_port_register [[$inst findITerm $output] getNet]]} {
       continue
     }
-    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    set arrival [get_property [get_pins [$inst getName]/$output] arrival_max_rise]
     lappend leaves [list $inst $kind [tree_root $inst] $arrival]
   }
   return $leaves
@@ -100,6 +103,9 @@ proc add_delay {inst count cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
   set net [$input getNet]
   $input disconnect
   lassign [$inst getLocation] x y
