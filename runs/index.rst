@@ -4,9 +4,10 @@ Runs
 
 Each row is one run of the flow, with the commit of the RTL and scripts that
 made it. Setup is at the slow corner in func mode and hold at the fast corner,
-both with placement parasitics and ideal clocks, 5% OCV and the specification's
-uncertainty. Global routing, the clock trees and DRC have not been run yet, so
-those columns are empty.
+with 5% OCV and the specification's uncertainty. Placed rows use placement
+parasitics and ideal clocks, and the routed row is sign-off's own figure from
+extracted parasitics with propagated clocks (hold there at the slow corner,
+where it is worst).
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +112,27 @@ those columns are empty.
      -
      - 55,181
      - 61.9%
+
+   * - Lane code sums ahead (:doc:`06-first-full-pass`)
+     - 0168f53 RTL, 6a4b585 flow
+     - detailed placement
+     - -1.445
+     - -13.2
+     - -0.287
+     -
+     -
+     - 56,319
+     - 62.1%
+   * - First full pass (:doc:`06-first-full-pass`)
+     - 6a4b585 clock tree, a006cc7 routing
+     - GDS, whole sign-off
+     - -7.392
+     - -1,443
+     - -1.373
+     - 58 (same settings, earlier database)
+     - 0 router violations; DRC deck not finished
+     - 65,476
+     - 70.8%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
