@@ -195,3 +195,14 @@ $(B)/picture.key: $(B)/6_final.odb flow/picture.tcl flow/settings.tcl FORCE
 	$(key)
 $(B)/reports/6_final.png: $(B)/picture.key
 	$(call run,PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,picture_final)
+
+# the whole sign-off and the project's own checks on the final chip; every step runs, and the
+# target fails if any of them failed
+.PHONY: signoff
+signoff: $(B)/6_final.gds
+	@status=0; \
+	signoff run signoff/ibague_corr.toml --out build/signoff/ibague_corr || status=1; \
+	$(MAKE) scan-sim x-sim SIM_DB=$(B)/6_final.odb || status=1; \
+	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
