@@ -3,7 +3,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 export FLOW_BUILD RTL_FILES
 
 YOSYS ?= yosys
-OPENROAD ?= openroad -exit -no_init
+OPENROAD ?= stdbuf -oL openroad -exit -no_init
 B := $(FLOW_BUILD)
 TOOLS := $(shell $(YOSYS) -V; openroad -version)
 
@@ -76,10 +76,11 @@ $(B)/4_cts.odb: $(B)/repair.key
 	$(call run,$(OPENROAD) flow/repair.tcl,repair)
 	$(call run,$(OPENROAD) flow/repair_shift.tcl,repair_shift)
 
-$(B)/grt.key: $(B)/4_cts.odb flow/route.tcl $(SETTINGS) $(SDC) FORCE
+$(B)/grt.key: $(B)/4_cts.odb flow/route.tcl flow/route_shift.tcl flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_1_grt.odb: $(B)/grt.key
 	$(call run,$(OPENROAD) flow/route.tcl,route)
+	$(call run,$(OPENROAD) flow/route_shift.tcl,route_shift)
 
 $(B)/drt.key: $(B)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS) FORCE
 	$(key)

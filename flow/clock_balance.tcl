@@ -25,6 +25,15 @@ proc tree_root {inst} {
   }
 }
 
+proc leaf_arrival {pin root} {
+  # An inverted branch's rising output comes from the clock's falling edge, so its own latency is
+  # the arrival of its falling output.
+  if {[string match "* inverted" $root]} {
+    return [get_property [get_pins $pin] arrival_max_fall]
+  }
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
 proc leaf_kind {net} {
   # registers, macros, or a mix with tree cells, which is left alone
   set kind ""
@@ -89,12 +98,14 @@ proc leaf_buffers {} {
     if {$kind eq ""} {
       continue
     }
-    # output registers keep their own arrival, which is earlier and within the port skew allowed
-    if {[holds_port_register [[$inst findITerm $output] getNet]]} {
+    # The front end's output registers keep their own arrival, which is earlier, since their pad
+    # paths leave little of the period.
+    set root [tree_root $inst]
+    if {[string match u_pad_fe_clk* $root] && [holds_port_register [[$inst findITerm $output] getNet]]} {
       continue
     }
-    set arrival [get_property [get_pins [$inst getName]/$output] arrival_max_rise]
-    lappend leaves [list $inst $kind [tree_root $inst] $arrival]
+    set arrival [leaf_arrival [$inst getName]/$output $root]
+    lappend leaves [list $inst $kind $root $arrival]
   }
   return $leaves
 }
@@ -165,6 +176,47 @@ proc add_macro_delay {pins count cell} {
   }
 }
 
+proc add_group_delay {pins count cell} {
+  # Registers taken off a tree net get the delay chain through one buffer for each eight of them,
+  # since a delay cell cannot drive their clock pins within the slew and fanout limits.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set net [[lindex $pins 0] getNet]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  foreach pin $pins {
+    $pin disconnect
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set name clkdly_$::delay_index
+    incr ::delay_index
+    set delay [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net $output
+  }
+  for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set chunk [lrange $pins $first [expr {$first + 7}]]
+    set name clkdly_$::delay_index
+    incr ::delay_index
+    set drive [odb::dbInst_create $block $buffer $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$drive findITerm A] connect $net
+    [$drive findITerm X] connect $output
+    lassign [[[lindex $chunk 0] getInst] getLocation] x y
+    $drive setLocation $x $y
+    $drive setPlacementStatus PLACED
+    foreach pin $chunk {
+      $pin connect $output
+    }
+  }
+}
+
 proc mixed_groups {} {
   # registers that share a net with tree cells, by net
   set groups {}
@@ -201,9 +253,11 @@ proc mixed_groups {} {
 
 proc balance_leaves {advance step cell} {
   set leaves [leaf_buffers]
+  # both edges of a clock share one target
   set latest [dict create]
   foreach leaf $leaves {
     lassign $leaf inst kind root arrival
+    set root [lindex [split $root] 0]
     if {$kind eq "register" && (![dict exists $latest $root] || $arrival > [dict get $latest $root])} {
       dict set latest $root $arrival
     }
@@ -211,6 +265,7 @@ proc balance_leaves {advance step cell} {
   set added 0
   foreach leaf $leaves {
     lassign $leaf inst kind root arrival
+    set root [lindex [split $root] 0]
     if {![dict exists $latest $root]} {
       continue
     }
@@ -227,14 +282,15 @@ proc balance_leaves {advance step cell} {
   foreach group [mixed_groups] {
     lassign $group inst pins
     set root [tree_root $inst]
-    if {![dict exists $latest $root]} {
+    set base [lindex [split $root] 0]
+    if {![dict exists $latest $base]} {
       continue
     }
     set pin [lindex $pins 0]
-    set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
-    set count [expr {int(([dict get $latest $root] - $arrival) / $step)}]
+    set arrival [leaf_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $root]
+    set count [expr {int(([dict get $latest $base] - $arrival) / $step)}]
     if {$count > 0} {
-      add_macro_delay $pins $count $cell
+      add_group_delay $pins $count $cell
       incr added $count
     }
   }
@@ -242,12 +298,13 @@ proc balance_leaves {advance step cell} {
     lassign $key inst net
     set driver [$net getFirstOutput]
     set root [tree_root [$driver getInst]]
-    if {![dict exists $latest $root]} {
+    set base [lindex [split $root] 0]
+    if {![dict exists $latest $base]} {
       continue
     }
     set pin [lindex $pins 0]
-    set arrival [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] arrival_max_rise]
-    set count [expr {int(([dict get $latest $root] - $advance - $arrival) / $step)}]
+    set arrival [leaf_arrival [$inst getName]/[[$pin getMTerm] getName] $root]
+    set count [expr {int(([dict get $latest $base] - $advance - $arrival) / $step)}]
     if {$count > 0} {
       add_macro_delay $pins $count $cell
       incr added $count

@@ -79,9 +79,9 @@ vias = sum(1 for cell in chip.each_cell() if cell.name.startswith("VIA_"))
 log(f"{sum(1 for _ in chip.each_cell())} cells, {vias} via cells, none empty")
 
 # seal ring
-# The kit's sealring.py keeps its 25 um edge box, which puts the ring metal 32 to 36 um in, under the
-# bond pads at 30 um. The same PCell is placed here with a 10 um edge box, so the ring stays in the
-# outer 30 um and clears the bond pads by 8.6 um.
+# The kit's sealring.py keeps its 25 um edge box, which puts the ring metal 32 to 36 um in. The same
+# PCell is placed here with a 10 um edge box, so the ring stays in the outer 30 um, and the bond pads
+# start 45 um in, which leaves the 25 um of Pad.dR between ring and pad opening.
 edge_box = 10.0
 library = pya.Library.library_by_name("SG13_dev")
 if library is None:
@@ -121,10 +121,11 @@ def layer_shapes(numbers):
     return region
 
 
-def place(area, name, footprint, pitch):
+def place(area, name, footprint, pitch, remaining=None):
     cell = chip.create_cell(name)
+    margin = micron(pitch - footprint)
     top.fill_region(area, cell.cell_index(), square(footprint), pya.Vector(micron(pitch), 0),
-                    pya.Vector(0, micron(pitch)), pya.Point(0, 0))
+                    pya.Vector(0, micron(pitch)), pya.Point(0, 0), remaining, pya.Vector(margin, margin))
     count = sum(parent.child_inst().size() for parent in cell.each_parent_inst())
     return cell, count
 
@@ -153,17 +154,22 @@ log(f"fill_activ: {count} tiles")
 # metal fill
 # Tiles are placed on a 4 um footprint and then drawn as large as the layer needs to reach 45%, midway
 # in the 35% to 60% of the density rules.
+# Among the routed cells few gaps take a 4 um tile, and the core's 800 um windows stayed under the 25%
+# minimum on Metal2 to Metal4, so the gaps that are left get 1.5 um tiles at a 2 um pitch.
 blocked = layer_shapes({26, 160}).sized(micron(1.0))
 for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4"), (67, "metal5")):
     drawn = layer_shapes({number})
-    cell, count = place(inside - drawn.sized(micron(0.5)) - blocked, f"fill_{name}", 4.0, 5.0)
+    left = pya.Region()
+    cell, count = place(inside - drawn.sized(micron(0.5)) - blocked, f"fill_{name}", 4.0, 5.0, left)
     drawn_area = drawn.area() * chip.dbu ** 2
     need = max(0.45 * chip_area - drawn_area, 0.0)
     side = round(min(4.0, max(1.0, (need / max(count, 1)) ** 0.5)), 2)
     cell.shapes(chip.layer(number, 22)).insert(square(side))
-    density = (drawn_area + count * side ** 2) / chip_area
-    log(f"fill_{name}: {count} tiles of {side:.2f} um, {100 * drawn_area / chip_area:.1f}% drawn, "
-        f"{100 * density:.1f}% with fill")
+    small, small_count = place(left, f"fill_{name}_small", 1.5, 2.0)
+    small.shapes(chip.layer(number, 22)).insert(square(1.5))
+    density = (drawn_area + count * side ** 2 + small_count * 1.5 ** 2) / chip_area
+    log(f"fill_{name}: {count} tiles of {side:.2f} um and {small_count} of 1.50 um, "
+        f"{100 * drawn_area / chip_area:.1f}% drawn, {100 * density:.1f}% with fill")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

@@ -49,6 +49,7 @@ set feed_layers {TopMetal1 TopMetal2}
 # TopMetal2 keeps the 5 um of TM2.bR, since feeds and straps are wider than 5 um over long runs
 set feed_spacing [dict create TopMetal1 [ord::microns_to_dbu 1.64] TopMetal2 [ord::microns_to_dbu 5.0]]
 set feed_min_width [dict create TopMetal1 [ord::microns_to_dbu 1.64] TopMetal2 [ord::microns_to_dbu 2.0]]
+set feed_strip_width [ord::microns_to_dbu 25.0]
 
 # in pad coordinates a runs along the pad row and d from the bond edge towards the core
 proc pad_to_die {inst a0 d0 a1 d1} {
@@ -175,7 +176,7 @@ proc subtract {rect boxes} {
 }
 
 proc feed_pad {inst net other} {
-  global block tech feed_layers feed_spacing feed_min_width shapes
+  global block tech feed_layers feed_spacing feed_min_width feed_strip_width shapes
   set master [$inst getMaster]
   set height [$master getHeight]
   set pin [string tolower [$net getName]]
@@ -306,8 +307,22 @@ proc feed_pad {inst net other} {
         }
       }
     }
-    set min_width [dict get $feed_min_width $layer]
+    # the top metals need slits above 30 um of width (Slt.c), so a feed is
+    # drawn as strips of at most 25 um, at the layer's spacing
+    set strips {}
     foreach part $parts {
+      lassign $part p0 q0 p1 q1
+      set count [expr {int(ceil(double($p1 - $p0 + $spacing) / ($feed_strip_width + $spacing)))}]
+      set width [expr {($p1 - $p0 - ($count - 1) * $spacing) / $count / 10 * 10}]
+      for {set k 0} {$k < $count} {incr k} {
+        set s0 [expr {$p0 + $k * ($width + $spacing)}]
+        set s1 [expr {$k == $count - 1 ? $p1 : $s0 + $width}]
+        lappend strips [list $s0 $q0 $s1 $q1]
+      }
+    }
+
+    set min_width [dict get $feed_min_width $layer]
+    foreach part $strips {
       lassign $part p0 q0 p1 q1
       if {$p1 - $p0 < $min_width || $q1 - $q0 < $min_width} {
         continue

@@ -3,6 +3,7 @@ read_db $out/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
+set_dont_use $dont_use
 
 # A port has a pin on its bond pad and one on the pad cell's own stub, and the detailed router takes
 # one pin a port. The bond pad's stays. Each port net is joined by abutment of the bond pad and the
@@ -26,24 +27,39 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setSpecial
 }
 
-# Metal2 takes the pin access, so it and Metal3 keep more room than the upper layers. Harder
-# adjustments (0.65 and 0.5) left 464 overflows around the middle strip.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+source flow/global_route.tcl
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# No antenna repair here. With the overflow left around the middle strip, each round rerouted every
-# touched net for over half an hour, so the antennas stay open until the overflow is gone.
-check_antennas
+# repair at global route
+# Placement parasitics do not see the detours around the context macros, so single-drive gates were
+# left on 260 to 430 fF of wire. Slew, capacitance, setup and then hold are repaired here on the
+# global routes, and each round of moved cells is routed again.
+proc route_moved_cells {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
 
-# fillers before detailed routing, without decap, which leaves Metal1 clean
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+unset_case_analysis [get_ports {test_mode test_se test_bist}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode test_se test_bist}]
+route_moved_cells
+report_worst_slack -max
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+route_moved_cells
+report_worst_slack -max
+
+repair_timing -hold -hold_margin 0.05
+route_moved_cells
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 check_placement -verbose
-write_db $out/5_1_grt.odb
+global_connect
+write_db $out/5_0_grt.odb

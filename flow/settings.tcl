@@ -43,7 +43,7 @@ set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / $row
 set ring_gap 80
 set pad_depth 180
 set bond_pad 70
-set seal_ring 30
+set seal_ring 45
 set die_side [expr {ceil($core_side + 2 * ($ring_gap + $pad_depth + $bond_pad + $seal_ring))}]
 set core_x [expr {floor(($die_side - $core_side) / 2 / $site_width) * $site_width}]
 set core_y [expr {floor(($die_side - $core_side) / 2 / $row_height) * $row_height}]

@@ -23,6 +23,15 @@ module fe_agc (
   logic [2:0]  gain;
   logic [2:0]  gain_next;
 
+  // Both code registers carry keep. Synthesis merges two equal registers
+  // even when one of them is kept, so the pad copy would also drive the
+  // synchronizer and sit far from its pad.
+  (* keep *) logic [2:0] gain_code;
+  (* keep *) logic [2:0] gain_copy;
+
+  assign gain_gray = gain_code;
+  assign gain_pad = gain_copy;
+
   // magnitude bits of I and Q
   always_comb begin
     full_scale = '0;
@@ -36,9 +45,9 @@ module fe_agc (
   assign window_end = words_next == agc_window[15:2];
 
   // gain step
-  assign gain[2] = gain_gray[2];
-  assign gain[1] = gain_gray[2] ^ gain_gray[1];
-  assign gain[0] = gain_gray[2] ^ gain_gray[1] ^ gain_gray[0];
+  assign gain[2] = gain_code[2];
+  assign gain[1] = gain_code[2] ^ gain_code[1];
+  assign gain[0] = gain_code[2] ^ gain_code[1] ^ gain_code[0];
 
   always_comb begin
     gain_next = gain;
@@ -57,16 +66,16 @@ module fe_agc (
     if (!fe_rst_n) begin
       count <= '0;
       words <= '0;
-      gain_gray <= GAIN_RESET;
+      gain_code <= GAIN_RESET;
     end else if (clear) begin
       count <= '0;
       words <= '0;
-      gain_gray <= GAIN_RESET;
+      gain_code <= GAIN_RESET;
     end else if (word_valid) begin
       if (window_end) begin
         count <= '0;
         words <= '0;
-        gain_gray <= gain_next ^ (gain_next >> 1);
+        gain_code <= gain_next ^ (gain_next >> 1);
       end else begin
         count <= count_next;
         words <= words_next;
@@ -74,16 +83,16 @@ module fe_agc (
     end
   end
 
-  // Copy of the gain code for the pads, placed next to them and driving nothing else, since the
-  // 10 pF pad paths leave little of the period. The keep stops synthesis from merging the copy.
+  // Copy of the gain code for the pads, placed next to them and driving
+  // nothing else, since the 10 pF pad paths leave little of the period.
   (* keep *)
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
-      gain_pad <= GAIN_RESET;
+      gain_copy <= GAIN_RESET;
     end else if (clear) begin
-      gain_pad <= GAIN_RESET;
+      gain_copy <= GAIN_RESET;
     end else if (word_valid && window_end) begin
-      gain_pad <= gain_next ^ (gain_next >> 1);
+      gain_copy <= gain_next ^ (gain_next >> 1);
     end
   end
 

@@ -133,6 +133,7 @@ module loop_filter #(
   logic [20:0]      c_env_l;
   logic [15:0]      c_dp;
   logic [31:0]      c_dp_term;
+  logic [31:0]      c_fc;
   logic             c_lock;
   logic [7:0]       c_ip;
   logic [7:0]       c_qp;
@@ -354,7 +355,7 @@ module loop_filter #(
   logic [15:0] c_cross;
   logic        c_dot_neg;
 
-  assign c_acc_c = dump_fc[c_lane] + c_dp_term;
+  assign c_acc_c = c_fc + c_dp_term;
 
   lf_fll u_fll (
     .ip        (c_ip),
@@ -402,6 +403,7 @@ module loop_filter #(
       c_env_l <= '0;
       c_dp <= '0;
       c_dp_term <= '0;
+      c_fc <= '0;
       c_lock <= 1'b0;
       c_ip <= '0;
       c_qp <= '0;
@@ -447,6 +449,9 @@ module loop_filter #(
       c_env_l <= envelope(b_abs_il, b_abs_ql);
       c_dp <= b_dp;
       c_dp_term <= scale(b_dp, kc1);
+      // the lane's rate is taken a stage early, so that the carrier sum
+      // starts from a register of this unit and not from the lane
+      c_fc <= dump_fc[b_lane];
       c_lock <= b_lock;
       c_ip <= b_ip;
       c_qp <= b_qp;
