@@ -897,10 +897,15 @@ take 2 x (57,521 + 2 x 50,489 + 49,488) = 415,974 um2. The synthesis at
 ``LANES = 2`` (flat, slow-corner library, prefix-tree adders, no buffers) gives
 793,963 um2 of cells, so the core is sqrt(1,209,937 / 0.54) = 1,497 um on a
 side, rounded up to 396 rows of 3.78 um (1,496.88 um). Each side then takes an
-80 um gap for the core ring, 180 um of pad, 70 um of bond pad and 30 um of
-seal ring, which gives a square die of 2,217 um. The 1,650 um between the
-corners hold the 16 pads of the south side (1,280 um). The outline is derived
-again, and fixed, at RTL freeze.
+80 um gap for the core ring, 180 um of pad, 70 um of bond pad and 45 um for
+the seal ring, which gives a square die of 2,247 um. The seal ring itself lies
+in the outer 30 um, and the other 15 um keep the 25 um between ring and pad
+opening that the kit's Pad.dR rule asks for. The 1,650 um between the corners
+hold the 16 pads of the south side (1,280 um).
+
+This outline is fixed at RTL freeze. The frozen RTL synthesizes to 797,306 um2
+of cells, 0.4% more than the synthesis that set the core, which starts it at
+54.1% utilization on the same 1,496.88 um.
 
 Port budgets
 ------------

@@ -43,8 +43,19 @@ module loop_filter #(
   output logic                     hb_ack
 );
 
+  // Two's complement negation without a carry chain: when flip is set, each
+  // bit above the lowest set bit is inverted. Synthesis kept the plain
+  // negation as a 20-stage ripple, 0.6 ns over the period after placement.
+  function automatic logic [21:0] negate_if(input logic [21:0] value, input logic flip);
+    for (int b = 0; b < 22; b++) begin
+      negate_if[b] = value[b] ^ (flip && (value & ((22'd1 << b) - 22'd1)) != 22'd0);
+    end
+  endfunction
+
   function automatic logic [19:0] magnitude(input logic [19:0] value);
-    magnitude = value[19] ? (~value + 20'd1) : value;
+    logic [21:0] wide;
+    wide = negate_if({{2{value[19]}}, value}, value[19]);
+    magnitude = wide[19:0];
   endfunction
 
   function automatic logic [20:0] envelope(input logic [19:0] abs_a, input logic [19:0] abs_b);
@@ -79,6 +90,22 @@ module loop_filter #(
     carry_1 = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
     total = {sum_1, carry_in} + {carry_1, carry_in};
     sum3 = total[32:1];
+  endfunction
+
+  // the same with a fourth term, through a second carry-save stage
+  function automatic logic [31:0] sum4(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                       input logic [31:0] d, input logic carry_in);
+    logic [31:0] sum_1;
+    logic [31:0] carry_1;
+    logic [31:0] sum_2;
+    logic [31:0] carry_2;
+    logic [32:0] total;
+    sum_1 = a ^ b ^ c;
+    carry_1 = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+    sum_2 = sum_1 ^ carry_1 ^ d;
+    carry_2 = {(sum_1[30:0] & carry_1[30:0]) | (sum_1[30:0] & d[30:0]) | (carry_1[30:0] & d[30:0]), 1'b0};
+    total = {sum_2, carry_in} + {carry_2, carry_in};
+    sum4 = total[32:1];
   endfunction
 
   logic [3:0] kc1;
@@ -152,6 +179,7 @@ module loop_filter #(
   logic [31:0]      e_fc_terms [3];
   logic [31:0]      e_fk_terms [3];
   logic [15:0]      e_df;
+  logic             e_dot_neg;
 
   // record slots, filled by the pipeline and emptied by the record write
   logic [SLOTS-1:0][4:0]  slot_chan;
@@ -348,7 +376,7 @@ module loop_filter #(
   assign a_qp = dump_qp[a_lane];
   assign a_il = dump_il[a_lane];
   assign a_ql = dump_ql[a_lane];
-  assign a_pll = a_ip[19] ? (22'd0 - {{2{a_qp[19]}}, a_qp}) : {{2{a_qp[19]}}, a_qp};
+  assign a_pll = negate_if({{2{a_qp[19]}}, a_qp}, a_ip[19]);
 
   // stage c: DLL, carrier term and FLL with the previous prompt from F1
   logic [31:0] c_acc_c;
@@ -368,16 +396,17 @@ module loop_filter #(
 
   // stage d: filter terms with the previous discriminators from F0; DF is
   // the cross sum negated when the dot sum is, taken as an inversion and a
-  // carry; stage e: the filter sums, in a cycle of their own
+  // carry at bit kf; stage e: the filter sums, in a cycle of their own, where
+  // the carry in completes the inverted integrator term
   logic [15:0] d_df;
-  logic [31:0] d_df_term;
+  logic [31:0] e_df_carry;
   logic [31:0] e_fc;
   logic [31:0] e_fk;
 
   assign d_dd = sat16(d_dd_wide);
   assign d_df = d_dot_neg ? (16'd0 - d_cross) : d_cross;
-  assign d_df_term = (kf == 4'd0) ? {30'd0, d_dot_neg, !d_dot_neg} : (({31'd0, d_dot_neg} << kf) | 32'd1);
-  assign e_fc = sum3(e_fc_terms[0], e_fc_terms[1], e_fc_terms[2], 1'b0);
+  assign e_df_carry = {31'd0, e_dot_neg} << kf;
+  assign e_fc = sum4(e_fc_terms[0], e_fc_terms[1], e_fc_terms[2], e_df_carry, 1'b1);
   assign e_fk = sum3(e_fk_terms[0], e_fk_terms[1], e_fk_terms[2], 1'b1);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -424,6 +453,7 @@ module loop_filter #(
         e_fk_terms[t] <= '0;
       end
       e_df <= '0;
+      e_dot_neg <= 1'b0;
       e_dd <= '0;
     end else begin
       a_valid <= grant_f1;
@@ -468,15 +498,14 @@ module loop_filter #(
       e_valid <= d_valid;
       e_lane <= d_lane;
       e_slot <= d_slot;
-      // the FLL term and its carries join the carrier sum here, so that the
-      // last stage adds three terms
-      e_fc_terms[0] <= d_acc_c + d_df_term;
+      e_fc_terms[0] <= d_acc_c;
       e_fc_terms[1] <= scale(d_cross ^ {16{d_dot_neg}}, kf);
       e_fc_terms[2] <= ~scale(fr_dout[31:16], kc0);
       e_fk_terms[0] <= dump_fk[d_lane];
       e_fk_terms[1] <= scale(d_dd, kk1);
       e_fk_terms[2] <= ~scale(fr_dout[15:0], kk0);
       e_df <= d_df;
+      e_dot_neg <= d_dot_neg;
       e_dd <= d_dd;
     end
   end
