@@ -315,3 +315,51 @@ proc balance_leaves {advance step cell} {
   }
   puts "$added $cell added"
 }
+
+proc split_clock_nets {limit cell} {
+  # Loads of a clock net over the fanout limit move behind buffers of their own, eight at most
+  # each, taken in order of their x position so that each buffer serves a compact group.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+      set chunk [lrange $loads $first [expr {$first + $limit - 1}]]
+      set name clksplit_$::delay_index
+      incr ::delay_index
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach load $chunk {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts "[$net getName]: [llength $loads] loads split over [expr {([llength $loads] + $limit - 1) / $limit}] buffers"
+  }
+  puts "$added $cell added for fanout"
+}

@@ -87,13 +87,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+source flow/clock_balance.tcl
+set ::delay_index 0
+
+# The tree builder can leave a root net with 16 leaf buffers, over the kit's fanout limit of 8.
+split_clock_nets 8 sg13g2_buf_8
+detailed_placement
+estimate_parasitics -placement
+
 # The branches behind the clock gates come out up to 1.4 ns later than the free ones, and the
 # tree builder's own balancing adds nothing here. Delay cells ahead of each early leaf bring it
 # to the latest leaf of its clock, and each SRAM to that time less its advance. Each pass measures
 # again, with a finer cell. Leaves of the front end's output registers keep their earlier arrival,
 # which stays within the skew allowed at the ports.
-source flow/clock_balance.tcl
-set ::delay_index 0
 foreach {step cell} {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2} {
   balance_leaves $sram_clock_advance $step $cell
   detailed_placement
