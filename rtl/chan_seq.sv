@@ -75,6 +75,7 @@ module chan_seq #(
   logic [2:0]  rd_block;
   logic        primed;
   logic [10:0] cycle_count;
+  logic [31:0] blocks;
   logic        behind_q;
 
   logic [2:0]  wr_block;
@@ -99,6 +100,7 @@ module chan_seq #(
       en_eff <= '0;
       cycle_count <= '0;
       block_cycles <= '0;
+      blocks <= '0;
       block_count <= '0;
       block_done <= 1'b0;
       behind_q <= 1'b0;
@@ -107,11 +109,13 @@ module chan_seq #(
       block_done <= 1'b0;
       behind_q <= behind;
 
-      // counted a cycle after the block ends, from a register, because the
-      // count is read at the far side of the chip
+      // counted a cycle after the block ends, from a register, and read by
+      // the register file through a copy, so that the counter and its carry
+      // stay here and only the copy crosses the chip
       if (block_done) begin
-        block_count <= block_count + 32'd1;
+        blocks <= blocks + 32'd1;
       end
+      block_count <= blocks;
       overrun <= behind && !behind_q;
       cycle_count <= cycle_count + 11'd1;
       step <= step + 7'd1;
