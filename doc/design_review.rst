@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it, and then corrected. The table keeps each failing case, its
 severity, the fix and the test or run that covers it. Rows 12 to 17 come from a
-second reading of the plan.
+second reading of the plan, and row 18 from the floorplan change that the
+routing runs called for.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,16 @@ second reading of the plan.
        from the channel's next round if the round ends first.
      - Lane vectors with rate returns between 1 and 22 cycles, and bench run
        ``test=tracking`` with and without SPI reads.
+   * - 18
+     - Cells placed in the middle strip between the two bands' inner context
+       macros were drawn there by their wire length, but a net from the strip
+       to the lanes beyond a macro had to go round the macro's end, up to
+       800 um further. Global routing then overflowed about 290 times around
+       the strip, detailed routing kept 100 to 260 shorts, and nets of the
+       sequencer and loop filter carried 200 to 270 fF.
+     - high
+     - The inner context macros stand back to back, two halos apart, with no
+       rows between them, and BIST, test and clock logic are placed by wire
+       length like the other units.
+     - Global routing overflow and setup at global route in the run records,
+       and the routed sign-off run.

@@ -701,13 +701,18 @@ The flow therefore measures every leaf after the tree is built and puts delay
 cells ahead of each early leaf until it meets the latest leaf of its clock.
 The SRAM clock pins sit on their own branch, and are brought to the latest
 leaf less 0.8 ns, which gives each macro its planned advance. Leaves that hold
-an output register keep their own, earlier arrival. The root buffers of each
-tree are placed next to the clock pad or clock mux. The result is a
+a front-end output register keep their own, earlier arrival. A branch behind an
+inverter (the falling-edge ``spi_miso`` register) is measured by its falling
+output and brought to the same target as the rising branches of its clock.
+Registers that share a net with tree cells get their delay through one buffer
+for each eight of them, and a net that the tree builder leaves with more than
+eight loads is split behind buffers before the delay cells are added. The root
+buffers of each tree are placed next to the clock pad or clock mux. The result is a
 ``core_clk`` insertion delay of about 4 ns and an ``fe_clk`` insertion delay
 of about 2.4 ns at the slow corner.
 
 Port registers are placed next to their pads. The gain code leaves the chip
-from its own copy of the gain register (``gain_pad`` in ``fe_agc``), which
+from its own copy of the gain register (``gain_copy`` in ``fe_agc``), which
 drives nothing but its pad, because the 10 pF pad takes about 4.7 ns of the
 7.78 ns that the output delay leaves.
 
@@ -864,10 +869,14 @@ half the core. L1 takes the south half and L5 the north half, mirrored about
 the middle. From the outer edge inwards each half holds a row with its sample
 buffer (419.95 x 136.97 um) and filter RAM (416.64 x 118.78 um), one context
 macro with its pins facing the lanes, the lanes across the core, and the second
-context macro with its pins facing the lanes from the other side. The
-sequencer and the loop filter sit at the ends of the context macros next to the
-lanes. BIST, test and clock logic take the middle strip, and the host interface
-sits at the north edge beside its pads. Macros stay R0 or MX, so that their
+context macro with its pins facing the lanes from the other side. The two inner
+context macros stand back to back at the middle, two halos apart, with no rows
+between them. A net between cells on the two sides of a context macro has to
+go round one of its ends, up to 800 um further, and cells in a middle strip
+were drawn there by their wire length and then met exactly that. The other
+units, the sequencer, the loop filter, the host interface, BIST, test and clock
+logic, are placed by wire length and timing, and only the port registers are
+moved next to their pads. Macros stay R0 or MX, so that their
 Metal4 supply pins run upright under the Metal5 straps.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps

@@ -3,7 +3,9 @@ read_db $out/5_1_grt.odb
 set_thread_count 8
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-detailed_route -output_drc $out/reports/route_drc.rpt \
+# the violations are also written every fourth round, so that a run that does not converge can be
+# read before it ends
+detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 4 \
   -droute_end_iter 64 -save_guide_updates -verbose 1
 write_db $out/5_2_droute.odb
 

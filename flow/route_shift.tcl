@@ -19,8 +19,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -min
 
-# No antenna repair here. With the overflow left around the middle strip, each round rerouted every
-# touched net for over half an hour, so the antennas stay open until the overflow is gone.
+# antennas are repaired on the detailed routes
 check_antennas
 
 # fillers before detailed routing, without decap, which leaves Metal1 clean

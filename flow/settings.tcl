@@ -57,8 +57,11 @@ set pad_fill {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Fill
 
 set macro_halo 15.12
 set buffer_row_y 0
+# The inner context macros stand two halos apart, with no cells between them. Cells placed in a
+# middle strip were pulled there by their wire length, and their nets to the lanes beyond the
+# macros then went round the macros' ends.
 set outer_context_y [expr {136.97 + 60.48}]
-set middle_strip 120.96
+set middle_strip [expr {2 * $macro_halo}]
 set inner_context_y [expr {$core_side / 2 - $middle_strip / 2 - 64.36}]
 set context_x [expr {round(($core_side - 784.48) / 2 / $site_width) * $site_width}]
 set filter_x [expr {floor(($core_side - 416.64) / $site_width) * $site_width}]
