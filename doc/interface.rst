@@ -75,7 +75,7 @@ Pins
    * - ``test_bist``
      - in
      - static
-     - Memory BIST mode, low in use
+     - Memory BIST mode, low in use, ignored while ``test_mode`` is 1
    * - ``test_si[3:0]``
      - in
      - core_clk
@@ -372,7 +372,7 @@ width 100 us.
 Memory BIST
 ===========
 
-With ``test_bist`` high, ``core_clk`` running and ``core_rst_n`` released,
-the BIST starts, takes about 2,600 ``core_clk`` cycles, raises ``test_done``
+With ``test_bist`` high, ``test_mode`` low, ``core_clk`` running and
+``core_rst_n`` released, the BIST starts, takes about 2,600 ``core_clk`` cycles, raises ``test_done``
 and sets ``BIST_DONE``. ``test_fail`` and the bits of ``BIST_STATUS`` show the
 result until the next chip reset. The macros' contents are lost.

@@ -44,6 +44,7 @@
     longint pps_rise;
     longint pps_fall;
     longint irq_rise;
+    longint bist_rise;
     int band;
     int chan;
     band = run_band(run);
@@ -68,8 +69,11 @@
                    : "in time"));
 
     // control write with spi_cs_n high
+    // test_bist is held high as well, because test_mode overrides it and the BIST must not
+    // start in test mode
     core_rst_n = 1'b0;
     spi_cs_n = 1'b1;
+    test_bist = 1'b1;
     spi_data[0] = PPS_EN | TRK_RST_L1 | TRK_RST_L5;
     spi_data[1] = 32'h0;
     spi_data[2] = BLOCK_L1 | BLOCK_L5;
@@ -78,6 +82,7 @@
     pps_rise = -1;
     pps_fall = -1;
     irq_rise = -1;
+    bist_rise = -1;
     test_frame_edge = 0;
     fork
       test_mode_frame(1'b0, REG_CTRL, 5);
@@ -92,6 +97,8 @@
         pps_fall = core_edges - test_frame_edge;
       if (host_irq === 1'b1 && irq_rise < 0)
         irq_rise = core_edges - test_frame_edge;
+      if ((test_done !== 1'b0 || test_fail !== 1'b0) && bist_rise < 0)
+        bist_rise = core_edges - test_frame_edge;
     end
     note($sformatf("test mode: host_pps %0d to %0d, host_irq from %0d core_clk cycles", pps_rise,
                    pps_fall, irq_rise));
@@ -103,10 +110,14 @@
     check_equal(64'(pps_fall - pps_rise), 64'h1000, "test mode: PPS width in core_clk cycles");
     check(irq_rise >= 512 + BLOCK_CYCLES_PLAN,
           $sformatf("test mode: host_irq rose %0d cycles after the release", irq_rise));
+    check(bist_rise < 0,
+          $sformatf("test mode: BIST result %0d cycles after the release with test_bist high",
+                    bist_rise));
 
     // back to functional mode
     core_rst_n = 1'b0;
     test_mode = 1'b0;
+    test_bist = 1'b0;
     chip_reset();
     spi_cs_rise_time = $realtime;
     check_reset_values("after test mode");
