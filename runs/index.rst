@@ -134,5 +134,46 @@ where it is worst).
      - 65,476
      - 70.8%
 
+   * - Run A, repair at global route (:doc:`07-repair-at-global-route`)
+     - f3ff512
+     - detailed routing, stopped
+     - -0.686 placed, -1.97 at global route
+     - -21.5 at global route
+     - -0.32 at global route
+     - 251
+     - 208 router violations after 44 rounds
+     - not kept
+     - not kept
+   * - Run B, loop filter negation (:doc:`07-repair-at-global-route`)
+     - 679acd1 RTL, d64be81 flow
+     - detailed routing, stopped
+     - -0.433 placed, -1.28 at global route
+     - -4.2 placed
+     - -0.10 at global route
+     - 294
+     - 260 router violations after 17 rounds
+     - 56,427 placed
+     - 62.3% placed
+   * - Run C, middle strip of 181 um (:doc:`07-repair-at-global-route`)
+     - 679acd1 RTL
+     - global route, stopped
+     - -2.448 placed, -8.54 at global route
+     - -7.7 placed
+     -
+     - 61
+     -
+     - not kept
+     - not kept
+   * - Run D, no middle strip (:doc:`07-repair-at-global-route`)
+     - 9d9618a RTL, eb3f9f4 flow
+     - first detailed route, GDS, sign-off without DRC
+     - -0.129 placed, -0.87 at global route, -3.733 signed off
+     - -0.7 placed, -354 signed off
+     - -0.058 signed off, slow corner
+     - 13
+     - 0 router violations; DRC deck not finished; LVS clean
+     - 67,078 routed
+     - 72.4% routed
+
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

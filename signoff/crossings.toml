@@ -8,7 +8,7 @@ reason = "block counter of the sample buffer, Gray coded, so one bit changes at 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pad_fe_l*_gain_*.c2p"]
+from = ["u_core.u_band_l1.u_agc.gain_code", "u_core.u_band_l5.u_agc.gain_code"]
 to = ["u_core.u_band_l1.u_gain_sync.meta", "u_core.u_band_l5.u_gain_sync.meta"]
 reason = "AGC gain code, Gray coded and stepped by one at most once per AGC window, read back in AGC_GAIN"
 

@@ -92,5 +92,5 @@ name = ["u_pad_fe_l*_gain_*.g_30ma.u_cell/pad"]
 reason = "the RF chip's 10 pF load on the gain outputs, which the specification sets; the 30 mA pad's own limit is 2.6 pF, while its delay and slew tables reach 30 pF"
 
 [[timing.macro_pin]]
-name = ["u_pad_host_irq.g_4ma.u_cell/pad", "u_pad_host_pps.g_4ma.u_cell/pad", "u_pad_spi_miso.g_4ma.u_cell/pad", "u_pad_test_done.g_4ma.u_cell/pad", "u_pad_test_fail.g_4ma.u_cell/pad"]
-reason = "the 5 pF board load chosen for the host and test outputs; the 4 mA pad's own limit is 0.66 pF, while its delay and slew tables reach 10 pF"
+name = ["u_pad_host_irq.g_4ma.u_cell/pad", "u_pad_host_pps.g_4ma.u_cell/pad", "u_pad_spi_miso.g_4ma.u_cell/pad", "u_pad_test_done.g_4ma.u_cell/pad", "u_pad_test_fail.g_4ma.u_cell/pad", "u_pad_test_so_*.g_4ma.u_cell/pad"]
+reason = "the 5 pF board load chosen for the host and test outputs, and for every output in scan shift; the 4 mA pad's own limit is 0.66 pF, while its delay and slew tables reach 10 pF"

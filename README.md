@@ -10,39 +10,48 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of commit a006cc7: the L1 band in the south
-half and the L5 band in the north half, each with its sample buffer and filter
-RAM at the outer edge and its two context macros on either side of its lanes,
-inside the 56-pad ring.
+The picture is the routed chip of run D (RTL 9d9618a, flow eb3f9f4): the L1
+band in the south half and the L5 band in the north half, each with its
+sample buffer and filter RAM at the outer edge and its two context macros on
+either side of its lanes, the two inner context macros back to back at the
+middle, inside the 56-pad ring.
 
 ## Status
 
-The whole flow runs from RTL to GDS, and the whole sign-off has been run on the
-routed chip. The chip is **not signed off**: setup, hold, clock skew,
-electrical limits, antennas and DRC miss, while LVS is clean. The RTL is **not frozen**, since the
-reports still call for RTL work (the gain pad register that synthesis merges,
-fewer clock-gate levels in the lanes). Every miss stands in `signoff/pending`
-with its figure, and [runs/06-first-full-pass.rst](runs/06-first-full-pass.rst)
+The RTL is **frozen** at commit 9d9618a, and with it the outline: a square
+die of 2,247 um with a core of 1,496.88 um ([doc/plan.rst](doc/plan.rst),
+Outline). Since then an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+The whole flow runs from RTL to GDS, and the sign-off has been run on the
+routed chip of run D. The chip is **not signed off**: setup, hold and
+recovery, clock slew, electrical limits, antennas and the virus power ratio miss, and the DRC deck
+had not finished at the close, while LVS is clean. The routed database of run
+D is its first detailed route (0 router violations). The antenna round that
+follows it in `flow/detail_route.tcl` inserted 682 diodes, and its second route
+still had 94 violations after 9 rounds at the close, so it was not used. Every
+miss stands in `signoff/pending` with its figure, and
+[runs/07-repair-at-global-route.rst](runs/07-repair-at-global-route.rst)
 gives the causes and the next fixes.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off at 7baae9a |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 23 s | sign-off at 7baae9a |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off at 7baae9a |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off at 7baae9a |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off at 7baae9a, routed a006cc7 |
-| Setup, slow corner | WNS 0 in every mode | -7.39 ns in func and bist (1,287 endpoints), 0 in shift | sign-off, routed a006cc7 |
-| Setup at placement | within 5% of the period (-0.38 ns) | -1.445 ns (L1 loop filter carrier sum), lane -0.07 ns | `make report`, 0168f53 RTL |
-| Hold | 0 at both corners | -1.37 ns slow, -0.45 ns fast, at scan inputs | sign-off, routed a006cc7 |
-| Clock trees | fanout 8, slew 150 ps, port skew | core_clk insertion 3.3 ns; slew 1,417 ps on 74 pins; port skew 1.25 ns | sign-off, routed a006cc7 |
-| Static IR drop | 24 mV at 1.25 times the virus power | 8.76 mV at the virus power, so 10.9 mV | sign-off, routed a006cc7 |
-| Virus against tracking power | at least 1.3 | 1.334 on the placed database with ideal clocks; not measured routed | `make power`, f41968f |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; 36 port terminals on TopMetal2; 303 antenna nets | sign-off, routed a006cc7 |
-| DRC, LVS | clean | LVS clean; DRC misses Pad.dR (56), slits on the pad feeds (Slt.c.TM1 12, TM2 8) and Metal2 to Metal4 fill density in 800 um windows (12) | sign-off, routed a006cc7 |
-| Scan | four chains within one flop | 2,155 to 2,156 flops a chain, three lockup latches where the domain or edge changes; `make scan-sim` and `make x-sim` pass on the routed netlist | routed a006cc7 |
-| Cells | 32,000 planned | 48,894 synthesized, 65,476 routed (with 4,133 clock delay cells and 1,995 hold buffers) | routed a006cc7 |
-| Die | square, 54% utilization at the start | 2,217 um, 54% synthesized, 70.8% routed | 6a4b585 |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run D |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 21 s simulated | sign-off, run D |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run D |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor changes no port | sign-off, b71e586 |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run D |
+| Setup, slow corner | WNS 0 in every mode | -3.73 ns in func and bist (504 endpoints, TNS -354 ns), 0 in shift | sign-off, run D |
+| Setup at placement | within 5% of the period (-0.38 ns) | -0.129 ns, TNS -0.73 ns | `make report`, run D |
+| Hold | 0 at both corners | -0.058 ns slow, -0.029 ns fast in func and shift (9 and 5 endpoints); -0.60 ns in bist (10 endpoints) | sign-off, run D |
+| Clock trees | fanout 8, slew 150 ps, port skew | port skew within its limit in every mode; slew 652 ps on 93 of 8,760 pins | sign-off, run D |
+| Static IR drop | 24 mV at 1.25 times the virus power | 8.27 mV VDD, 7.31 mV VSS at the virus power, so 10.3 mV; 14.1 mV from `make ir` at 1.25 times its own virus power | sign-off and `make ir`, run D |
+| Virus against tracking power | at least 1.3 | 1.199, not met (1.323 on the placed database with ideal clocks) | `make power`, run D |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; 36 port terminals on TopMetal2; 276 antenna nets | sign-off, run D |
+| DRC, LVS | clean | LVS clean; DRC not finished at the close | sign-off, run D |
+| Scan | four chains within one flop | 2,189 or 2,190 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the routed netlist | run D |
+| Cells | 32,000 planned | 48,943 synthesized, 67,078 routed (with 4,060 clock delay cells and 2,848 hold buffers) | run D |
+| Die | square, 54% utilization at the start | 2,247 um, 54.1% synthesized, 72.4% routed | run D |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
@@ -61,7 +70,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `.ci/run` | the test command: model checks, lane vectors, sign-off of lock, design, bench, coverage and mutants, the flow through placement, early sign-off and the floorplan check |
 | `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off, the scan and reset simulations of the final netlist, power and IR, and the floorplan check; fails where any fails |
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, reports and the picture, in `build/flow/` |
-| `make route` | clock trees, repair in func and shift, global and detailed routing |
+| `make route` | clock trees, repair in func and shift, global routing with repair on the global routes, detailed routing with antenna repair |
 | `make gds` | final database, DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
 | `make power ir` | virus and tracking power from RTL activity, and static IR drop with maps |
