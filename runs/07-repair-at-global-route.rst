@@ -95,8 +95,8 @@ The first detailed route of run D ended clean after five rounds::
   Number of violations = 33575, 11595, 10647, 337, 7, 0
 
 Antenna repair on those routes then inserted 682 diodes (``GRT-0015``), and
-the second detailed route stood at 94 violations after 9 rounds at the close
-of the session, so the database of the first route (``5_2_droute.odb``) was
+the second detailed route stood at 94 violations after 9 rounds when the
+sign-off had to start (it reached 0 later), so the database of the first route (``5_2_droute.odb``) was
 taken through the final views and the GDS and signed off. Sign-off ran in
 three parallel runs (DRC, LVS and the rest), and the DRC deck had not finished
 at the close.

@@ -29,7 +29,8 @@ recovery, clock slew, electrical limits, antennas and the virus power ratio miss
 had not finished at the close, while LVS is clean. The routed database of run
 D is its first detailed route (0 router violations). The antenna round that
 follows it in `flow/detail_route.tcl` inserted 682 diodes, and its second route
-still had 94 violations after 9 rounds at the close, so it was not used. Every
+reached 0 violations only after the sign-off had started, so it is not yet
+signed off. Every
 miss stands in `signoff/pending` with its figure, and
 [runs/07-repair-at-global-route.rst](runs/07-repair-at-global-route.rst)
 gives the causes and the next fixes.
