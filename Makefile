@@ -10,7 +10,7 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 SETTINGS := flow/settings.tcl flow/open.tcl
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place cts route flow report check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route eco flow report check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -18,6 +18,7 @@ pdn: $(B)/2_2_pdn.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
+eco: $(B)/5_3_eco.odb
 report: $(B)/reports/summary.txt $(B)/reports/3_place.png
 flow: place report
 
@@ -86,6 +87,13 @@ $(B)/drt.key: $(B)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS) FORCE
 	$(key)
 $(B)/5_route.odb: $(B)/drt.key
 	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
+
+# repair on the extracted detailed routes, then routing of the changed nets
+$(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(SDC) FORCE
+	$(key)
+$(B)/5_3_eco.odb: $(B)/eco.key
+	$(call run,EXTRACT_IN=5_route $(OPENROAD) flow/extract.tcl,extract_route)
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
@@ -178,7 +186,7 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
-$(B)/final.key: $(B)/5_route.odb flow/final.tcl flow/settings.tcl FORCE
+$(B)/final.key: $(B)/5_3_eco.odb flow/final.tcl flow/settings.tcl FORCE
 	$(key)
 $(B)/6_final.odb: $(B)/final.key
 	$(call run,$(OPENROAD) flow/final.tcl,final)
@@ -197,6 +205,15 @@ $(B)/picture.key: $(B)/6_final.odb flow/picture.tcl flow/settings.tcl FORCE
 $(B)/reports/6_final.png: $(B)/picture.key
 	$(call run,PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,picture_final)
 
+# Signal and clock wiring on Metal1 to Metal5. The ports' terminals lie on the bond pads' TopMetal2
+# and are not wiring. The test target runs the check on a DEF with a clock net on TopMetal1, which
+# it must fail.
+.PHONY: check-routing-layers check-routing-layers-test
+check-routing-layers: $(B)/6_final.def
+	python3 flow/check_routing_layers.py --def $(B)/6_final.def --top-layer Metal5
+check-routing-layers-test:
+	! python3 flow/check_routing_layers.py --def tests/cases/routing_layers/above_top.def --top-layer Metal5
+
 # the whole sign-off and the project's own checks on the final chip; every step runs, and the
 # target fails if any of them failed
 .PHONY: signoff
@@ -206,4 +223,5 @@ signoff: $(B)/6_final.gds
 	$(MAKE) scan-sim x-sim SIM_DB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-routing-layers || status=1; \
 	exit $$status

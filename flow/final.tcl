@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $out/5_route.odb
+read_db $out/5_3_eco.odb
 
 # the logic netlist leaves out the cells that have no function, and the one with supply pins keeps
 # them all for LVS

@@ -2,10 +2,14 @@ include = ["signoff/ibague_corr.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
 
+# layout folder, so that a trial database can be judged beside the released one
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # pad views by corner
 [[corner]]

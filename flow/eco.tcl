@@ -1,0 +1,348 @@
+source flow/settings.tcl
+set_thread_count 8
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+
+# One scene for each mode at the slow and fast corners, so that a repair made for one mode is timed
+# in the others. The typical scene serves the clock slew.
+set scene_corners {slow fast typ}
+foreach corner $scene_corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+read_db $out/$eco_in.odb
+set ::clock_tree_built 1
+foreach mode {func shift bist} {
+  read_sdc -mode $mode constraints/$mode.sdc
+}
+set_dont_use $dont_use
+
+# parasitics of the detailed routes, extracted by flow/extract.tcl
+# The slow corner takes maximum RC and the fast corner minimum RC, as 1.12 and 0.88 times the
+# extracted capacitance.
+proc read_corner_parasitics {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {name scale} {max_rc 1.12 min_rc 0.88 typical_rc 1.0} {
+    set scaled [file rootname $spef]_$name.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -name $name $scaled
+  }
+}
+read_corner_parasitics $out/$eco_in.spef
+foreach mode {func shift bist} {
+  define_scene ${mode}_slow -mode $mode -liberty [dict get $corner_libs slow] -spef max_rc
+  define_scene ${mode}_fast -mode $mode -liberty [dict get $corner_libs fast] -spef min_rc
+}
+define_scene func_typ -mode func -liberty [dict get $corner_libs typ] -spef typical_rc
+source $platform/setRC.tcl
+est::set_parasitics_src detailed_routing
+
+proc report_state {title} {
+  puts "== $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# Cells that stand before the edits keep their place. New, resized and moved cells are legalized
+# around them, and the global routes of their nets are brought up to date before the next repair
+# reads them.
+# The guides that the detailed router left do not reach every pin, and repair reads its estimates
+# of changed nets from global routes, so the global routes are made afresh. The detailed routes
+# of unchanged nets stay.
+remove_fillers
+source flow/global_route.tcl
+global_route -allow_congestion -congestion_iterations 10
+global_route -start_incremental
+check_placement
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc changed_cells {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $::before $name] || [dict get $::before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+proc legalize_changes {} {
+  set changed [dict create]
+  foreach inst [changed_cells] {
+    dict set changed [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+}
+proc route_changes {} {
+  legalize_changes
+  global_route -start_incremental
+}
+
+# clock pins with slow edges
+# Some leaf nets of the built tree spread over several hundred microns, round the context macros,
+# and their edges exceed 150 ps at the typical corner. The slow pins of a net are grouped by
+# distance, and each group gets a buffer at its centre. A new buffer whose own input is still
+# slow gets a repeater halfway back to its driver in the next round.
+set clock_slew_limit 0.14
+set clock_buffer sg13g2_buf_8
+set group_distance 150.0
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes func_typ -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {match value} [regexp -all -inline {:([0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+proc slow_clock_pins {limit} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {[$master getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER COVER}
+          || [$master getName] in {sg13g2_antennanp bondpad_70x70}} {
+        continue
+      }
+      if {[typical_slew $pin] > $limit} {
+        lappend slow $pin
+      }
+    }
+  }
+  return $slow
+}
+set clock_buffer_count 0
+for {set round 0} {$round < 6} {incr round} {
+  set slow [slow_clock_pins $clock_slew_limit]
+  puts "clock pins over $clock_slew_limit ns at the typical corner: [llength $slow]"
+  if {[llength $slow] == 0} {
+    break
+  }
+  set by_net [dict create]
+  foreach pin $slow {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net_name pins} $by_net {
+    set net [get_nets $net_name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    lassign [pin_location $driver] driver_x driver_y
+    set groups {}
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] group_x group_y members
+        if {abs($x - $group_x) + abs($y - $group_y) < $group_distance} {
+          set count [llength $members]
+          lappend members $pin
+          set group_x [expr {($group_x * $count + $x) / ($count + 1)}]
+          set group_y [expr {($group_y * $count + $y) / ($count + 1)}]
+          lset groups $index [list $group_x $group_y $members]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $pin]]
+      }
+    }
+    foreach group $groups {
+      lassign $group x y members
+      if {[llength $members] == 1 && [string match clock_slew_* [get_full_name [get_cells -of_objects $members]]]} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      insert_buffer -buffer_cell $clock_buffer -load_pins $members -location [list $x $y] \
+        -buffer_name clock_slew_$clock_buffer_count -net_name clock_slew_net_$clock_buffer_count
+      [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0]]] setSigType CLOCK
+      incr clock_buffer_count
+    }
+  }
+}
+puts "clock slew buffers: $clock_buffer_count"
+foreach pin [slow_clock_pins $clock_slew_limit] {
+  puts "  still slow: [get_full_name $pin] [typical_slew $pin] ns"
+}
+
+report_state "routed, with the clock edits"
+
+# port A read registers of the sample buffers in bist
+# In bist the port A registers take core_clk through the buffer's clock mux, behind a short tree
+# of their own, and are clocked about 1.8 ns before the collar that reads them and the reset
+# synchronizer that releases them. Delay cells at the root of that tree move their clock by the
+# recovery miss, which also clears the hold miss into the collar. The registers have no other
+# transfer on this clock.
+set delay_cell sg13g2_dlygate4sd3_1
+proc worst_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+foreach band $bands {
+  set regs [get_cells -quiet "$band.u_buffer.a_dout*"]
+  if {[llength $regs] == 0} {
+    error "no port A read registers in $band"
+  }
+  set reset_pins [get_pins -of_objects $regs -filter "name == RESET_B"]
+  for {set round 0} {$round < 3} {incr round} {
+    set slack [worst_slack $reset_pins]
+    puts "$band port A registers: recovery slack $slack ns"
+    if {$slack >= 0.1} {
+      break
+    }
+    set root [get_nets "$band.u_buffer.a_clk_regs"]
+    set loads [get_pins -of_objects $root -filter "direction == input"]
+    insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [pin_location [lindex $loads 0]] \
+      -buffer_name ${band}_a_clk_delay_$round
+    [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] setSigType CLOCK
+  }
+}
+
+report_state "port A clock delay"
+route_changes
+
+# slew and capacitance
+# The resizer's buffering rebuilds a net's tree from its global route, and on the routed database
+# that fails on some nets (RSZ-0074, a route that reaches one pin of two). The nets over their
+# limits run round a context macro, so each gets a strong buffer beside its driver, and one
+# halfway to its loads when that is not enough. Pad nets keep their board loads.
+set electrical_buffer sg13g2_buf_8
+proc electrical_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} {
+      continue
+    }
+    set on_pad 0
+    foreach iterm [$db_net getITerms] {
+      if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+        set on_pad 1
+      }
+    }
+    if {!$on_pad} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+set electrical_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set nets [electrical_nets]
+  puts "nets over their slew or capacitance limit: [llength $nets]"
+  if {[llength $nets] == 0} {
+    break
+  }
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [pin_location $driver] x y
+    if {$round > 0} {
+      set load_x 0.0
+      set load_y 0.0
+      foreach load $loads {
+        lassign [pin_location $load] pin_x pin_y
+        set load_x [expr {$load_x + $pin_x / [llength $loads]}]
+        set load_y [expr {$load_y + $pin_y / [llength $loads]}]
+      }
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    insert_buffer -buffer_cell $electrical_buffer -net $net -location [list $x $y] \
+      -buffer_name electrical_$electrical_count
+    incr electrical_count
+  }
+}
+puts "slew and capacitance buffers: $electrical_count"
+report_state "slew and capacitance"
+route_changes
+
+# setup by sizing and pin swaps, since buffering meets the same failure
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+report_state "setup"
+route_changes
+repair_timing -hold -hold_margin 0.05
+report_state "hold"
+legalize_changes
+check_placement -verbose
+set changed [changed_cells]
+puts "new, resized or moved cells: [llength $changed]"
+
+# the wires of every net on a changed cell are routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "nets routed again: $rerouted"
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+
+# antennas of the new routes
+if {[repair_antennas sg13g2_antennanp]} {
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+}
+check_antennas
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $out/$eco_out.odb
