@@ -155,9 +155,7 @@ log(f"fill_activ: {count} tiles")
 # Tiles are placed on a 4 um footprint and then drawn as large as the layer needs to reach 45%, midway
 # in the 35% to 60% of the density rules.
 # Among the routed cells few gaps take a 4 um tile, and the core's 800 um windows stayed under the 25%
-# minimum on Metal2 to Metal4, so the gaps that are left get 1.5 um tiles at a 2 um pitch, and the
-# narrower ones 1 um tiles at the fill spacing of 0.42 um. The windows over the inner context macros
-# still missed 25% on Metal2 and Metal3 with the 1.5 um tiles alone.
+# minimum on Metal2 to Metal4, so the gaps that are left get 1.5 um tiles at a 2 um pitch.
 blocked = layer_shapes({26, 160}).sized(micron(1.0))
 for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4"), (67, "metal5")):
     drawn = layer_shapes({number})
@@ -167,13 +165,10 @@ for number, name in ((8, "metal1"), (10, "metal2"), (30, "metal3"), (50, "metal4
     need = max(0.45 * chip_area - drawn_area, 0.0)
     side = round(min(4.0, max(1.0, (need / max(count, 1)) ** 0.5)), 2)
     cell.shapes(chip.layer(number, 22)).insert(square(side))
-    narrow = pya.Region()
-    small, small_count = place(left, f"fill_{name}_small", 1.5, 2.0, narrow)
+    small, small_count = place(left, f"fill_{name}_small", 1.5, 2.0)
     small.shapes(chip.layer(number, 22)).insert(square(1.5))
-    tiny, tiny_count = place(narrow, f"fill_{name}_tiny", 1.0, 1.42)
-    tiny.shapes(chip.layer(number, 22)).insert(square(1.0))
-    density = (drawn_area + count * side ** 2 + small_count * 1.5 ** 2 + tiny_count) / chip_area
-    log(f"fill_{name}: {count} tiles of {side:.2f} um, {small_count} of 1.50 um and {tiny_count} of 1.00 um, "
+    density = (drawn_area + count * side ** 2 + small_count * 1.5 ** 2) / chip_area
+    log(f"fill_{name}: {count} tiles of {side:.2f} um and {small_count} of 1.50 um, "
         f"{100 * drawn_area / chip_area:.1f}% drawn, {100 * density:.1f}% with fill")
 
 options = pya.SaveLayoutOptions()
