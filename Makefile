@@ -89,6 +89,10 @@ $(B)/5_route.odb: $(B)/drt.key
 	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
 
 # repair on the extracted detailed routes, then routing of the changed nets
+# The final stage takes the antenna-repaired routes until the ECO's detailed route converges;
+# FINAL_FROM=5_3_eco takes the ECO's database.
+FINAL_FROM ?= 5_route
+export FINAL_FROM
 $(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_3_eco.odb: $(B)/eco.key
@@ -186,7 +190,7 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
-$(B)/final.key: $(B)/5_3_eco.odb flow/final.tcl flow/settings.tcl FORCE
+$(B)/final.key: $(B)/$(FINAL_FROM).odb flow/final.tcl flow/settings.tcl FORCE
 	$(key)
 $(B)/6_final.odb: $(B)/final.key
 	$(call run,$(OPENROAD) flow/final.tcl,final)

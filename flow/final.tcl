@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $out/5_3_eco.odb
+read_db $out/$::env(FINAL_FROM).odb
 set block [ord::get_db_block]
 
 # joints of the pad feeds
