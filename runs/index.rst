@@ -175,5 +175,26 @@ where it is worst).
      - 67,078 routed
      - 72.4% routed
 
+   * - Run D2, antenna round (:doc:`08-eco-on-extracted-routes`)
+     - 9d9618a RTL, eb3f9f4 routes, 3b3f001 final stage
+     - GDS, whole sign-off recorded
+     - -3.486 signed off
+     - -246 signed off
+     - -0.056 slow, -0.27 in bist, signed off
+     - 13
+     - 0 router violations; 6 DRC markers (density); LVS clean
+     - 67,760 routed
+     - 72.6% routed
+   * - Run E, ECO on the extracted routes (:doc:`08-eco-on-extracted-routes`)
+     - 71566b4
+     - ECO detailed route, stopped
+     - -1.54 on estimates after repair
+     - -4.0 on estimates
+     - 0.05 on estimates
+     - congested fresh global route
+     - 4,401 router violations after 5 rounds
+     - not kept
+     - not kept
+
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
