@@ -4,8 +4,8 @@ Sign-off of run D and the ECO stage
 
 Run D was signed off on its first detailed route in the last record. This
 record covers the database after its antenna round (run D2), the new ECO stage
-that repairs the routed database against its own extraction (run E), and
-three fixes for the DRC deck's markers.
+that repairs the routed database against its own extraction (run E), and the
+causes of the DRC deck's markers with the fix of those on TopMetal1.
 
 Run D2, after the antenna round
 -------------------------------
@@ -161,8 +161,7 @@ converge, and it was stopped in its sixth round::
 
 The first round's count is that of a route of the whole chip (33,575 in run
 D), so the router worked from the fresh global routes over the whole chip
-rather than on the changed nets alone. Run
-E left no database, so the final stage still takes the antenna-repaired routes
+rather than on the changed nets alone. Run E left no database, so the final stage still takes the antenna-repaired routes
 (``FINAL_FROM`` defaults to ``5_route``), and ``make eco`` stands apart.
 
 Not run: the kit's stricter antenna deck. The own checks of ``make signoff``
