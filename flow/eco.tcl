@@ -53,12 +53,10 @@ proc report_state {title} {
 # Cells that stand before the edits keep their place. New, resized and moved cells are legalized
 # around them, and the global routes of their nets are brought up to date before the next repair
 # reads them.
-# The guides that the detailed router left do not reach every pin, and repair reads its estimates
-# of changed nets from global routes, so the global routes are made afresh. The detailed routes
-# of unchanged nets stay.
+# The global routes are restored from the detailed router's guides, so that unchanged nets keep
+# them. The incremental global route drops the detailed routes of the nets that it routes again.
 remove_fillers
 source flow/global_route.tcl
-global_route -allow_congestion -congestion_iterations 10
 global_route -start_incremental
 check_placement
 set block [ord::get_db_block]
@@ -108,6 +106,13 @@ proc route_changes {} {
 set clock_slew_limit 0.14
 set clock_buffer sg13g2_buf_8
 set group_distance 150.0
+# In a name read from a report, brackets of an instance name need escapes and those of a macro pin
+# index a bus.
+proc find_pin {name} {
+  set slash [string last / $name]
+  set inst [string range $name 0 [expr {$slash - 1}]]
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $inst][string range $name $slash end]]
+}
 proc pin_location {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -249,7 +254,7 @@ proc electrical_nets {} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [find_pin $name]
     if {$pin eq ""} {
       continue
     }
@@ -305,6 +310,110 @@ puts "slew and capacitance buffers: $electrical_count"
 report_state "slew and capacitance"
 route_changes
 
+# points of the failing setup paths
+proc failing_points {} {
+  set points {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      lappend points [get_property $point pin]
+    }
+  }
+  return $points
+}
+
+# hold delay cells on failing setup paths
+# Hold repair put chains of delay cells (0.7 ns each at the slow corner) on lane and loop filter
+# paths that now miss setup. Each such cell becomes the fastest of a buffer and the shorter delay
+# cells that keeps 50 ps of hold slack through it. A cell is resized in place, since removing it
+# joins two nets, and the incremental global route then fails on the joined net (GRT-0703).
+set hold_margin 0.05
+set candidates [dict create]
+foreach pin [failing_points] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[get_property $pin direction] eq "output" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+      && [string match hold* [$inst getName]]} {
+    dict set candidates [$inst getName] 1
+  }
+}
+set db [ord::get_db]
+set faster_count 0
+foreach name [dict keys $candidates] {
+  set inst [$block findInst $name]
+  set original [$inst getMaster]
+  foreach option {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+    if {$option eq [$original getName]} {
+      break
+    }
+    $inst swapMaster [$db findMaster $option]
+    if {[get_property [get_pins $name/X] slack_min] >= $hold_margin} {
+      incr faster_count
+      break
+    }
+    $inst swapMaster $original
+  }
+}
+puts "hold delay cells on failing setup paths: [dict size $candidates], made faster: $faster_count"
+report_state "hold delay cells"
+route_changes
+
+# weak drivers of long nets on failing paths
+# Some loop filter gates exist only in the smallest size (xnor2, o21ai) and drive 80 to 300 fF
+# round the context macros, with edges over 1 ns. A strong buffer beside such a driver takes the
+# wire, and one halfway to the loads where the wire is still slow after it.
+set drive_buffer sg13g2_buf_8
+set drive_slew 0.5
+set drive_count 0
+for {set round 0} {$round < 2} {incr round} {
+  set nets [dict create]
+  foreach pin [failing_points] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $drive_slew} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial] || [llength [$db_net getBTerms]] > 0} {
+      continue
+    }
+    set on_pad 0
+    foreach iterm [$db_net getITerms] {
+      if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+        set on_pad 1
+      }
+    }
+    if {!$on_pad} {
+      dict set nets [get_full_name $net] [get_full_name $pin]
+    }
+  }
+  puts "weak drivers on failing paths: [dict size $nets]"
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name driver} $nets {
+    lassign [pin_location [get_pins $driver]] x y
+    if {[string match drive_* $driver] || [string match electrical_* $driver]} {
+      set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+      set load_x 0.0
+      set load_y 0.0
+      foreach load $loads {
+        lassign [pin_location $load] pin_x pin_y
+        set load_x [expr {$load_x + $pin_x / [llength $loads]}]
+        set load_y [expr {$load_y + $pin_y / [llength $loads]}]
+      }
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    insert_buffer -buffer_cell $drive_buffer -net [get_nets $name] -location [list $x $y] \
+      -buffer_name drive_$drive_count
+    incr drive_count
+  }
+  route_changes
+}
+puts "drive buffers: $drive_count"
+report_state "weak drivers"
+
 # setup by sizing and pin swaps, since buffering meets the same failure
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
 report_state "setup"
@@ -331,15 +440,25 @@ foreach inst $changed {
     }
   }
 }
-puts "nets routed again: $rerouted"
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+puts "nets routed again: $rerouted, nets with detailed routes kept: $wired"
+write_db $out/${eco_out}_placed.odb
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -drc_report_iter_step 4 \
+  -droute_end_iter 64 -save_guide_updates -verbose 1
+write_db $out/${eco_out}_droute.odb
 
 # antennas of the new routes
 if {[repair_antennas sg13g2_antennanp]} {
   detailed_placement
   check_placement -verbose
-  detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+  detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
 }
 check_antennas
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
