@@ -697,10 +697,15 @@ Each clock has its own tree from its pad, built with leaves of at most eight
 sinks, because the kit's Liberty limits every pin to a fanout of eight. The
 clock gates of the lanes and loop filters are sinks of the free tree, so the
 registers behind them come out up to 1.4 ns later than the free registers.
-The flow therefore measures every leaf after the tree is built and puts delay
-cells ahead of each early leaf until it meets the latest leaf of its clock.
-The SRAM clock pins sit on their own branch, and are brought to the latest
-leaf less 0.8 ns, which gives each macro its planned advance. Leaves that hold
+The flow therefore measures every sink after the tree is built and puts delay
+cells ahead of the highest tree buffer whose sinks are all early, so that one
+chain serves a whole branch, until the branch meets the latest leaf of its
+clock. The target is taken once, before the first delay cell. The SRAM clock
+pins sit on their own branch, and are brought to the latest leaf less 0.8 ns,
+which gives each macro its planned advance. The last buffer of a branch
+(``sg13g2_buf_8``) drives at most eight leaf buffers (``sg13g2_buf_4``), and
+only the root, the leaves that reach macros, clock gates or clock muxes, and
+the drivers of port registers keep ``sg13g2_buf_16``. Leaves that hold
 a front-end output register keep their own, earlier arrival. A branch behind an
 inverter (the falling-edge ``spi_miso`` register) is measured by its falling
 output and brought to the same target as the rising branches of its clock.

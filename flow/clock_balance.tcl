@@ -155,7 +155,13 @@ proc add_macro_delay {pins count cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set net [[lindex $pins 0] getNet]
-  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  # at the clock pin rather than the macro origin, so that legalization keeps the chain near it
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  if {!$found} {
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+  }
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
   foreach pin $pins {
     $pin disconnect
   }
@@ -262,6 +268,9 @@ proc balance_leaves {advance step cell} {
       dict set latest $root $arrival
     }
   }
+  if {[info exists ::fixed_latest]} {
+    set latest $::fixed_latest
+  }
   set added 0
   foreach leaf $leaves {
     lassign $leaf inst kind root arrival
@@ -362,4 +371,144 @@ proc split_clock_nets {limit cell} {
     puts "[$net getName]: [llength $loads] loads split over [expr {([llength $loads] + $limit - 1) / $limit}] buffers"
   }
   puts "$added $cell added for fanout"
+}
+
+proc tree_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp* $master]} {
+    return [$inst findITerm CLK]
+  } elseif {[string match sg13g2_mux2* $master]} {
+    return [$inst findITerm A0]
+  }
+  return [$inst findITerm A]
+}
+
+proc sink_slacks {advance} {
+  # every register and macro clock pin with its distance to the target of its clock, and the
+  # least of it over each tree cell above it
+  set block [ord::get_db_block]
+  set roots [dict create]
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set dinst [$driver getInst]
+    if {[string match sg13g2_IOPad* [[$dinst getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkload* [$inst getName]] || [regexp {^sg13g2_(buf|dly|slgcp|mux|inv)} $master]} continue
+      set kind [expr {[string match RM_* $master] ? "macro" : "register"}]
+      if {$kind eq "macro" && ![string match *_CLK [[$iterm getMTerm] getName]]} continue
+      if {![dict exists $roots $net]} {
+        dict set roots $net [tree_root $dinst]
+      }
+      set root [dict get $roots $net]
+      if {$kind eq "macro"} {
+        set arrival [leaf_arrival [$inst getName]/[[$iterm getMTerm] getName] $root]
+      } else {
+        set arrival [leaf_arrival [$dinst getName]/[[$driver getMTerm] getName] $root]
+      }
+      set keep [expr {$kind eq "register" && [string match u_pad_fe_clk* $root] && [drives_pad $inst]}]
+      lappend sinks [list $dinst $kind [lindex [split $root] 0] $arrival $keep]
+    }
+  }
+  # The target is taken once, at the first pass, so that a branch that overshoots cannot raise it.
+  if {[info exists ::fixed_latest]} {
+    set latest $::fixed_latest
+  } else {
+    set latest [dict create]
+    foreach sink $sinks {
+      lassign $sink driver kind base arrival keep
+      if {$kind eq "register" && (![dict exists $latest $base] || $arrival > [dict get $latest $base])} {
+        dict set latest $base $arrival
+      }
+    }
+    set ::fixed_latest $latest
+    dict for {base time} $latest {
+      puts [format "tree target of %s at %.3f ns" $base $time]
+    }
+  }
+  set late {}
+  foreach sink $sinks {
+    lassign $sink driver kind base arrival keep
+    if {![dict exists $latest $base]} continue
+    set target [dict get $latest $base]
+    if {$kind eq "macro"} {
+      set target [expr {$target - $advance}]
+    }
+    if {$arrival > $target + 0.05} {
+      lappend late [list [expr {$arrival - $target}] [$driver getName] $kind]
+    }
+  }
+  puts "sinks late by more than 50 ps: [llength $late]"
+  foreach item [lrange [lsort -real -decreasing -index 0 $late] 0 4] {
+    puts "  late $item"
+  }
+  set slack [dict create]
+  foreach sink $sinks {
+    lassign $sink driver kind base arrival keep
+    if {![dict exists $latest $base]} continue
+    set target [dict get $latest $base]
+    if {$kind eq "macro"} {
+      set target [expr {$target - $advance}]
+    }
+    set value [expr {$keep ? 0.0 : max(0.0, $target - $arrival)}]
+    set inst $driver
+    while 1 {
+      if {[dict exists $slack $inst] && [dict get $slack $inst] <= $value} break
+      dict set slack $inst $value
+      set net [[tree_input $inst] getNet]
+      set up [$net getFirstOutput]
+      if {$up eq "NULL" || $up eq ""} break
+      set inst [$up getInst]
+      if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} break
+    }
+  }
+  return $slack
+}
+
+proc balance_tree {advance step cell} {
+  # Delay goes in ahead of the highest tree buffer whose every sink below is early by at least
+  # one step, so that one chain serves a whole branch rather than one chain for each leaf.
+  set slack [sink_slacks $advance]
+  set children [dict create]
+  set tops {}
+  dict for {inst value} $slack {
+    set up [[[tree_input $inst] getNet] getFirstOutput]
+    if {$up eq "NULL" || $up eq "" || [string match sg13g2_IOPad* [[[$up getInst] getMaster] getName]]} {
+      lappend tops $inst
+    } else {
+      dict lappend children [$up getInst] $inst
+    }
+  }
+  set added 0
+  set chains 0
+  set stack {}
+  foreach top $tops {
+    lappend stack [list $top 0.0]
+  }
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] inst applied
+    set stack [lrange $stack 0 end-1]
+    set need [expr {[dict get $slack $inst] - $applied}]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$need >= $step && ([string match clkbuf_* $name] || [string match clksplit_* $name]
+        || [string match sg13g2_slgcp* $master])} {
+      set count [expr {int($need / $step)}]
+      add_delay $inst $count $cell
+      incr added $count
+      incr chains
+      set applied [expr {$applied + $count * $step}]
+    }
+    if {[dict exists $children $inst]} {
+      foreach child [dict get $children $inst] {
+        lappend stack [list $child $applied]
+      }
+    }
+  }
+  puts "$added $cell added in $chains chains"
 }

@@ -46,6 +46,8 @@ set_dont_use $dont_use
 
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
@@ -56,7 +58,42 @@ set clock_buffer_distance 200
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none \
+  -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer
+
+# The tree builder sizes the last buffer of each branch from its characterization, sg13g2_buf_16
+# whatever -tree_buf says. It drives at most eight leaf buffers, so a smaller cell is enough.
+# Leaves that reach macros, clock gates or clock muxes span up to a millimetre, so they keep the
+# root buffer.
+set branch_master [[ord::get_db] findMaster $clock_tree_buffer]
+set far_master [[ord::get_db] findMaster $clock_root_buffer]
+set far_leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_*__f_* $name]} {
+    $inst swapMaster $branch_master
+  } elseif {[string match clkbuf_leaf_* $name]} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && ([$master isBlock] || [regexp {^sg13g2_(slgcp|mux)} [$master getName]])} {
+        $inst swapMaster $far_master
+        incr far_leaves
+        break
+      }
+    }
+  }
+}
+puts "$far_leaves leaf buffers kept at $clock_root_buffer"
+
+# Registers at the output pads have little of the period left, so their drivers keep the root
+# buffer and its faster edge.
+source flow/clock_balance.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [holds_port_register [[$inst findITerm X] getNet]]} {
+    $inst swapMaster $far_master
+    puts "port leaf [$inst getName] kept at $clock_root_buffer"
+  }
+}
 
 # The tree builder puts each root buffer at the middle of its sinks, so a clock pad would drive a
 # millimetre of wire with a 0.65 ns slew. Every cell on a pad's net moves next to the pad instead.
@@ -87,7 +124,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
-source flow/clock_balance.tcl
 set ::delay_index 0
 
 # The tree builder can leave a root net with 16 leaf buffers, over the kit's fanout limit of 8.
@@ -96,11 +132,18 @@ detailed_placement
 estimate_parasitics -placement
 
 # The branches behind the clock gates come out up to 1.4 ns later than the free ones, and the
-# tree builder's own balancing adds nothing here. Delay cells ahead of each early leaf bring it
-# to the latest leaf of its clock, and each SRAM to that time less its advance. Each pass measures
-# again, with a finer cell. Leaves of the front end's output registers keep their earlier arrival,
-# which stays within the skew allowed at the ports.
-foreach {step cell} {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_2} {
+# tree builder's own balancing adds nothing here. Delay cells go in ahead of the highest tree buffer
+# whose sinks are all early, until they meet the latest leaf of its clock, and each SRAM that time
+# less its advance. Each pass measures again, with a finer cell. Leaves of the front end's output
+# registers keep their earlier arrival, which stays within the skew allowed at the ports.
+foreach {step cell} {0.66 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.13 sg13g2_buf_2} {
+  balance_tree $sram_clock_advance $step $cell
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# registers that share a net with tree cells, and what is left at the leaves
+foreach {step cell} {0.66 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.13 sg13g2_buf_2} {
   balance_leaves $sram_clock_advance $step $cell
   detailed_placement
   estimate_parasitics -placement
