@@ -191,8 +191,28 @@ where it is worst).
      - -1.54 on estimates after repair
      - -4.0 on estimates
      - 0.05 on estimates
-     - congested fresh global route
+     - passages at the outer context macros' west ends (see run F)
      - 4,401 router violations after 5 rounds
+     - not kept
+     - not kept
+   * - Run F, second ECO (:doc:`09-eco-and-clock-power`)
+     - 2615bf4 ECO on run D2
+     - ECO detailed route, stopped
+     - -0.30 on estimates after repair
+     - -1.2 on estimates
+     - 0.05 on estimates
+     - passages at the outer context macros' west ends
+     - 4,167 router violations after 9 rounds
+     - not kept
+     - not kept
+   * - Run G, clock tree of half the power (:doc:`09-eco-and-clock-power`)
+     - 1154fd8 tree on the placed database of run D
+     - global route
+     - -0.84 at global route
+     - -14.3 at global route
+     - -0.26 at global route, before shift repair
+     - 17 congested edges reported
+     -
      - not kept
      - not kept
 

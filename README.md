@@ -33,10 +33,16 @@ deck's density and the virus power ratio miss, and the routing check counts
 the bond pads' terminals (a fault of the check, listed with its stand-in).
 LVS is clean, and the static IR drop meets its target. Every miss stands in
 `signoff/pending` with its figure. The ECO stage on the extracted routes
-(`make eco`, run E) brought setup to -1.54 ns and hold to 0.05 ns on
-estimates, but its detailed route did not converge and was stopped, so the
-final stage still takes the antenna-repaired routes
-([runs/08-eco-on-extracted-routes.rst](runs/08-eco-on-extracted-routes.rst)).
+(`make eco`) of 2615bf4 brought setup to -0.30 ns and hold to 0.05 ns on
+estimates (run F), but its detailed route did not converge in the passages at
+the outer context macros' west ends and was stopped, so the final stage still
+takes the antenna-repaired routes of run D2
+([runs/09-eco-and-clock-power.rst](runs/09-eco-and-clock-power.rst)).
+
+The clock tree of 1154fd8 (run G) halves the clock network power of run D's
+tree (22.2 mW against 46.8 mW) with the same timing at global route. It has
+not yet been routed or signed off, so `make signoff` from this commit builds a
+chip that differs from run D2 in its clock tree.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,7 +51,7 @@ final stage still takes the antenna-repaired routes
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run D2 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor changes no port | sign-off, run D2 |
 | Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run D2 |
-| Setup, slow corner | WNS 0 in every mode | -3.49 ns in func and bist (389 endpoints, TNS -246 ns), 0 in shift; -1.54 ns on estimates after the ECO's repair | sign-off, run D2; run E |
+| Setup, slow corner | WNS 0 in every mode | -3.49 ns in func and bist (389 endpoints, TNS -246 ns), 0 in shift; -0.30 ns on estimates after the ECO's repair, not routed | sign-off, run D2; run F |
 | Setup at placement | within 5% of the period (-0.38 ns) | -0.129 ns, TNS -0.73 ns | `make report`, run D |
 | Hold | 0 at both corners | -0.056 ns slow, -0.011 ns fast in func and shift (12 and 2 endpoints); -0.27 ns in bist (13 endpoints) | sign-off, run D2 |
 | Clock trees | fanout 8, slew 150 ps, port skew | port skew within its limit in every mode; slew 564 ps on 90 of 8,760 pins | sign-off, run D2 |
