@@ -139,10 +139,28 @@ placement parasitics, clock nets at their clocks' own activity)::
   congestion report       16 edges     17 edges
   setup after repair      -0.90 ns     -0.84 ns at global route
 
-Not run on run G: detailed routing, extraction, the ECO, power from the
-workloads and any sign-off check. Its clock power is the tree's own, with the
-gated branches counted as free-running, so the virus power ratio is not yet
-known.
+``make power`` (workload activity from the RTL, on each global-routed
+database) gives the standard-cell power of both workloads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Virus
+     - Tracking
+     - Ratio
+   * - Run D, global route
+     - 81.2 mW
+     - 67.7 mW
+     - 1.199
+   * - Run G, global route
+     - 60.3 mW
+     - 48.0 mW
+     - 1.254
+
+Run D gave the same ratio on its routed database, so the tree alone moves the
+ratio from 1.199 to 1.254, still short of 1.3. Not run on run G: the ECO, IR
+drop and any sign-off check.
 
 Next
 ----

@@ -56,7 +56,7 @@ chip that differs from run D2 in its clock tree.
 | Hold | 0 at both corners | -0.056 ns slow, -0.011 ns fast in func and shift (12 and 2 endpoints); -0.27 ns in bist (13 endpoints) | sign-off, run D2 |
 | Clock trees | fanout 8, slew 150 ps, port skew | port skew within its limit in every mode; slew 564 ps on 90 of 8,760 pins | sign-off, run D2 |
 | Static IR drop | 24 mV at 1.25 times the virus power | 8.24 mV VDD, 7.29 mV VSS at the virus power, so 10.3 mV; 14.1 mV from `make ir` at 1.25 times its own virus power | sign-off and `make ir`, run D2 |
-| Virus against tracking power | at least 1.3 | 1.199, not met (1.323 on the placed database with ideal clocks) | `make power`, run D2 |
+| Virus against tracking power | at least 1.3 | 1.199, not met (1.323 on the placed database with ideal clocks); 1.254 at global route with the clock tree of 1154fd8 | `make power`, run D2; run G |
 | Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; 26 antenna nets | sign-off, run D2 |
 | DRC, LVS | clean | LVS clean; 6 DRC markers, all density: M2Fil.h 5 and M3Fil.h 1 in the central 800 um windows (the TopMetal1 markers of the pad feeds are cleared) | sign-off, run D2 |
 | Scan | four chains within one flop | 2,189 or 2,190 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the routed netlist | run D2 |
