@@ -159,14 +159,52 @@ database) gives the standard-cell power of both workloads:
      - 1.254
 
 Run D gave the same ratio on its routed database, so the tree alone moves the
-ratio from 1.199 to 1.254, still short of 1.3. Not run on run G: the ECO, IR
-drop and any sign-off check.
+ratio from 1.199 to 1.254, still short of 1.3.
+
+Run G was then routed. Its first detailed route ended clean in eleven
+rounds (20,772, 11,528, 10,124, 225, then 1 and 0 violations), and its
+database was taken through the final stage and the GDS without the antenna
+round, and judged by ``signoff run --only parasitics,slack,clocks,electrical
+-D flow=...`` (not recorded in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run D, first route
+     - Run G, first route
+   * - Setup, func and bist, slow corner
+     - -3.73 ns, 504 endpoints
+     - -3.12 ns, 385 endpoints, TNS -293 ns
+   * - Hold, func and shift
+     - -0.058 ns slow
+     - -0.058 ns slow, -0.072 ns fast (16 endpoints, context macro pins)
+   * - Hold and recovery in bist
+     - -0.60 ns, -0.95 ns
+     - -0.55 ns, -1.13 ns
+   * - Clock-pin slew, typical corner
+     - 652 ps on 93 pins
+     - 661 ps on 133 pins
+   * - Port skew, shift, ``core_clk``
+     - within 1.5 ns
+     - 2.22 ns slow, 1.54 ns typical (``spi_miso_core``, 5.63 ns against
+       a mean of 3.41 ns)
+   * - Slew and capacitance, slow corner
+     - 377 and 156 pins
+     - 378 and 150 pins
+
+The smaller leaf buffers leave more clock pins over 150 ps once the leaf
+wires are extracted, and the falling-edge ``spi_miso`` register, which the
+tree measures by its falling output, now misses the port skew in shift mode.
+Both must be mended in the tree before the next full run. Not run on run G:
+the antenna round, the ECO, IR drop, DRC, LVS and the other checks.
 
 Next
 ----
 
-The next full run takes the tree of run G through detailed
-routing. The ECO keeps its buffers of the long nets out of the passages at the
+The tree of run G keeps ``sg13g2_buf_16`` on the leaves that span more than
+a cluster and balances the ``spi_miso`` branch on its own target, and the next
+full run then takes it through the antenna round and the ECO. The ECO keeps its buffers of the long nets out of the passages at the
 context macros' west ends, by placing them at the driver or past the macro,
 and is judged at its incremental global route before the detailed route
 starts.

@@ -207,12 +207,12 @@ where it is worst).
      - not kept
    * - Run G, clock tree of half the power (:doc:`09-eco-and-clock-power`)
      - 1154fd8 tree on the placed database of run D
-     - global route
-     - -0.84 at global route
-     - -14.3 at global route
-     - -0.26 at global route, before shift repair
+     - first detailed route, final stage and GDS; timing checks only
+     - -0.84 at global route, -3.12 signed off
+     - -14.3 at global route, -293 signed off
+     - -0.072 signed off, fast corner
      - 17 congested edges reported
-     -
+     - 0 router violations
      - not kept
      - not kept
 

@@ -40,9 +40,12 @@ takes the antenna-repaired routes of run D2
 ([runs/09-eco-and-clock-power.rst](runs/09-eco-and-clock-power.rst)).
 
 The clock tree of 1154fd8 (run G) halves the clock network power of run D's
-tree (22.2 mW against 46.8 mW) with the same timing at global route. It has
-not yet been routed or signed off, so `make signoff` from this commit builds a
-chip that differs from run D2 in its clock tree.
+tree (22.2 mW against 46.8 mW) and raises the virus power ratio to 1.254 at
+global route. Routed and judged by the timing checks alone, it gives setup
+-3.12 ns, but more clock pins over 150 ps (133) and a port-skew miss in shift
+mode at the falling-edge `spi_miso` register, which the next run mends. It is
+not signed off, so `make signoff` from this commit builds a chip that differs
+from run D2 in its clock tree.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
