@@ -43,7 +43,7 @@ The clock tree of 1154fd8 (run G) halves the clock network power of run D's
 tree (22.2 mW against 46.8 mW) and raises the virus power ratio to 1.254 at
 global route. Routed and judged by the timing checks alone, it gives setup
 -3.12 ns, but more clock pins over 150 ps (133) and a port-skew miss in shift
-mode at the falling-edge `spi_miso` register, which the next run mends. It is
+mode at the falling-edge `spi_miso` register, both open. It is
 not signed off, so `make signoff` from this commit builds a chip that differs
 from run D2 in its clock tree.
 
