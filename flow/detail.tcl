@@ -48,6 +48,14 @@ unset_case_analysis [get_ports {test_mode test_se test_bist}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode test_se test_bist}]
 detailed_placement
+
+# setup with ideal clocks, so that the clock tree starts from placed paths that meet the period
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+source flow/buffer_chains.tcl
+remove_buffer_chains
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
