@@ -727,6 +727,18 @@ A clock gate's own clock pin is reached earlier than the registers behind
 it, so a gate enable has about 1.4 ns less than the period. Every gate enable
 must therefore come from a register with little logic after it.
 
+Registers that hold their value for long stretches have gated clocks of their
+own, because in both workloads they would otherwise take about 6 mW of clock
+power for no change. These are the host settings in ``reg_file`` (one gate for
+the global registers and one for each band, opened by a write to the group),
+the band's and each lane's copies of the settings (opened in the cycle after a
+write of the band's registers, and in a lane's first cycle after its reset),
+the sequencer's block counter (opened in the two cycles after a block ends)
+and channel enables (opened at Start), and the address and data registers of
+each context macro (opened for an access, and otherwise holding the last
+one). The register file and band gates are also open while their reset is
+asserted, so that a simulation that starts in reset loads the reset values.
+
 Resets
 ======
 

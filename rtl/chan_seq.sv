@@ -3,6 +3,7 @@ module chan_seq #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_se,
   input  logic                     bist_mode,
 
   input  logic [2:0]               block_gray,
@@ -97,25 +98,14 @@ module chan_seq #(
       round <= '0;
       rd_block <= '0;
       primed <= 1'b0;
-      en_eff <= '0;
       cycle_count <= '0;
       block_cycles <= '0;
-      blocks <= '0;
-      block_count <= '0;
       block_done <= 1'b0;
       behind_q <= 1'b0;
       overrun <= 1'b0;
     end else begin
       block_done <= 1'b0;
       behind_q <= behind;
-
-      // counted a cycle after the block ends, from a register, and read by
-      // the register file through a copy, so that the counter and its carry
-      // stay here and only the copy crosses the chip
-      if (block_done) begin
-        blocks <= blocks + 32'd1;
-      end
-      block_count <= blocks;
       overrun <= behind && !behind_q;
       cycle_count <= cycle_count + 11'd1;
       step <= step + 7'd1;
@@ -135,7 +125,6 @@ module chan_seq #(
           end
         end
         START: begin
-          en_eff <= enable;
           phase <= SWAP;
           step <= '0;
           round <= '0;
@@ -172,6 +161,57 @@ module chan_seq #(
           end
         end
       endcase
+    end
+  end
+
+  // The block counter and its copy move only in the two cycles after a block ends, and the
+  // channel enables only at a block start, so their registers are clocked then alone.
+  logic count_clk;
+  logic count_copy;
+  logic enable_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_copy <= 1'b0;
+    end else begin
+      count_copy <= block_done;
+    end
+  end
+
+  clock_gate u_gate_count (
+    .clk     (clk),
+    .en      (block_done || count_copy),
+    .test_en (test_se),
+    .gclk    (count_clk)
+  );
+
+  // counted a cycle after the block ends, from a register, and read by
+  // the register file through a copy, so that the counter and its carry
+  // stay here and only the copy crosses the chip
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks <= '0;
+      block_count <= '0;
+    end else begin
+      if (block_done) begin
+        blocks <= blocks + 32'd1;
+      end
+      block_count <= blocks;
+    end
+  end
+
+  clock_gate u_gate_enable (
+    .clk     (clk),
+    .en      (phase == START),
+    .test_en (test_se),
+    .gclk    (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_eff <= '0;
+    end else begin
+      en_eff <= enable;
     end
   end
 
@@ -462,35 +502,50 @@ module chan_seq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_en <= '0;
-      mem_we <= '0;
-      mem_addr <= '0;
-      mem_din <= '0;
-      mem_half <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        // address and data follow the winner and are left free when idle
         mem_en[m] <= swap_use[m] || rate_use[m] || host_use[m];
-        if (st_go && st_macro == m[0]) begin
-          mem_we[m] <= 1'b1;
-          mem_addr[m] <= st_addr;
-          mem_din[m] <= ctx_rdata[st_lane];
-          mem_half[m] <= 2'b11;
-        end else if (ld_go && ld_macro == m[0]) begin
-          mem_we[m] <= 1'b0;
-          mem_addr[m] <= ld_addr;
-          mem_din[m] <= ctx_rdata[st_lane];
-          mem_half[m] <= 2'b11;
-        end else if (rate_use[m]) begin
-          mem_we[m] <= 1'b1;
-          mem_addr[m] <= rate_index[6:1];
-          mem_din[m] <= {rate_fk[rate_cand_lane], rate_fc[rate_cand_lane]};
-          mem_half[m] <= 2'b11;
-        end else begin
-          mem_we[m] <= hb_we;
-          mem_addr[m] <= host_index[6:1];
-          mem_din[m] <= {hb_wdata, hb_wdata};
-          mem_half[m] <= hb_addr[0] ? 2'b10 : 2'b01;
-        end
+      end
+    end
+  end
+
+  // address and data follow the winner, and are clocked only for an access
+  for (genvar m = 0; m < 2; m++) begin : g_port
+    logic port_clk;
+
+    clock_gate u_gate_port (
+      .clk     (clk),
+      .en      (swap_use[m] || rate_use[m] || host_use[m]),
+      .test_en (test_se),
+      .gclk    (port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mem_we[m] <= 1'b0;
+        mem_addr[m] <= '0;
+        mem_din[m] <= '0;
+        mem_half[m] <= '0;
+      end else if (st_go && st_macro == 1'(m)) begin
+        mem_we[m] <= 1'b1;
+        mem_addr[m] <= st_addr;
+        mem_din[m] <= ctx_rdata[st_lane];
+        mem_half[m] <= 2'b11;
+      end else if (ld_go && ld_macro == 1'(m)) begin
+        mem_we[m] <= 1'b0;
+        mem_addr[m] <= ld_addr;
+        mem_din[m] <= ctx_rdata[st_lane];
+        mem_half[m] <= 2'b11;
+      end else if (rate_use[m]) begin
+        mem_we[m] <= 1'b1;
+        mem_addr[m] <= rate_index[6:1];
+        mem_din[m] <= {rate_fk[rate_cand_lane], rate_fc[rate_cand_lane]};
+        mem_half[m] <= 2'b11;
+      end else begin
+        mem_we[m] <= hb_we;
+        mem_addr[m] <= host_index[6:1];
+        mem_din[m] <= {hb_wdata, hb_wdata};
+        mem_half[m] <= hb_addr[0] ? 2'b10 : 2'b01;
       end
     end
   end

@@ -16,6 +16,7 @@ module corr_band #(
   output logic [2:0]           fe_gain,
 
   input  logic [8*LANES-1:0]   enable,
+  input  logic                 settings_write,
   input  logic [13:0]          code_t1,
   input  logic [13:0]          code_o1,
   input  logic [13:0]          code_seed1,
@@ -65,8 +66,16 @@ module corr_band #(
   // register file's long wires stay out of its filter paths; the lanes keep
   // their own copies of the code settings
   logic [19:0] set_gains;
+  logic        gains_clk;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  clock_gate u_gate_gains (
+    .clk     (core_clk),
+    .en      (settings_write || !core_rst_n),
+    .test_en (test_se),
+    .gclk    (gains_clk)
+  );
+
+  always_ff @(posedge gains_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       set_gains <= '0;
     end else begin
@@ -229,6 +238,7 @@ module corr_band #(
       .rst_n        (trk_rst_n),
       .test_se      (test_se),
       .lane_active  (lane_active[i]),
+      .settings_write (settings_write),
       .code_t1      (code_t1),
       .code_o1      (code_o1),
       .code_seed1   (code_seed1),
@@ -277,6 +287,7 @@ module corr_band #(
   ) u_seq (
     .clk          (core_clk),
     .rst_n        (trk_rst_n),
+    .test_se      (test_se),
     .bist_mode    (bist_mode),
     .block_gray   (block_gray_sync),
     .buf_re       (buf_re),

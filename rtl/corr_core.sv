@@ -68,6 +68,7 @@ module corr_core #(
 
   logic [1:0][CHANNELS-1:0]   enable;
   logic [1:0][13:0]           code_t1;
+  logic [1:0]                 settings_write;
   logic [1:0][13:0]           code_o1;
   logic [1:0][13:0]           code_seed1;
   logic [1:0][13:0]           code_t2;
@@ -170,6 +171,7 @@ module corr_core #(
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_sync_n),
     .bist_mode    (bist_mode),
+    .test_se      (scan_enable),
     .req_toggle   (req_toggle),
     .req_read     (req_read),
     .req_addr     (req_addr),
@@ -200,6 +202,7 @@ module corr_core #(
     .agc_window   (agc_window),
     .agc_low      (agc_low),
     .agc_high     (agc_high),
+    .settings_write (settings_write),
     .en_eff       (en_eff),
     .lock         (lock),
     .valid        (valid),
@@ -272,6 +275,7 @@ module corr_core #(
     .fe_q         (fe_l1_q),
     .fe_gain      (fe_l1_gain),
     .enable       (enable[0]),
+    .settings_write (settings_write[0]),
     .code_t1      (code_t1[0]),
     .code_o1      (code_o1[0]),
     .code_seed1   (code_seed1[0]),
@@ -321,6 +325,7 @@ module corr_core #(
     .fe_q         (fe_l5_q),
     .fe_gain      (fe_l5_gain),
     .enable       (enable[1]),
+    .settings_write (settings_write[1]),
     .code_t1      (code_t1[1]),
     .code_o1      (code_o1[1]),
     .code_seed1   (code_seed1[1]),

@@ -3,6 +3,7 @@ module corr_lane (
   input  logic        rst_n,
   input  logic        test_se,
   input  logic        lane_active,
+  input  logic        settings_write,
 
   input  logic [13:0] code_t1,
   input  logic [13:0] code_o1,
@@ -165,6 +166,26 @@ module corr_lane (
 
   // the lane's own copy of the static code settings, so that the code loop
   // reads them from beside it; they change only while no channel runs
+  // The copy is clocked after each write of the band's settings and once after the lane's own
+  // reset, which clears it while the register file keeps the settings.
+  logic        settings_fresh;
+  logic        clk_settings;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_fresh <= 1'b1;
+    end else begin
+      settings_fresh <= 1'b0;
+    end
+  end
+
+  clock_gate u_gate_settings (
+    .clk     (clk),
+    .en      (settings_write || settings_fresh),
+    .test_en (test_se),
+    .gclk    (clk_settings)
+  );
+
   logic [13:0] local_t1;
   logic [13:0] local_o1;
   logic [13:0] local_seed1;
@@ -173,7 +194,7 @@ module corr_lane (
   logic [13:0] local_len;
   logic [13:0] local_reload1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       local_t1 <= '0;
       local_o1 <= '0;

@@ -4,6 +4,7 @@ module reg_file #(
   input  logic                          core_clk,
   input  logic                          core_rst_n,
   input  logic                          bist_mode,
+  input  logic                          test_se,
 
   input  logic                          req_toggle,
   input  logic                          req_read,
@@ -38,6 +39,7 @@ module reg_file #(
   output logic [1:0][15:0]              agc_window,
   output logic [1:0][15:0]              agc_low,
   output logic [1:0][15:0]              agc_high,
+  output logic [1:0]                    settings_write,
   input  logic [1:0][8*LANES-1:0]       en_eff,
   input  logic [1:0][8*LANES-1:0]       lock,
   input  logic [1:0][8*LANES-1:0]       valid,
@@ -302,14 +304,26 @@ module reg_file #(
   assign irq_wdata = cmd_wdata[5:0];
   assign refused = (state == EXECUTE) && (target == REFUSE);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The settings hold between host writes, so their registers are clocked only by a write. The
+  // gates are open in reset too, so that a simulation that starts in reset, with no reset edge,
+  // still loads the reset values.
+  logic global_clk;
+
+  clock_gate u_gate_global (
+    .clk     (core_clk),
+    .en      (write_global || !core_rst_n),
+    .test_en (test_se),
+    .gclk    (global_clk)
+  );
+
+  always_ff @(posedge global_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       trk_rst <= '0;
       cap_rst <= '0;
       pps_en <= 1'b0;
       pps_period <= 32'h0270_FFFF;
       pps_width <= 32'h0000_1000;
-    end else if (write_global) begin
+    end else begin
       case (cmd_addr[2:0])
         3'd1: begin
           trk_rst <= cmd_wdata[1:0];
@@ -325,10 +339,27 @@ module reg_file #(
 
   for (genvar b = 0; b < 2; b++) begin : g_band
     logic write_this;
+    logic band_clk;
 
     assign write_this = write_band && (band == 1'(b));
 
+    clock_gate u_gate_band (
+      .clk     (core_clk),
+      .en      (write_this || trk_rst[b] || !core_rst_n),
+      .test_en (test_se),
+      .gclk    (band_clk)
+    );
+
+    // the lanes and the band take their copies of the settings in the cycle after a write
     always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        settings_write[b] <= 1'b0;
+      end else begin
+        settings_write[b] <= write_this;
+      end
+    end
+
+    always_ff @(posedge band_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         enable[b] <= '0;
       end else if (trk_rst[b]) begin
@@ -338,7 +369,7 @@ module reg_file #(
       end
     end
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge band_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         code_t1[b] <= '0;
         code_o1[b] <= '0;

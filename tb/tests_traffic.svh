@@ -177,6 +177,30 @@
     report_block_cycles();
   endtask
 
+  task automatic context_halves_check(input int band, input int chan);
+    bit [31:0] expected [10];
+    int half;
+    for (int i = 0; i < 10; i++) begin
+      expected[i] = random32();
+      spi_data[i] = expected[i];
+    end
+    spi_frame(1'b0, context_addr(band, chan, 0, 0), 10);
+
+    // successive words sit in alternate macros, so this order writes each
+    // half of each macro alone
+    for (int w = 0; w < 5; w++) begin
+      half = (w / 2) % 2;
+      expected[2 * w + half] = random32();
+      reg_write(context_addr(band, chan, w, half), expected[2 * w + half]);
+    end
+
+    spi_frame(1'b1, context_addr(band, chan, 0, 0), 10);
+    for (int i = 0; i < 10; i++)
+      check_equal(64'(spi_data[i]), 64'(expected[i]),
+                  $sformatf("band %0d channel %0d context word %0d half %0d after half writes",
+                            band, chan, i / 2, i % 2));
+  endtask
+
   task automatic spi_frames_check();
     bit [31:0] value;
     bit [31:0] pattern [16];
@@ -243,6 +267,10 @@
     spi_frame(1'b1, filter_addr(0, 7, 0), 8);
     for (int i = 0; i < 8; i++)
       check_equal(64'(spi_data[i]), 64'(pattern[i]), $sformatf("filter burst word %0d", i));
+
+    // single context halves
+    for (int band = 0; band < 2; band++)
+      context_halves_check(band, 5);
 
     // first channel past the last lane, and channel 0 that it would alias
     reg_write(context_addr(0, 0, 0, 0), 32'h0F1E_2D3C);

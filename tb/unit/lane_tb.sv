@@ -34,6 +34,7 @@ module lane_tb;
     .rst_n        (rst_n),
     .test_se      (1'b0),
     .lane_active  (lane_active),
+    .settings_write (1'b0),
     .code_t1      (code_regs[0]),
     .code_o1      (code_regs[1]),
     .code_seed1   (code_regs[2]),
