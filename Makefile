@@ -93,11 +93,12 @@ $(B)/5_route.odb: $(B)/drt.key
 # takes (FINAL_FROM=5_route takes the antenna-repaired routes without it)
 FINAL_FROM ?= 5_3_eco
 export FINAL_FROM
-$(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(SDC) FORCE
+$(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_3_eco.odb: $(B)/eco.key
 	$(call run,EXTRACT_IN=5_route $(OPENROAD) flow/extract.tcl,extract_route)
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+	$(call run,$(OPENROAD) flow/eco_antenna.tcl,eco_antenna)
 
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)

@@ -113,33 +113,50 @@ proc route_changes {} {
   global_route -start_incremental
 }
 
-# clock pad drivers
-# The fe_clk and spi_sclk pads face the blocked space under the outer context macros, so placement
-# legalized their clock muxes 380 to 550 um away, and the pad cell drove that wire with a 0.5 ns
-# edge. A strong buffer next to each pad takes the wire instead. It is fixed on the row next to the
-# pad, in a hole of one row in the blockage, since the placement check takes a site under a blockage
-# for no row at all. The clock tree behind the mux stays as built.
+# cells in the blocked space
 set core [$block getCoreArea]
 set site_dbu [ord::microns_to_dbu $site_width]
 set edge_dbu [ord::microns_to_dbu 10.0]
-set pad_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-foreach pad {u_pad_fe_clk.u_cell u_pad_spi_sclk.u_cell} {
-  set inst [$block findInst $pad]
-  set box [$inst getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_dbu), [$core xMax] - $edge_dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_dbu), [$core yMax] - $edge_dbu)}]
+
+# A cell that must stand inside the blocked space is fixed on its row, in a hole of one row in the
+# blockage, since the placement check takes a site under a blockage for no row at all.
+proc blocked {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $x && [$box xMax] > $x && [$box yMin] <= $y && [$box yMax] > $y} {
+      return 1
+    }
+  }
+  return 0
+}
+proc fix_in_hole {inst x y} {
+  set block [ord::get_db_block]
+  set site_dbu $::site_dbu
+  # the nearest row, since the macro halos next to the blocked space have none
   set row ""
+  set distance 0
   foreach candidate [$block getRows] {
     set row_box [$candidate getBBox]
-    if {[$row_box xMin] <= $x && [$row_box xMax] > $x && [$row_box yMin] <= $y && [$row_box yMax] > $y} {
+    if {[$row_box xMin] > $x || [$row_box xMax] <= $x} {
+      continue
+    }
+    set gap [expr {max(0, max([$row_box yMin] - $y, $y - [$row_box yMax] + 1))}]
+    if {$row eq "" || $gap < $distance} {
       set row $candidate
+      set distance $gap
     }
   }
   if {$row eq ""} {
-    error "no row next to $pad"
+    error "no row at $x $y for [$inst getName]"
   }
   set row_box [$row getBBox]
-  set width [$pad_buffer getWidth]
+  set y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+  if {![blocked $x $y]} {
+    # outside the blocked space the cell is legalized with the others
+    $inst setLocation $x [$row_box yMin]
+    return 0
+  }
+  set width [[$inst getMaster] getWidth]
   set site_x [expr {[$row_box xMin] + (($x - $width / 2 - [$row_box xMin]) / $site_dbu) * $site_dbu}]
 
   set hole_x0 [expr {$site_x - $site_dbu}]
@@ -152,20 +169,53 @@ foreach pad {u_pad_fe_clk.u_cell u_pad_spi_sclk.u_cell} {
     if {$x0 >= $hole_x1 || $x1 <= $hole_x0 || $y0 >= $hole_y1 || $y1 <= $hole_y0} {
       continue
     }
+    # the pieces left round the hole stay inside the old blockage, so that holes cut before stay open
     odb::dbBlockage_destroy $blockage
-    foreach piece [list [list $x0 $y0 $hole_x0 $y1] [list $hole_x1 $y0 $x1 $y1] \
-        [list $hole_x0 $y0 $hole_x1 $hole_y0] [list $hole_x0 $hole_y1 $hole_x1 $y1]] {
+    set inner_x0 [expr {max($x0, $hole_x0)}]
+    set inner_x1 [expr {min($x1, $hole_x1)}]
+    foreach piece [list [list $x0 $y0 $inner_x0 $y1] [list $inner_x1 $y0 $x1 $y1] \
+        [list $inner_x0 $y0 $inner_x1 [expr {min($y1, $hole_y0)}]] \
+        [list $inner_x0 [expr {max($y0, $hole_y1)}] $inner_x1 $y1]] {
       lassign $piece piece_x0 piece_y0 piece_x1 piece_y1
       if {$piece_x1 > $piece_x0 && $piece_y1 > $piece_y0} {
         odb::dbBlockage_create $block $piece_x0 $piece_y0 $piece_x1 $piece_y1
       }
     }
   }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $site_x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  return 1
+}
 
+# Clock slew is judged on the routed clock nets alone. The nets that the ECO makes are timed on
+# estimates, which read up to twice the slew that sign-off then measured (0.33 ns estimated at a
+# root buffer's input that met 150 ps), and repairing them strung up to eight buffers into a
+# branch, which put the fe_clk registers 2.2 ns after the core_clk mean in scan shift. The nets
+# behind the pad buffers below keep their routes but lose the driver that their parasitics name,
+# so they are left out too.
+set routed_clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set routed_clock_nets [$net getName] 1
+  }
+}
+
+# clock pad drivers
+# The fe_clk and spi_sclk pads face the blocked space under the outer context macros, so placement
+# legalized their clock muxes 280 to 380 um away, and the pad cell drove that wire with a 0.5 ns
+# edge. A strong buffer next to each pad takes the wire instead. The clock tree behind the mux
+# stays as built.
+foreach pad {u_pad_fe_clk.u_cell u_pad_spi_sclk.u_cell} {
+  set inst [$block findInst $pad]
+  set box [$inst getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_dbu), [$core xMax] - $edge_dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_dbu), [$core yMax] - $edge_dbu)}]
   set name [string map {u_pad_ "" .u_cell ""} $pad]_pad_buffer
   set net [[$inst findITerm p2c] getNet]
+  dict unset routed_clock_nets [$net getName]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
-    -location [list [ord::dbu_to_microns $site_x] [ord::dbu_to_microns $y]] -buffer_name $name
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
   # the buffer takes a number after its name, and is now the pad's only load
   set buffer ""
   foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
@@ -174,9 +224,9 @@ foreach pad {u_pad_fe_clk.u_cell u_pad_spi_sclk.u_cell} {
     }
   }
   [[$buffer findITerm X] getNet] setSigType CLOCK
-  $buffer setOrient [$row getOrient]
-  $buffer setLocation $site_x [$row_box yMin]
-  $buffer setPlacementStatus FIRM
+  if {![fix_in_hole $buffer $x $y]} {
+    error "no blocked space next to $pad"
+  }
   puts "[$buffer getName] next to $pad"
 }
 check_placement
@@ -184,8 +234,12 @@ check_placement
 # clock pins with slow edges
 # Some leaf nets of the built tree spread over several hundred microns, round the context macros,
 # and their edges exceed 150 ps at the typical corner. The slow pins of a net are grouped by
-# distance, and each group gets a buffer at its centre. A new buffer whose own input is still
-# slow gets a repeater halfway back to its driver in the next round.
+# distance, and each group gets a buffer at its centre. A slow pin alone gets a repeater halfway
+# back to its driver instead, and a net driven by a repeater gets nothing more, because on the
+# fe_clk trunk every further buffer delays the whole domain and with it the gain outputs.
+# Halfway often lies in the blocked space, where legalization had moved each repeater back beside
+# the last, so that six of them stood in a row before the fe_clk mux. A repeater there is fixed in
+# a hole of the blockage instead.
 set clock_slew_limit 0.14
 set clock_buffer sg13g2_buf_8
 set group_distance 150.0
@@ -214,7 +268,7 @@ proc typical_slew {pin} {
 proc slow_clock_pins {limit} {
   set slow {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || ![dict exists $::routed_clock_nets [$net getName]]} {
       continue
     }
     # a pad's own edge is not mended by buffers behind it
@@ -270,15 +324,29 @@ for {set round 0} {$round < 6} {incr round} {
         lappend groups [list $x $y [list $pin]]
       }
     }
+    if {[string match clock_repeater_* [get_full_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
     foreach group $groups {
       lassign $group x y members
-      if {[llength $members] == 1 && [string match clock_slew_* [get_full_name [get_cells -of_objects $members]]]} {
+      set kind clock_slew
+      if {[llength $members] == 1} {
         set x [expr {($x + $driver_x) / 2}]
         set y [expr {($y + $driver_y) / 2}]
+        set kind clock_repeater
       }
       insert_buffer -buffer_cell $clock_buffer -load_pins $members -location [list $x $y] \
-        -buffer_name clock_slew_$clock_buffer_count -net_name clock_slew_net_$clock_buffer_count
-      [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0]]] setSigType CLOCK
+        -buffer_name ${kind}_$clock_buffer_count -net_name ${kind}_net_$clock_buffer_count
+      set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0]]]
+      $new_net setSigType CLOCK
+      set x_dbu [ord::microns_to_dbu $x]
+      set y_dbu [ord::microns_to_dbu $y]
+      if {[blocked $x_dbu $y_dbu]} {
+        set buffer [[$new_net getFirstOutput] getInst]
+        if {[fix_in_hole $buffer $x_dbu $y_dbu]} {
+          puts "[$buffer getName] fixed in the blocked space"
+        }
+      }
       incr clock_buffer_count
     }
   }
@@ -289,6 +357,47 @@ foreach pin [slow_clock_pins $clock_slew_limit] {
 }
 
 report_state "routed, with the clock edits"
+
+# front-end output registers
+# A gain register drives its 10 pF pad through at most one inverter, within the 7.78 ns that the
+# output delay leaves, and its output also carried the scan chain and the gain read-back (up to
+# 122 fF). Those other loads go behind a small buffer beside the register.
+set isolated 0
+foreach pad [$block getInsts] {
+  if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
+    continue
+  }
+  set pad_path [list $pad]
+  set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+  while {$driver ne "NULL" && $driver ne "" && [[$driver getInst] findITerm CLK] eq "NULL"} {
+    lappend pad_path [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || $driver eq ""} {
+    error "no register behind [$pad getName]"
+  }
+  set register [$driver getInst]
+  set others {}
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [lsearch -exact $pad_path [$iterm getInst]] >= 0} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend others $pin
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  lassign [$register getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $others \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name fe_output_isolation_$isolated
+  incr isolated
+}
+puts "front-end output registers with their other loads behind a buffer: $isolated"
+report_state "front-end output registers"
 
 # port A read registers of the sample buffers in bist
 # In bist the port A registers take core_clk through the buffer's clock mux, behind a short tree
@@ -333,6 +442,30 @@ route_changes
 # limits run round a context macro, so each gets a strong buffer beside its driver, and one
 # halfway to its loads when that is not enough. Pad nets keep their board loads.
 set electrical_buffer sg13g2_buf_8
+
+# Nets that the ECO routes again are timed on estimates here, and one came out 1 fF over its limit
+# once extracted. The limits of the standard cells are therefore checked with a margin of 5%.
+set capacitance_limits [dict create]
+set file [open [lindex [dict get $corner_libs slow] 0]]
+set cell_name ""
+while {[gets $file line] >= 0} {
+  regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell_name
+  if {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+    if {![dict exists $capacitance_limits $cell_name] || [dict get $capacitance_limits $cell_name] > $value} {
+      dict set capacitance_limits $cell_name $value
+    }
+  }
+}
+close $file
+set margin_cells [dict create]
+foreach inst [get_cells *] {
+  set cell_name [get_property $inst ref_name]
+  if {[dict exists $capacitance_limits $cell_name] && ![dict exists $margin_cells $cell_name]} {
+    dict set margin_cells $cell_name 1
+    sta::set_cell_capacitance_limit [$inst cell] max [expr {0.95e-12 * [dict get $capacitance_limits $cell_name]}]
+  }
+}
+puts "capacitance limits with a 5% margin: [dict size $margin_cells] cell types"
 proc electrical_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -507,7 +640,9 @@ puts "drive buffers: $drive_count"
 report_state "weak drivers"
 
 # setup by sizing and pin swaps, since buffering meets the same failure
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+# The margin covers the rerouted nets, whose extracted delay came out up to 0.12 ns over the
+# estimate.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
 report_state "setup"
 route_changes
 repair_timing -hold -hold_margin 0.05
@@ -545,15 +680,3 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -drc_report_iter_step 4 \
   -droute_end_iter 64 -save_guide_updates -verbose 1
 write_db $out/${eco_out}_droute.odb
-
-# antennas of the new routes
-if {[repair_antennas sg13g2_antennanp]} {
-  detailed_placement
-  check_placement -verbose
-  detailed_route -output_drc $out/reports/${eco_out}_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
-}
-check_antennas
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-write_db $out/$eco_out.odb
