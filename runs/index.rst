@@ -255,6 +255,56 @@ where it is worst).
      - 0 router violations, DRC clean
      - 62,199
      - 66.8%
+   * - Run H2, ECO corrected (:doc:`11-gated-settings`)
+     - first corrected ECO (capacitance margin, antenna rounds) on the routes of run H, not kept
+     - ECO, timing checks signed off
+     - -0.113 signed off (gain outputs -0.542)
+     - -0.36 signed off
+     - met signed off
+     -
+     - 0 router violations, no antenna violation
+     - not kept
+     - not kept
+   * - Run I, setup repair at placement (:doc:`11-gated-settings`)
+     - 9d9618a RTL, 37f5b40 flow
+     - detailed placement
+     - -0.032
+     - -0.032
+     - -0.282
+     -
+     -
+     - 56,436
+     - 62.5%
+   * - Run J, gated settings (:doc:`11-gated-settings`)
+     - 5b9d3ea
+     - detailed placement
+     - -0.354
+     - -4.16
+     - -0.284
+     -
+     -
+     - 56,603
+     - 63.1%
+   * - Run J (:doc:`11-gated-settings`)
+     - 5b9d3ea, ECO 217acba before the routed-net rule
+     - whole sign-off
+     - -0.33 at global route, -0.665 signed off (gain outputs -0.139)
+     - -2.77 at global route, -8.53 signed off
+     - met signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 63,329
+     - 67.9%
+   * - Run J2, ECO on routed clock nets (:doc:`11-gated-settings`)
+     - 5b9d3ea, ECO 217acba
+     - whole sign-off
+     - -0.662 signed off (gain outputs met)
+     - -7.56 signed off
+     - met signed off
+     -
+     - 0 router violations, DRC clean
+     - 63,323
+     - 67.9%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
