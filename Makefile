@@ -89,16 +89,20 @@ $(B)/drt.key: $(B)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS) FORCE
 $(B)/5_route.odb: $(B)/drt.key
 	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
 
-# repair on the extracted detailed routes, then routing of the changed nets, which the final stage
-# takes (FINAL_FROM=5_route takes the antenna-repaired routes without it)
+# repair on the extracted detailed routes, then routing of the changed nets, in two rounds, since
+# the nets that the first round routes again are only estimated there; the final stage takes the
+# second (FINAL_FROM=5_route takes the antenna-repaired routes without either)
 FINAL_FROM ?= 5_3_eco
 export FINAL_FROM
-$(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl $(SETTINGS) $(SDC) FORCE
+$(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_3_eco.odb: $(B)/eco.key
 	$(call run,EXTRACT_IN=5_route $(OPENROAD) flow/extract.tcl,extract_route)
-	$(call run,$(OPENROAD) flow/eco.tcl,eco)
-	$(call run,$(OPENROAD) flow/eco_antenna.tcl,eco_antenna)
+	$(call run,ECO_OUT=5_3_eco_first $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,ECO_OUT=5_3_eco_first $(OPENROAD) flow/eco_antenna.tcl,eco_antenna)
+	$(call run,EXTRACT_IN=5_3_eco_first $(OPENROAD) flow/extract.tcl,extract_eco)
+	$(call run,ECO_IN=5_3_eco_first $(OPENROAD) flow/eco.tcl,eco_second)
+	$(call run,$(OPENROAD) flow/eco_antenna.tcl,eco_antenna_second)
 
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)

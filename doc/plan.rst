@@ -695,6 +695,12 @@ Clock trees
 
 Each clock has its own tree from its pad, built with leaves of at most eight
 sinks, because the kit's Liberty limits every pin to a fanout of eight. The
+tree builder clusters the sinks of a net only when it has more than 200 of
+them. Below that, the last level of its tree takes an equal share of the
+registers wherever they lie, and one ``fe_clk`` leaf drove six registers spread
+over 1.2 mm. Each register of such a tree is therefore moved to the nearest
+leaf of the same tree that has room under the fanout limit, nearest pairs
+first, and a leaf left without loads is removed. The
 clock gates of the lanes and loop filters are sinks of the free tree, so the
 registers behind them come out up to 1.4 ns later than the free registers.
 The flow therefore measures every sink after the tree is built and puts delay

@@ -522,3 +522,107 @@ proc balance_tree {advance step cell} {
   }
   puts "$added $cell added in $chains chains"
 }
+
+proc reassign_unclustered_sinks {limit} {
+  # The tree builder clusters the sinks of a net only above 200 of them. Below that, the last level
+  # of its H-tree takes an equal share of registers each, wherever they lie, and one leaf drove six
+  # registers spread over 1.2 mm of the die. Each register of such a tree moves to the nearest leaf
+  # of the same tree that has room under the fanout limit, nearest pairs first.
+  set block [ord::get_db_block]
+  set clustered [dict create]
+  set trees [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> root]} {
+      dict set clustered $root 1
+    } elseif {[regexp {^clkbuf_[0-9]+_[0-9]+_(_f|[0-9]+)_(.+)$} $name -> level root]} {
+      dict lappend trees $root $inst
+    }
+  }
+  set moved 0
+  set removed 0
+  dict for {root buffers} $trees {
+    if {[dict exists $clustered $root]} {
+      continue
+    }
+    set leaves {}
+    set sinks {}
+    foreach inst $buffers {
+      set net [[$inst findITerm X] getNet]
+      set fixed 0
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[$iterm getMTerm] eq [[$load getMaster] findMTerm CLK]
+            && ![regexp {^sg13g2_(slgcp|mux|buf|dly|inv)} [[$load getMaster] getName]]} {
+          lappend registers $iterm
+        } else {
+          incr fixed
+        }
+      }
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set box [$inst getBBox]
+      lappend leaves [list $inst $net [expr {$limit - $fixed}] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend sinks {*}$registers
+    }
+    if {[llength $leaves] < 2} {
+      continue
+    }
+    set pairs {}
+    for {set sink 0} {$sink < [llength $sinks]} {incr sink} {
+      set box [[[lindex $sinks $sink] getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      for {set leaf 0} {$leaf < [llength $leaves]} {incr leaf} {
+        lassign [lindex $leaves $leaf] inst net room leaf_x leaf_y
+        lappend pairs [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $sink $leaf]
+      }
+    }
+    set room {}
+    foreach leaf $leaves {
+      lappend room [lindex $leaf 2]
+    }
+    set assigned [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance sink leaf
+      if {[dict exists $assigned $sink] || [lindex $room $leaf] <= 0} {
+        continue
+      }
+      dict set assigned $sink $leaf
+      lset room $leaf [expr {[lindex $room $leaf] - 1}]
+    }
+    dict for {sink leaf} $assigned {
+      set iterm [lindex $sinks $sink]
+      set net [lindex $leaves $leaf 1]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+      }
+    }
+    # a leaf left without loads goes, and so does a tree buffer above it that has none left
+    foreach leaf $leaves {
+      lassign $leaf inst net
+      while {[llength [$net getITerms]] == 1 && [string match clkbuf_* [$inst getName]]} {
+        set parent [[$inst findITerm A] getNet]
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        set net $parent
+      }
+    }
+  }
+  puts "registers moved to a nearer leaf: $moved, empty leaves removed: $removed"
+}

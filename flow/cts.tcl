@@ -61,6 +61,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none \
   -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer
 
+source flow/clock_balance.tcl
+reassign_unclustered_sinks $clock_cluster_size
+
 # The tree builder sizes the last buffer of each branch from its characterization, sg13g2_buf_16
 # whatever -tree_buf says. It drives at most eight leaf buffers, so a smaller cell is enough.
 # Leaves that reach macros, clock gates or clock muxes span up to a millimetre, so they keep the
@@ -87,7 +90,6 @@ puts "$far_leaves leaf buffers kept at $clock_root_buffer"
 
 # Registers at the output pads have little of the period left, so their drivers keep the root
 # buffer and its faster edge.
-source flow/clock_balance.tcl
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf_* [$inst getName]] && [holds_port_register [[$inst findITerm X] getNet]]} {
     $inst swapMaster $far_master

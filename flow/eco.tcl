@@ -213,6 +213,17 @@ foreach pad {u_pad_fe_clk.u_cell u_pad_spi_sclk.u_cell} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_dbu), [$core yMax] - $edge_dbu)}]
   set name [string map {u_pad_ "" .u_cell ""} $pad]_pad_buffer
   set net [[$inst findITerm p2c] getNet]
+  # a second round finds the buffer in place
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match ${name}* [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    puts "$pad already drives its buffer"
+    continue
+  }
   dict unset routed_clock_nets [$net getName]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
@@ -240,6 +251,9 @@ check_placement
 # Halfway often lies in the blocked space, where legalization had moved each repeater back beside
 # the last, so that six of them stood in a row before the fe_clk mux. A repeater there is fixed in
 # a hole of the blockage instead.
+# A net that has taken a buffer is not judged again, since its extracted parasitics no longer match
+# its loads. Judged again, it took a second repeater halfway to the first, and four of them came to
+# stand in a row ahead of one front-end input register.
 set clock_slew_limit 0.14
 set clock_buffer sg13g2_buf_8
 set group_distance 150.0
@@ -289,8 +303,11 @@ proc slow_clock_pins {limit} {
   }
   return $slow
 }
+set clock_strong_buffer sg13g2_buf_16
+set clock_wire_slew 0.05
 set clock_buffer_count 0
-for {set round 0} {$round < 6} {incr round} {
+set clock_upsized 0
+for {set round 0} {$round < 8} {incr round} {
   set slow [slow_clock_pins $clock_slew_limit]
   puts "clock pins over $clock_slew_limit ns at the typical corner: [llength $slow]"
   if {[llength $slow] == 0} {
@@ -324,6 +341,21 @@ for {set round 0} {$round < 6} {incr round} {
         lappend groups [list $x $y [list $pin]]
       }
     }
+    # A tree buffer below the strongest size is sized up first, which adds no stage to the branch,
+    # but only where its own edge makes most of the slow one. Where the wire makes it, a stronger
+    # driver mends little, and the resizer's estimate of the net then read the pin as mended (a
+    # register 650 um from its leaf stayed at 163 ps).
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set wire_slew 0.0
+    foreach pin $pins {
+      set wire_slew [expr {max($wire_slew, [typical_slew $pin] - [typical_slew $driver])}]
+    }
+    if {[regexp {^(clkbuf|clksplit|clock_repeater|clock_slew)_} [$driver_inst getName]]
+        && [[$driver_inst getMaster] getName] ne $clock_strong_buffer && $wire_slew < $clock_wire_slew} {
+      $driver_inst swapMaster [[ord::get_db] findMaster $clock_strong_buffer]
+      incr clock_upsized
+      continue
+    }
     if {[string match clock_repeater_* [get_full_name [get_cells -of_objects $driver]]]} {
       continue
     }
@@ -337,6 +369,7 @@ for {set round 0} {$round < 6} {incr round} {
       }
       insert_buffer -buffer_cell $clock_buffer -load_pins $members -location [list $x $y] \
         -buffer_name ${kind}_$clock_buffer_count -net_name ${kind}_net_$clock_buffer_count
+      dict unset routed_clock_nets [[sta::sta_to_db_net $net] getName]
       set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0]]]
       $new_net setSigType CLOCK
       set x_dbu [ord::microns_to_dbu $x]
@@ -351,7 +384,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
 }
-puts "clock slew buffers: $clock_buffer_count"
+puts "clock slew buffers: $clock_buffer_count, tree buffers sized up: $clock_upsized"
 foreach pin [slow_clock_pins $clock_slew_limit] {
   puts "  still slow: [get_full_name $pin] [typical_slew $pin] ns"
 }
@@ -379,7 +412,8 @@ foreach pad [$block getInsts] {
   set register [$driver getInst]
   set others {}
   foreach iterm [[$driver getNet] getITerms] {
-    if {[$iterm isOutputSignal] || [lsearch -exact $pad_path [$iterm getInst]] >= 0} {
+    if {[$iterm isOutputSignal] || [lsearch -exact $pad_path [$iterm getInst]] >= 0
+        || [string match fe_output_isolation_* [[$iterm getInst] getName]]} {
       continue
     }
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -443,8 +477,8 @@ route_changes
 # halfway to its loads when that is not enough. Pad nets keep their board loads.
 set electrical_buffer sg13g2_buf_8
 
-# Nets that the ECO routes again are timed on estimates here, and one came out 1 fF over its limit
-# once extracted. The limits of the standard cells are therefore checked with a margin of 5%.
+# Nets that the ECO routes again are timed on estimates here, and came out up to 7% over them once
+# extracted. The limits of the standard cells are therefore checked with a margin of 10%.
 set capacitance_limits [dict create]
 set file [open [lindex [dict get $corner_libs slow] 0]]
 set cell_name ""
@@ -462,10 +496,10 @@ foreach inst [get_cells *] {
   set cell_name [get_property $inst ref_name]
   if {[dict exists $capacitance_limits $cell_name] && ![dict exists $margin_cells $cell_name]} {
     dict set margin_cells $cell_name 1
-    sta::set_cell_capacitance_limit [$inst cell] max [expr {0.95e-12 * [dict get $capacitance_limits $cell_name]}]
+    sta::set_cell_capacitance_limit [$inst cell] max [expr {0.90e-12 * [dict get $capacitance_limits $cell_name]}]
   }
 }
-puts "capacitance limits with a 5% margin: [dict size $margin_cells] cell types"
+puts "capacitance limits with a 10% margin: [dict size $margin_cells] cell types"
 proc electrical_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -638,6 +672,98 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "drive buffers: $drive_count"
 report_state "weak drivers"
+
+# balance delay ahead of the launching registers of failing setup paths
+# The tree balance put delay cells ahead of early branches, and some of those branches now launch
+# paths that miss setup against registers clocked earlier (a band's gain copy, 1.4 ns after the loop
+# filter registers that it feeds). Such a delay cell is made faster where the setup total improves
+# and hold keeps its margin in every mode, and is put back otherwise.
+source flow/clock_balance.tcl
+proc branch_outputs {net} {
+  # output pins of the registers that a tree net clocks, through buffers, delay cells and gates
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dly|slgcp|mux|inv)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+        lappend pins {*}[branch_outputs [$output getNet]]
+      }
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set pin [find_pin [$inst getName]/[[$output getMTerm] getName]]
+          if {$pin ne ""} {
+            lappend pins $pin
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc worst_hold {pins} {
+  set worst 1.0
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+set faster_delay [dict create sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_2} \
+  sg13g2_dlygate4sd1_1 {sg13g2_buf_2}]
+set tried [dict create]
+set trimmed 0
+# the path ends go stale once a cell changes, so their launching registers are taken first
+set launching [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  dict set launching [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName] 1
+}
+foreach name [dict keys $launching] {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || [string match PAD* [[[$driver getInst] getMaster] getType]]} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match clkdly_* [$cell getName]] && [dict exists $faster_delay $master]
+        && ![dict exists $tried [$cell getName]]} {
+      dict set tried [$cell getName] 1
+      set launched [branch_outputs [[$cell findITerm X] getNet]]
+      set setup_before [sta::total_negative_slack_cmd max]
+      set hold_before [worst_hold $launched]
+      foreach option [dict get $faster_delay $master] {
+        $cell swapMaster [$db findMaster $option]
+        if {[sta::total_negative_slack_cmd max] > $setup_before
+            && [worst_hold $launched] >= min($hold_before, $hold_margin)} {
+          puts "[$cell getName]: $master to $option"
+          incr trimmed
+          set master $option
+          set setup_before [sta::total_negative_slack_cmd max]
+        } else {
+          $cell swapMaster [$db findMaster $master]
+          break
+        }
+      }
+    }
+    set input [tree_input $cell]
+    if {$input eq "NULL" || $input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+puts "delay cells made faster ahead of launching registers: $trimmed"
+report_state "launch clock delay"
 
 # setup by sizing and pin swaps, since buffering meets the same failure
 # The margin covers the rerouted nets, whose extracted delay came out up to 0.12 ns over the
