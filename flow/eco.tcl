@@ -771,7 +771,10 @@ report_state "launch clock delay"
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "sizeup,swap"
 report_state "setup"
 route_changes
-repair_timing -hold -hold_margin 0.05
+# The second round keeps more hold margin, since the nets that it routes again are timed on
+# estimates, and a scan input that it had left at 0.05 ns or more came out 5 ps short once extracted.
+set final_hold_margin [expr {$eco_in eq "5_route" ? 0.05 : 0.1}]
+repair_timing -hold -hold_margin $final_hold_margin
 report_state "hold"
 legalize_changes
 check_placement -verbose
