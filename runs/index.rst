@@ -305,6 +305,46 @@ where it is worst).
      - 0 router violations, DRC clean
      - 63,323
      - 67.9%
+   * - Run K, leaves near their registers (:doc:`12-leaf-reassignment`)
+     - 5b9d3ea RTL, clock tree and first ECO of 2806a17 without its later fixes
+     - whole sign-off
+     - -0.53 at global route, -0.178 signed off
+     - -6.16 at global route, -0.83 signed off
+     - met signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 63,037
+     - 67.9%
+   * - Run K3, ECO in two rounds (:doc:`12-leaf-reassignment`)
+     - as run K4, before the sizing rule for wire-bound clock nets
+     - whole sign-off
+     - met signed off
+     - 0 signed off
+     - 0.004 signed off
+     -
+     - 0 router violations, DRC clean
+     - 62,953
+     - 67.9%
+   * - Run K4 (:doc:`12-leaf-reassignment`)
+     - 2806a17 on RTL 5b9d3ea
+     - whole sign-off
+     - met signed off
+     - 0 signed off
+     - -0.005 signed off (one scan input, fast corner)
+     -
+     - 0 router violations, DRC clean
+     - 62,954
+     - 67.9%
+   * - Run K5, hold margin in the second ECO round (:doc:`12-leaf-reassignment`)
+     - e14d18b on RTL 5b9d3ea
+     - whole sign-off
+     - met signed off
+     - 0 signed off
+     - 0.004 signed off
+     -
+     - 0 router violations, DRC clean
+     - 63,514
+     - 68.3%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

@@ -10,8 +10,8 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run J2 (RTL and flow 5b9d3ea with the ECO
-stage 217acba): the L1 band in the
+The picture is the routed chip of run K5 (flow e14d18b on the RTL of
+5b9d3ea): the L1 band in the
 south half and the L5 band in the north half, each with its sample buffer and
 filter RAM at the outer edge and its two context macros on either side of its
 lanes, the two inner context macros back to back at the middle, inside the
@@ -30,37 +30,33 @@ against 1.3 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)).
 
 The whole flow runs from RTL to GDS with `make signoff`, the ECO stage
 included, and the whole sign-off (every check, in every mode at the slow,
-typical and fast corners) has been run on run J2, the flow of 217acba, and recorded in
-[runs/signoff.csv](runs/signoff.csv). The chip is **not signed off**. Run J
-repairs setup at placement, which now meets the placed target, and its
-standard-cell power ratio meets 1.3. DRC, LVS, hold, recovery, antennas, the
-gain outputs, slew, capacitance, fanout and the static IR drop pass. Two
-checks still miss, both because of the clock slew buffers that the ECO adds to
-the long `fe_clk` branches: the port skew of the capture reset synchronizers
-in scan shift (2.30 ns against 1.5 ns), and setup by 0.662 ns on the static
-crossing from `PPS_PERIOD` to the pulse-per-second counter, where the ECO put
-hold delay cells for scan capture. The routing check
-counts the bond pads' terminals (a fault of the check, listed with its
-stand-in). Every miss stands in `signoff/pending` with its figure.
+typical and fast corners) has been run on run K5, the flow of e14d18b, and
+recorded in [runs/signoff.csv](runs/signoff.csv). The chip is **not signed
+off**: every check passes but the routing check, which counts the bond
+pads' terminals on TopMetal2 as wiring above Metal5, a fault of the check that
+is listed with its stand-in (`make check-routing-layers`), so the run ends
+SIGNOFF OPEN rather than PASS
+([runs/12-leaf-reassignment.rst](runs/12-leaf-reassignment.rst)). Every miss
+stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run J2 |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run J2 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run J2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor changes a port | sign-off, run J2 |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run J2 |
-| Setup, slow corner | WNS 0 in every mode | -0.662 ns in func and bist on the `PPS_PERIOD` crossing (27 endpoints, TNS -7.56 ns), 0 in shift; gain outputs met (0.003 ns) | sign-off, run J2 |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run K5 |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run K5 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run K5 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor changes a port | sign-off, run K5 |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run K5 |
+| Setup, slow corner | WNS 0 in every mode | met in func, shift and bist, the gain outputs included | sign-off, run K5 |
 | Setup at placement | within 5% of the period (-0.38 ns) | -0.354 ns, TNS -4.16 ns (run J); -0.032 ns on the frozen RTL (run I) | `make report`, runs J and I |
-| Hold | 0 at both corners | met in every mode and corner | sign-off, run J2 |
-| Clock trees | fanout 8, slew 150 ps, port skew | fanout and slew met; port skew in shift 2.30 ns (slow corner, 12 of 8,959 port registers) and 1.51 ns (typical) against 1.5 ns | sign-off, run J2 |
-| Static IR drop | 24 mV at 1.25 times the virus power | 22.44 mV VDD, 9.47 mV VSS from `make ir` at 1.25 times the virus power; sign-off's IR check passes | sign-off and `make ir`, run J2 |
-| Virus against tracking power | at least 1.3 | 1.312 (virus 51.0 mW, tracking 38.9 mW of cells) | `make power`, run J2 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run J2 |
-| DRC, LVS | clean | both clean, the metal density of every 800 um window included | sign-off, run J2 |
-| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run J2 |
-| Cells | 32,000 planned | 49,113 synthesized, 63,323 routed (pads, clock tree, repair buffers and diodes included) | run J2 |
-| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 67.9% routed | run J2 |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.004 ns | sign-off, run K5 |
+| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner | sign-off, run K5 |
+| Static IR drop | 24 mV at 1.25 times the virus power | 22.44 mV VDD, 9.46 mV VSS from `make ir` at 1.25 times the virus power; sign-off's IR check passes | sign-off and `make ir`, run K5 |
+| Virus against tracking power | at least 1.3 | 1.312 (virus 50.8 mW, tracking 38.7 mW of cells) | `make power`, run K5 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`, 63,113 nets), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run K5 |
+| DRC, LVS | clean | both clean, the metal density of every 800 um window included | sign-off, run K5 |
+| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run K5 |
+| Cells | 32,000 planned | 49,113 synthesized, 63,514 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run K5 |
+| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 68.3% routed | sign-off, run K5 |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
@@ -80,7 +76,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off, the scan and reset simulations of the final netlist, power and IR, the floorplan check and the routing-layer check; fails where any fails |
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, setup repair with ideal clocks, reports and the picture, in `build/flow/` |
 | `make route` | clock trees, repair in func, shift and bist, global routing with repair on the global routes, detailed routing with antenna repair |
-| `make eco` | extraction of the routed database, then repair against it in every mode, routing of the changed nets and antenna rounds on the new routes (`5_3_eco.odb`), which the final stage takes (`FINAL_FROM=5_route` leaves it out) |
+| `make eco` | two rounds of extraction, repair against it in every mode, routing of the changed nets and antenna rounds on the new routes, the second on the result of the first (`5_3_eco_first.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves both out) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
 | `make power ir` | virus and tracking power from RTL activity, and static IR drop with maps |
