@@ -83,3 +83,8 @@ against = "pin"
 [[goal]]
 figure = "bench_block_cycles"
 max = 1662
+
+# outline fixed at RTL freeze: a square die of 2,247 um from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5049009
