@@ -60,6 +60,7 @@ module ibague_corr_tb;
   `include "tb/tests_traffic.svh"
   `include "tb/tests_resets.svh"
   `include "tb/tests_misc.svh"
+  `include "tb/checks_registers.svh"
 
   bit started = 1'b0;
 

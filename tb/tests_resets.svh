@@ -494,6 +494,8 @@
                  $sformatf("tracking release crossing %0d: L1 BLOCK_COUNT", i));
       check_status(OVERRUN_L1 | OVERRUN_L5, 0, $sformatf("tracking release crossing %0d", i));
     end
+
+    check_pps_write_timing(4);
   endtask
 
   // overrun and recovery
