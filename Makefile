@@ -223,6 +223,23 @@ check-routing-layers: $(B)/6_final.def
 check-routing-layers-test:
 	! python3 flow/check_routing_layers.py --def tests/cases/routing_layers/above_top.def --top-layer Metal5
 
+# The bench's register timing check on a copy of the RTL whose global settings gate runs on the
+# falling edge of core_clk. The crossings run must fail there, and on a PPS write.
+BAD_RTL := build/bench_registers
+BENCH_SIM := tb/ibague_corr_tb.sv $(sort $(wildcard tb/sram/*.v)) tb/power/pad_cells.v \
+  $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+
+.PHONY: bench-registers-test
+bench-registers-test:
+	rm -rf $(BAD_RTL) && mkdir -p $(BAD_RTL)/rtl && cp $(RTL_FILES) $(BAD_RTL)/rtl/
+	patch -s -p1 -d $(BAD_RTL)/rtl < tests/cases/registers/global_falling_edge.patch
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Wno-SPECIFYIGN --top-module ibague_corr_tb -Itb --Mdir $(BAD_RTL)/obj -o bench \
+	  $(BAD_RTL)/rtl/*.sv $(BENCH_SIM) > $(BAD_RTL)/build.log 2>&1 \
+	  || { tail -n 30 $(BAD_RTL)/build.log; exit 1; }
+	$(BAD_RTL)/obj/bench +test=crossings +period_ns=7.518 > $(BAD_RTL)/crossings.log 2>&1; \
+	  grep 'PPS write' $(BAD_RTL)/crossings.log && grep -q '^BENCH FAIL [0-9]' $(BAD_RTL)/crossings.log
+
 # the whole sign-off and the project's own checks on the final chip; every step runs, and the
 # target fails if any of them failed
 .PHONY: signoff

@@ -127,6 +127,13 @@ stay high for at least 100 ns between frames. ``spi_cs_n`` must fall at least
 ends it. The rest of that frame is ignored, and the next frame starts at the
 next fall of ``spi_cs_n``.
 
+A written word crosses to ``core_clk`` through a two-register synchronizer and
+is decoded in two more cycles. Its register takes the word at the fifth rising
+edge of ``core_clk`` after the rising edge of ``spi_sclk`` that samples its
+last bit, or at the sixth when the two edges are closer than the
+synchronizer's setup time. Registers change only at rising edges of
+``core_clk``.
+
 Register map
 ============
 
@@ -363,11 +370,14 @@ Interrupt and pulse per second
 It is synchronized to ``fe_clk`` and registered at the pad, so it follows the
 register by two to three ``fe_clk`` cycles.
 
-When ``PPS_EN`` is set, ``host_pps`` goes high within three ``fe_clk`` cycles,
-stays high for ``PPS_WIDTH`` cycles, and repeats every ``PPS_PERIOD + 1``
-cycles. Clearing ``PPS_EN`` ends the output at once and restarts the count at
-the next enable. With ``fe_clk`` at 40.96 MHz the reset period is 1 s and the
-width 100 us.
+``PPS_EN`` reaches ``fe_clk`` through a two-register synchronizer, and
+``host_pps`` is registered at the pad. When ``PPS_EN`` is set, ``host_pps``
+goes high at the third rising edge of ``fe_clk`` after the ``core_clk`` edge
+that sets the bit (the fourth when the two edges are closer than the
+synchronizer's setup time), stays high for ``PPS_WIDTH`` cycles, and repeats
+every ``PPS_PERIOD + 1`` cycles. Clearing ``PPS_EN`` ends the output at once
+and restarts the count at the next enable. With ``fe_clk`` at 40.96 MHz the
+reset period is 1 s and the width 100 us.
 
 Memory BIST
 ===========
