@@ -44,7 +44,7 @@ stands in `signoff/pending` with its figure.
 | Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run K5 |
 | Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run K5 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run K5 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor changes a port | sign-off, run K5 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off of the bench of 01cb962 |
 | Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run K5 |
 | Setup, slow corner | WNS 0 in every mode | met in func, shift and bist, the gain outputs included | sign-off, run K5 |
 | Setup at placement | within 5% of the period (-0.38 ns) | -0.354 ns, TNS -4.16 ns (run J); -0.032 ns on the frozen RTL (run I) | `make report`, runs J and I |
@@ -83,6 +83,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make scan-sim x-sim` | a shift through every scan chain, and the outputs after reset, on a netlist in Icarus (`SIM_DB=` names the database) |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 | `make check-routing-layers` | no signal or clock wire or via above Metal5 in the routed DEF; `check-routing-layers-test` shows it failing on a bad DEF |
+| `make bench-registers-test` | the crossings run of the bench on a copy of the RTL with the global settings on the falling edge of `core_clk`, which must fail at the PPS write timing check |
 | `python3 -m model.cases` | the lane vectors in `tests/cases/lane/` |
 | `python3 tb/make_cases.py` | the bench cases in `tests/cases/` |
 | `bash tb/unit/run_lane.sh` | the lane against the model's vectors |
