@@ -20,7 +20,7 @@
     return next;
   endfunction
 
-  // One-word write whose last rising edge of spi_sclk comes 0.4 core_clk
+  // one-word write whose last rising edge of spi_sclk comes 0.4 core_clk
   // periods ahead of a core_clk edge c1, chosen so that the first fe_clk edge
   // after the falling edge ahead of c5 = c1 + 4 periods lies at c5 + offset,
   // with offset from low to high. Returns c5, where the register takes the word.
