@@ -330,6 +330,64 @@ foreach inst [$block getInsts] {
 }
 check {$unconnected == 0} "$unconnected supply pins unconnected $first_unconnected"
 
+# rail feeds: on every Metal1 rail a via stack up to TopMetal1 at least every rail_span_max, and
+# one within rail_stub_max of an end that no stack holds, such as a rail that stops at a macro
+set rail_span_max 50.0
+set rail_stub_max 40.0
+set long_spans 0
+set worst_span 0.0
+set worst_place ""
+foreach net_name {VDD VSS} {
+  set rails [dict create]
+  set stacks [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "Metal1"} {
+          dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  dict for {y pieces} $rails {
+    set on_rail [expr {[dict exists $stacks $y] ? [lsort -integer -index 0 [dict get $stacks $y]] : {}}]
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      set edges [list [list $x0 $x0 stub]]
+      foreach stack $on_rail {
+        lassign $stack s0 s1
+        if {$s1 > $x0 && $s0 < $x1} {
+          lappend edges [list $s0 $s1 span]
+        }
+      }
+      lappend edges [list $x1 $x1 stub]
+      for {set k 1} {$k < [llength $edges]} {incr k} {
+        lassign [lindex $edges [expr {$k - 1}]] a0 a1 left
+        lassign [lindex $edges $k] b0 b1 right
+        set gap [microns [expr {$b0 - $a1}]]
+        set bound [expr {$left eq "stub" || $right eq "stub" ? $rail_stub_max : $rail_span_max}]
+        if {$left eq "stub" && $right eq "stub"} {
+          set bound 0.0
+        }
+        if {$gap > $bound} {
+          incr long_spans
+          if {$gap - $bound > $worst_span} {
+            set worst_span [expr {$gap - $bound}]
+            set worst_place [format "%s rail at y %.2f um, %.1f um from x %.1f um" $net_name [microns $y] $gap [microns $a1]]
+          }
+        }
+      }
+    }
+  }
+}
+check {$long_spans == 0} "rails fed every $rail_span_max um and within $rail_stub_max um of open ends, $long_spans longer $worst_place"
+
 # signal routing layers
 set layers [[ord::get_db] getTech]
 check {[[$layers findRoutingLayer [$block getMinRoutingLayer]] getName] eq [lindex $signal_layers 0] &&

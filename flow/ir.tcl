@@ -1,11 +1,40 @@
 source flow/settings.tcl
 set_thread_count 2
 
-# no liberty is read, so the solver takes only the instance powers set below and the kit's layer
-# resistances from the technology LEF
 set power_db [expr {[info exists ::env(POWER_ODB)] ? $::env(POWER_ODB) : "$out/3_place.odb"}]
 read_db $power_db
 set block [ord::get_db_block]
+
+# layer and cut resistances of the technology LEF
+# The placement stage's set_layer_rc stores the platform's timing correlation in the database (Metal1
+# at 1.37 ohm a square against 0.135, cuts at a tenth of their value), and the solver reads the
+# database, so every layer gets its LEF value back in this session. The database is not written.
+set lef_resistance [dict create]
+set stream [open $tech_lef]
+set layer_name ""
+while {[gets $stream line] >= 0} {
+  set line [string trim [lindex [split $line #] 0]]
+  if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+    set layer_name $name
+  } elseif {$layer_name ne "" && $line eq "END $layer_name"} {
+    set layer_name ""
+  } elseif {$layer_name ne "" && [regexp {^RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> unit value]} {
+    dict set lef_resistance $layer_name $value
+  }
+}
+close $stream
+foreach layer [[ord::get_db_tech] getLayers] {
+  set name [$layer getName]
+  if {![regexp {^(Metal|TopMetal|Via|TopVia)[0-9]$} $name]} {
+    continue
+  }
+  if {![dict exists $lef_resistance $name]} {
+    error "no resistance for $name in $tech_lef"
+  }
+  set stored [$layer getResistance]
+  $layer setResistance [dict get $lef_resistance $name]
+  puts [format "resistance %-10s %-7s %8.4f ohm, stored %8.4f" $name [$layer getType] [$layer getResistance] $stored]
+}
 
 set run $::env(IR_RUN)
 set scale $::env(IR_SCALE)

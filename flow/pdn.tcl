@@ -23,8 +23,10 @@ foreach {low high} [list $lane_low $lane_high [expr {$core_side - $lane_high}] [
     -spacing $strap_spacing -offset $offset -number_of_straps $count
 }
 
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_top_pitch \
-  -offset [expr {$strap_top_pitch / 2}] -extend_to_core_ring
+# TopMetal1 at half the TopMetal2 pitch, since its stacks are the rails' only feed, and VDD first
+# so that each net's outer straps lie as near the ring as the other net's
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
+  -offset [expr {$strap_tm1_pitch / 2}] -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_tm2_width -pitch $strap_top_pitch \
   -offset [expr {$strap_top_pitch / 2}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

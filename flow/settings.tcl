@@ -98,6 +98,7 @@ set macro_m5_pitch 10.08
 set strap_tm1_width 2.2
 set strap_tm2_width 4.0
 set strap_top_pitch 75.6
+set strap_tm1_pitch [expr {$strap_top_pitch / 2}]
 
 set scan_chains 4
 
