@@ -223,6 +223,70 @@ check-routing-layers: $(B)/6_final.def
 check-routing-layers-test:
 	! python3 flow/check_routing_layers.py --def tests/cases/routing_layers/above_top.def --top-layer Metal5
 
+# hand-off views of the final chip, each read back once by the tool that takes it
+DESIGN := ibague_corr
+V := $(B)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift bist
+VIEW_FILES := $(DESIGN).lef $(DESIGN).v $(DESIGN)_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
+SUPPLIES := VDD VSS IOVDD IOVSS
+STA ?= stdbuf -oL sta -no_init -exit
+
+.PHONY: views check-views-test
+
+views: $(V)/check.txt
+	@cat $<
+
+$(B)/views.key: $(B)/6_final.odb $(B)/6_final.v $(B)/6_final_pg.v flow/views.tcl flow/view_sdc.tcl \
+  flow/view_model.tcl $(SETTINGS) $(SDC) FORCE
+	$(key)
+$(V)/manifest.txt: $(B)/views.key
+	@mkdir -p $(V)
+	$(call run,$(OPENROAD) flow/views.tcl,views)
+	for mode in $(VIEW_MODES); do $(call run,VIEW_MODE=$$mode $(OPENROAD) flow/view_sdc.tcl,view_sdc_$$mode); done
+	for corner in $(VIEW_CORNERS); do \
+	  $(call run,VIEW_CORNER=$$corner $(OPENROAD) flow/view_model.tcl,view_model_$$corner); done
+	cp $(B)/6_final.v $(V)/$(DESIGN).v
+	cp $(B)/6_final_pg.v $(V)/$(DESIGN)_pg.v
+	cd $(V) && sha256sum $(VIEW_FILES) > manifest.txt.new && mv manifest.txt.new manifest.txt
+
+$(addprefix $(V)/,$(VIEW_FILES)): $(V)/manifest.txt ;
+
+$(B)/views_check.key: $(addprefix $(V)/,$(VIEW_FILES)) flow/check_views.tcl flow/check_views_sta.tcl flow/settings.tcl FORCE
+	$(key)
+# the constraints of every mode are read with the first corner
+$(V)/check.txt: $(B)/views_check.key
+	$(call run,CHECK_TOP=$(DESIGN) CHECK_LEF=$(V)/$(DESIGN).lef CHECK_NETLIST=$(V)/$(DESIGN).v CHECK_SUPPLY_PORTS=0 \
+	  $(OPENROAD) flow/check_views.tcl,check_views)
+	$(call run,CHECK_TOP=$(DESIGN) CHECK_LEF=$(V)/$(DESIGN).lef CHECK_NETLIST=$(V)/$(DESIGN)_pg.v CHECK_SUPPLY_PORTS=1 \
+	  $(OPENROAD) flow/check_views.tcl,check_views_pg)
+	sdc="$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN)_$(mode).sdc)"; for corner in $(VIEW_CORNERS); do \
+	  $(call run,VIEW_CORNER=$$corner CHECK_TOP=$(DESIGN) CHECK_NETLIST=$(V)/$(DESIGN).v \
+	    CHECK_LIBERTY=$(V)/$(DESIGN)_$$corner.lib CHECK_SPEF=$(V)/$(DESIGN)_$$corner.spef CHECK_SUPPLIES="$(SUPPLIES)" \
+	    CHECK_SDC="$$sdc" $(STA) flow/check_views_sta.tcl,check_views_$$corner); sdc=""; done
+	grep -e '^abstract:' -e '^timing model:' -e '^parasitics:' -e '^constraints' \
+	  $(foreach log,check_views check_views_pg $(addprefix check_views_,$(VIEW_CORNERS)),$(B)/logs/$(log).log) > $@.new
+	mv $@.new $@
+
+# The test target runs the checks on a small design whose abstract lacks a port, whose timing model
+# lacks a pin, whose parasitics lack a net and name one that the netlist does not have, and whose
+# constraints name a port that it does not have. Each check must fail, and for that reason.
+VIEW_CASE := tests/cases/views
+check-views-test:
+	@mkdir -p $(B)/logs
+	! CHECK_TOP=views_case CHECK_LEF=$(VIEW_CASE)/missing_port.lef CHECK_NETLIST=$(VIEW_CASE)/views_case.v \
+	  CHECK_SUPPLY_PORTS=0 $(OPENROAD) flow/check_views.tcl > $(B)/logs/check_views_test.log 2>&1
+	grep '^FAIL port b has no pin in the abstract' $(B)/logs/check_views_test.log
+	! VIEW_CORNER=typ_1p20V_25C CHECK_TOP=views_case CHECK_NETLIST=$(VIEW_CASE)/views_case.v \
+	  CHECK_LIBERTY=$(VIEW_CASE)/missing_pin.lib CHECK_SPEF=$(VIEW_CASE)/missing_net.spef CHECK_SUPPLIES= \
+	  CHECK_SDC=$(VIEW_CASE)/missing_port.sdc $(STA) flow/check_views_sta.tcl > $(B)/logs/check_views_sta_test.log 2>&1
+	grep '^FAIL port b has no pin in the timing model' $(B)/logs/check_views_sta_test.log
+	grep '^FAIL read_spef: .* net c not found' $(B)/logs/check_views_sta_test.log
+	grep '^FAIL net of u_and/X has no parasitics' $(B)/logs/check_views_sta_test.log
+	grep "^FAIL read_sdc .* port 'c' not found" $(B)/logs/check_views_sta_test.log
+
 # the whole sign-off and the project's own checks on the final chip; every step runs, and the
 # target fails if any of them failed
 .PHONY: signoff
@@ -233,4 +297,5 @@ signoff: $(B)/6_final.gds
 	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
