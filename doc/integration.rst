@@ -69,3 +69,86 @@ The memory BIST runs with ``test_bist`` high from reset release and takes about
 2,600 ``core_clk`` cycles. Scan uses four chains from ``test_si[3:0]`` to
 ``test_so[3:0]`` with ``test_mode`` and ``test_se`` high and ``core_clk`` at
 up to 20 MHz.
+
+Views
+=====
+
+The views of the chip are made by ``make views`` from the final database
+(``6_final.odb``) and written to ``views/`` in the build folder. The layout is
+``6_final.gds`` beside it, with seal ring and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner and mode
+     - Made by
+   * - ``ibague_corr.lef``
+     - none
+     - ``write_abstract_lef``: outline of 2,247 um, a pin on TopMetal2 for
+       each port, obstructions on Metal1 to TopMetal2
+   * - ``ibague_corr.v``, ``ibague_corr_pg.v``
+     - none
+     - ``write_verilog`` in the final stage, without and with supply ports
+       (the second keeps the fill, corner and bond pad cells for LVS)
+   * - ``ibague_corr_slow_1p08V_125C.lib``, ``ibague_corr_typ_1p20V_25C.lib``,
+       ``ibague_corr_fast_1p32V_m40C.lib``
+     - the named corner, func
+     - ``write_timing_model`` with that corner's libraries and SPEF, in a
+       session of its own, clock trees propagated
+   * - ``ibague_corr_slow_1p08V_125C.spef``, ``ibague_corr_typ_1p20V_25C.spef``,
+       ``ibague_corr_fast_1p32V_m40C.spef``
+     - maximum RC, typical, minimum RC
+     - one OpenRCX extraction of the final routes, its capacitance unit scaled
+       by 1.12, 1.0 and 0.88
+   * - ``ibague_corr_func.sdc``, ``ibague_corr_shift.sdc``,
+       ``ibague_corr_bist.sdc``
+     - the named mode
+     - ``write_sdc`` after reading ``constraints/<mode>.sdc`` on the final
+       database, clock trees propagated
+
+The kit's extraction rules have one nominal model, so the corners differ in
+capacitance only, and resistance is the same in all three. The nets from the
+ports to the pad cells have no routed metal, since the bond pad joins them.
+Each SPEF lists these 36 nets with zero wire capacitance and resistance, which
+is how sign-off timed them.
+
+In the abstract, each supply (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``) has a
+terminal on one of its bond pads only, as in the final database, and the
+other supply pads are covered by obstructions. The timing models carry the
+supply terminals as input pins of zero capacitance. In func mode the scan
+outputs ``test_so[3:0]`` have no output delay, so the models have no arcs to
+them.
+
+Each view is read back once. The abstract is read in OpenROAD with each
+netlist, and every port must have a pin of the same direction with a shape.
+Each timing model is read in OpenSTA with the netlist, where its pins must be
+the ports and the four supplies. Each SPEF is read on the netlist with the
+corner's cell libraries, with no warning and no net left without parasitics,
+and the three SDC files are read on it with no warning. ``make
+check-views-test`` shows these checks failing on the small design in
+``tests/cases/views/``.
+
+On run K5 the views come to the following sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size
+     - Read back
+   * - Abstract
+     - 294 kB
+     - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
+   * - Netlists
+     - 9.4 MB, 16.8 MB
+     - linked in OpenROAD and OpenSTA
+   * - Timing model, each corner
+     - 26 kB
+     - 48 pins (buses and their bits), 54 arc sets
+   * - SPEF, each corner
+     - 74 MB
+     - 63,159 nets, none unannotated
+   * - SDC, each mode
+     - 11 kB
+     - 3 clocks in func and bist, 1 in shift

@@ -83,6 +83,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make scan-sim x-sim` | a shift through every scan chain, and the outputs after reset, on a netlist in Icarus (`SIM_DB=` names the database) |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 | `make check-routing-layers` | no signal or clock wire or via above Metal5 in the routed DEF; `check-routing-layers-test` shows it failing on a bad DEF |
+| `make views` | the chip's LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, the SDC of each mode and both netlists, in `build/flow/views/`, each read back in OpenROAD or OpenSTA ([doc/integration.rst](doc/integration.rst), Views); `check-views-test` shows the read-back failing on a bad design |
 | `python3 -m model.cases` | the lane vectors in `tests/cases/lane/` |
 | `python3 tb/make_cases.py` | the bench cases in `tests/cases/` |
 | `bash tb/unit/run_lane.sh` | the lane against the model's vectors |
