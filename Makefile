@@ -30,8 +30,11 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# each step's wall time goes to logs/times.txt, for planning the long runs
 define run
-	$(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 30 $(B)/logs/$(2).log; exit 1; }
+	@start=$$(date +%s); echo "$(1) > $(B)/logs/$(2).log"; \
+	$(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 30 $(B)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(B)/logs/times.txt
 endef
 
 $(B)/synth.key: $(RTL_FILES) flow/synth.tcl $(SETTINGS) FORCE
@@ -306,9 +309,11 @@ check-views-test:
 # the whole sign-off and the project's own checks on the final chip; every step runs, and the
 # target fails if any of them failed
 .PHONY: signoff
+SIGNOFF_FLAGS ?= --record
 signoff: $(B)/6_final.gds
-	@status=0; \
-	signoff run signoff/ibague_corr.toml --out build/signoff/ibague_corr || status=1; \
+	@status=0; start=$$(date +%s); \
+	signoff run signoff/ibague_corr.toml $(SIGNOFF_FLAGS) -D flow=$(B) --out build/signoff/ibague_corr || status=1; \
+	echo "signoff $$(( $$(date +%s) - start )) s" >> $(B)/logs/times.txt; \
 	$(MAKE) scan-sim x-sim SIM_DB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
