@@ -912,9 +912,17 @@ moved next to their pads. Macros stay R0 or MX, so that their
 Metal4 supply pins run upright under the Metal5 straps.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
-that cross every macro's supply pins and are denser over the lanes, TopMetal1
-and TopMetal2 straps, and a core ring on TopMetal1 and TopMetal2 tied to every
-core supply pad.
+that cross every macro's supply pins and are denser over the lanes, upright
+TopMetal1 straps every 37.8 um, TopMetal2 straps across every 75.6 um, and a
+core ring on TopMetal1 and TopMetal2 tied to every core supply pad. The Metal1
+rails and the Metal5 straps both run across the core, so a rail is fed only by
+the via stacks under the TopMetal1 straps. A stack of five cuts on each of
+Via1 to Via4 and two of TopVia1 is about 18 ohm on the technology LEF's cut
+resistances, which is more than the rail between two stacks, so TopMetal1 has
+half the TopMetal2 pitch and a stack on every rail that it crosses. The
+TopMetal1 straps start with VDD, so that the outermost straps of both nets lie
+within 48 um of their ring segment. The floorplan check holds every rail to a
+stack at least every 50 um, and within 40 um of an end that stops at a macro.
 
 Sizes and margins
 =================
@@ -979,6 +987,11 @@ The static drop limit is 24 mV (2% of 1.2 V) at 1.25 times the power-virus
 power, which is 19.2 mV (1.6%) at the virus power itself, fed only from the six
 core pads of each rail. The chip is one flat level, so the whole budget belongs
 to it.
+
+The analysis (``make ir``) sets every metal and cut layer to the technology
+LEF's resistance before it solves. The database carries the platform's timing
+correlation from placement on (Metal1 at 1.37 ohm a square against 0.135, cuts
+at a tenth of the LEF's value), which the solver would otherwise read.
 
 Workloads
 =========
