@@ -115,38 +115,58 @@ check-floorplan: $(B)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
 # power of the bench workloads and static IR drop
-POWER_ODB ?= $(B)/3_place.odb
-POWER_WINDOW ?= +window_from=8 +window_blocks=4
+# Activity of every pin comes from a simulation of the netlist of POWER_ODB over the window that each
+# workload marks, with the SRAM models of tb/sram and cell models made from the kit's typical
+# Liberty. Parasitics are extracted from POWER_ODB, which must be a routed database in $(B).
+POWER_ODB ?= $(B)/6_final.odb
+POWER_STAGE := $(basename $(notdir $(POWER_ODB)))
 P := $(B)/power
-CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-POWER_SIM := tb/power/power_top.sv tb/ibague_corr_tb.sv $(RTL_FILES) $(sort $(wildcard tb/sram/*.v)) \
-  tb/power/pad_cells.v $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+STDCELL_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_BENCH := tb/power/power_top.sv tb/ibague_corr_tb.sv $(wildcard tb/*.svh) $(sort $(wildcard tb/sram/*.v)) \
+  tb/power/pad_cells.v
 
-.PHONY: power ir
+.PHONY: power ir power-test
 
 power: $(P)/summary.txt
 ir: $(P)/ir_summary.txt
 
-$(P)/sim.key: $(POWER_SIM) $(wildcard tb/*.svh) FORCE
+$(P)/netlist.key: $(POWER_ODB) flow/power_netlist.tcl FORCE
+	$(key)
+$(P)/netlist.v: $(P)/netlist.key
+	$(call run,POWER_ODB=$(POWER_ODB) POWER_NETLIST=$@ $(OPENROAD) flow/power_netlist.tcl,power_netlist)
+
+$(P)/cells.v: $(P)/netlist.v flow/cell_models.py tb/power/pad_cells.v $(STDCELL_TYP)
+	python3 flow/cell_models.py --liberty $(STDCELL_TYP) --netlist $< --given tb/power/pad_cells.v --out $@
+
+$(P)/extract.key: $(POWER_ODB) flow/extract.tcl flow/settings.tcl FORCE
+	$(key)
+$(B)/$(POWER_STAGE).spef: $(P)/extract.key
+	$(if $(filter $(B)/%.odb,$(POWER_ODB)),,$(error POWER_ODB must be a database in $(B)))
+	$(call run,EXTRACT_IN=$(POWER_STAGE) $(OPENROAD) flow/extract.tcl,power_extract)
+
+$(P)/sim.key: $(P)/netlist.v $(P)/cells.v $(POWER_BENCH) FORCE
 	$(key)
 $(P)/obj/power_top: $(P)/sim.key
-	$(call run,verilator --binary --timing --trace-saif -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module power_top -Itb --Mdir $(P)/obj -o power_top \
-	  $(POWER_SIM),power_sim)
+	$(call run,verilator --binary --timing --trace-saif --trace-underscore -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module power_top -Itb --Mdir $(P)/obj -o power_top \
+	  $(filter-out %.svh,$(POWER_BENCH)) $(P)/netlist.v $(P)/cells.v,power_sim)
 
 $(P)/activity.key: $(P)/obj/power_top flow/power_ir.py $(wildcard tests/cases/virus/* tests/cases/tracking/*) FORCE
 	$(key)
-$(P)/%.activity: $(P)/activity.key
-	$(P)/obj/power_top +test=$* +period_ns=7.518 $(POWER_WINDOW) +activity=$(P)/$*.saif \
+$(P)/%.saif: $(P)/activity.key
+	$(P)/obj/power_top +test=$* +period_ns=7.518 +activity=$(P)/$*.sim.saif \
 	  > $(P)/$*.sim.log 2>&1 || { tail -n 30 $(P)/$*.sim.log; exit 1; }
-	python3 flow/power_ir.py activity --saif $(P)/$*.saif --log $(P)/$*.sim.log --out $@
+	python3 flow/power_ir.py window --saif $(P)/$*.sim.saif --log $(P)/$*.sim.log --out $@
+	rm $(P)/$*.sim.saif
 
-$(P)/power.key: $(POWER_ODB) $(P)/virus.activity $(P)/tracking.activity flow/power.tcl $(SETTINGS) \
-  constraints/func.sdc FORCE
+$(P)/power.key: $(POWER_ODB) $(B)/$(POWER_STAGE).spef $(P)/virus.saif $(P)/tracking.saif flow/power.tcl \
+  $(SETTINGS) constraints/func.sdc FORCE
 	$(key)
 $(P)/summary.txt: $(P)/power.key
-	$(call run,POWER_ODB=$(POWER_ODB) POWER_RUN=virus $(OPENROAD) flow/power.tcl,power_virus)
-	$(call run,POWER_ODB=$(POWER_ODB) POWER_RUN=tracking $(OPENROAD) flow/power.tcl,power_tracking)
+	$(call run,POWER_ODB=$(POWER_ODB) POWER_SPEF=$(B)/$(POWER_STAGE).spef POWER_RUN=virus \
+	  $(OPENROAD) flow/power.tcl,power_virus)
+	$(call run,POWER_ODB=$(POWER_ODB) POWER_SPEF=$(B)/$(POWER_STAGE).spef POWER_RUN=tracking \
+	  $(OPENROAD) flow/power.tcl,power_tracking)
 	python3 flow/power_ir.py summary --folder $(P) --out $@
 
 $(P)/ir.key: $(POWER_ODB) $(P)/summary.txt flow/ir.tcl flow/settings.tcl flow/power_ir.py FORCE
@@ -155,6 +175,13 @@ $(P)/ir_summary.txt: $(P)/ir.key
 	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=virus IR_SCALE=1.25 $(OPENROAD) flow/ir.tcl,ir_virus)
 	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=tracking IR_SCALE=1.0 $(OPENROAD) flow/ir.tcl,ir_tracking)
 	python3 flow/power_ir.py ir --results $(P)/virus_x1.25.ir.txt $(P)/tracking.ir.txt --maps $(P) --out $@
+
+# the models and the window must refuse a clock gate they do not know and a SAIF cut short
+power-test:
+	! python3 flow/cell_models.py --liberty tests/cases/power/cells.lib --netlist tests/cases/power/netlist.v --prefix gate_ \
+	  --out /tmp/power-test-cells.v
+	! python3 flow/power_ir.py window --saif tests/cases/power/short.saif --log tests/cases/power/sim.log \
+	  --out /tmp/power-test.saif
 
 # netlist simulations in Icarus: a shift through every scan chain, and the outputs after reset
 SIM_DB ?= $(B)/3_place.odb

@@ -8,8 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
-DUT_SCOPE = ("power_top", "bench", "dut")
-NET_LINE = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)$")
+NET_LINE = re.compile(r"^(\s*\(\S+ )\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)( .*)$")
 TIMESCALES = {"1ps": 1e-12, "1ns": 1e-9, "1fs": 1e-15}
 
 
@@ -18,108 +17,55 @@ def fail(message):
     sys.exit(1)
 
 
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-# activity
+# activity window
 
 def read_window(log_path):
     text = Path(log_path).read_text()
     if "BENCH FAIL" in text or "%Error" in text:
         fail(f"{log_path}: the bench failed inside or before the window")
-    start = re.search(r"^POWER window from_ns ([\d.]+) blocks (\d+) to (\d+)$", text, re.M)
+    start = re.search(r"^POWER window from_ns ([\d.]+)$", text, re.M)
     end = re.search(r"^POWER window to_ns ([\d.]+) errors (\d+)$", text, re.M)
     if not start or not end:
         fail(f"{log_path}: no window lines, so the run never reached its window")
     if int(end.group(2)) != 0:
         fail(f"{log_path}: {end.group(2)} bench errors before the end of the window")
-    return float(start.group(1)), float(end.group(1)), int(start.group(2)), int(start.group(3))
+    return float(start.group(1)), float(end.group(1))
 
 
-def read_saif(saif_path):
-    scope = []
-    groups = []
+def window(args):
+    from_ns, to_ns = read_window(args.log)
     unit = None
-    duration = None
-    nets = {}
-    with open(saif_path) as saif:
-        for number, raw in enumerate(saif, 1):
-            line = raw.strip()
-            if not line or line.startswith("//") or line in ("(SAIFILE", '(SAIFVERSION "2.0")',
-                                                              '(DIRECTION "backward")',
-                                                              '(PROGRAM_NAME "Verilator")',
-                                                              "(DIVIDER / )"):
-                continue
+    length = None
+    nets = 0
+    with open(args.saif) as saif, open(args.out, "w") as out:
+        for number, line in enumerate(saif, 1):
             if line.startswith("(TIMESCALE "):
-                unit = TIMESCALES.get(line[len("(TIMESCALE "):-1])
+                unit = TIMESCALES.get(line.strip()[len("(TIMESCALE "):-1])
                 if unit is None:
-                    fail(f"{saif_path}:{number}: unknown time scale {line}")
+                    fail(f"{args.saif}:{number}: unknown time scale {line.strip()}")
             elif line.startswith("(DURATION "):
-                duration = int(line[len("(DURATION "):-1])
-            elif line.startswith("(INSTANCE "):
-                scope.append(line[len("(INSTANCE "):])
-                groups.append(False)
-            elif line == "(NET":
-                groups.append(True)
-            elif line == ")":
-                if not groups:
-                    continue
-                if not groups.pop():
-                    scope.pop()
-            else:
+                # the simulator counts from the dump but gives the duration from time zero
+                if unit is None:
+                    fail(f"{args.saif}:{number}: DURATION before TIMESCALE")
+                duration = int(line.strip()[len("(DURATION "):-1])
+                if abs(duration * unit - to_ns * 1e-9) > 1e-9:
+                    fail(f"{args.saif}: duration {duration} does not end at the window end {to_ns} ns")
+                length = round((to_ns - from_ns) * 1e-9 / unit)
+                line = f"(DURATION {length})\n"
+            elif "(T0 " in line:
                 match = NET_LINE.match(line)
-                if not match or not groups or not groups[-1]:
-                    fail(f"{saif_path}:{number}: line not understood: {line}")
-                if tuple(scope[:3]) != DUT_SCOPE:
-                    continue
-                name = ".".join(unescape(part) for part in scope[3:] + [match.group(1)])
-                nets[name] = (int(match.group(3)), int(match.group(4)))
-    if unit is None or duration is None:
-        fail(f"{saif_path}: no TIMESCALE or DURATION")
-    if not nets:
-        fail(f"{saif_path}: no nets under {'/'.join(DUT_SCOPE)}")
-    return unit, duration, nets
-
-
-def flat_aliases(nets):
-    # synthesis flattens an unpacked array x[i][b] into one vector with the lowest element index at the
-    # top, as a packed array would be (checked on e_fc_terms, whose two sign-copy bits 31 and 63 are
-    # merged away), so each bit also goes out under its flat name
-    arrays = {}
-    for name in nets:
-        match = re.fullmatch(r"(.*)\[(\d+)\]\[(\d+)\]", name)
-        if match:
-            arrays.setdefault(match.group(1), []).append((int(match.group(2)), int(match.group(3)), name))
-    aliases = {}
-    for base, bits in arrays.items():
-        low = min(bit[0] for bit in bits)
-        high = max(bit[0] for bit in bits)
-        width = max(bit[1] for bit in bits) + 1
-        if len(bits) != (high - low + 1) * width:
-            continue
-        for element, bit, name in bits:
-            flat = f"{base}[{(high - element) * width + bit}]"
-            if flat not in nets:
-                aliases[flat] = nets[name]
-    return aliases
-
-
-def activity(args):
-    from_ns, to_ns, first, last = read_window(args.log)
-    unit, duration, nets = read_saif(args.saif)
-    window = (to_ns - from_ns) * 1e-9
-
-    # the simulator counts high time from the dump but reports the duration from time zero
-    if abs(duration * unit - to_ns * 1e-9) > 1e-9:
-        fail(f"{args.saif}: duration {duration} does not end at the window end {to_ns} ns")
-    nets.update(flat_aliases(nets))
-    with open(args.out, "w") as out:
-        out.write(f"# window {from_ns:.3f} to {to_ns:.3f} ns, blocks {first} to {last}\n")
-        for name, (high, toggles) in sorted(nets.items()):
-            duty = min(1.0, high * unit / window)
-            out.write(f"{name} {toggles / window:.6e} {duty:.4f}\n")
-    print(f"{args.out}: {len(nets)} bits, window {window * 1e6:.3f} us")
+                if not match or length is None:
+                    fail(f"{args.saif}:{number}: line not understood: {line.strip()}")
+                high, floating, unknown = (int(match.group(index)) for index in (3, 4, 5))
+                low = length - high - floating - unknown
+                if low < 0:
+                    fail(f"{args.saif}:{number}: longer than the window: {line.strip()}")
+                line = f"{match.group(1)}(T0 {low}) (T1 {high}) (TZ {floating}) (TX {unknown}){match.group(6)}\n"
+                nets += 1
+            out.write(line)
+    if length is None or nets == 0:
+        fail(f"{args.saif}: no DURATION or no nets")
+    print(f"{args.out}: {nets} nets, window {from_ns:.3f} to {to_ns:.3f} ns")
 
 
 # power
@@ -147,11 +93,10 @@ def read_power_report(path):
 
 def read_annotation(path):
     text = Path(path).read_text()
-    match = re.search(r"^registers (\d+) annotated (\d+)$", text, re.M)
-    pins = re.search(r"^driver pins (\d+) annotated (\d+)$", text, re.M)
-    if not match or not pins:
+    match = re.search(r"^pins (\d+) annotated (\d+)$", text, re.M)
+    if not match:
         fail(f"{path}: no annotation counts")
-    return int(match.group(1)), int(match.group(2)), int(pins.group(1)), int(pins.group(2))
+    return int(match.group(1)), int(match.group(2))
 
 
 def summary(args):
@@ -159,19 +104,24 @@ def summary(args):
     rows = {}
     for run in ("virus", "tracking"):
         groups = read_power_report(folder / f"{run}.power.rpt")
-        registers, annotated, drivers, driven = read_annotation(folder / f"{run}.annotation.rpt")
-        cells = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
-        rows[run] = dict(cells=cells * 1e3, macro=groups["Macro"][3] * 1e3, pad=groups["Pad"][3] * 1e3,
-                         total=groups["Total"][3] * 1e3, registers=annotated / registers,
-                         drivers=driven / drivers)
-    ratio = rows["virus"]["cells"] / rows["tracking"]["cells"]
-    lines = [f"{'run':10} {'cells_mw':>10} {'macros_mw':>10} {'pads_mw':>10} {'total_mw':>10} "
-             f"{'reg_annot':>10} {'drv_annot':>10}"]
+        pins, annotated = read_annotation(folder / f"{run}.annotation.rpt")
+        from_ns, to_ns = read_window(folder / f"{run}.sim.log")
+        row = {group: groups[group][3] * 1e3 for group in GROUPS}
+        row["Cells"] = sum(row[group] for group in ("Sequential", "Combinational", "Clock"))
+        row["window"] = f"{from_ns / 1e3:.1f}-{to_ns / 1e3:.1f}"
+        row["annotated"] = annotated / pins
+        rows[run] = row
+    ratio = rows["virus"]["Cells"] / rows["tracking"]["Cells"]
+    columns = ("Sequential", "Combinational", "Clock", "Cells", "Macro", "Pad", "Total")
+    headings = ("seq_mw", "comb_mw", "clock_mw", "cells_mw", "macros_mw", "pads_mw", "total_mw")
+    lines = [f"{'run':10} {'window_us':>13} " + " ".join(f"{heading:>9}" for heading in headings)
+             + f" {'annotated':>9}"]
     for run, row in rows.items():
-        lines.append(f"{run:10} {row['cells']:10.3f} {row['macro']:10.3f} {row['pad']:10.3f} "
-                     f"{row['total']:10.3f} {row['registers']:10.3f} {row['drivers']:10.3f}")
+        lines.append(f"{run:10} {row['window']:>13} " + " ".join(f"{row[column]:9.3f}" for column in columns)
+                     + f" {row['annotated']:9.4f}")
     verdict = "met" if ratio >= args.ratio else "NOT MET"
     lines.append(f"ratio virus/tracking standard cells {ratio:.3f} (target {args.ratio}) {verdict}")
+    lines.append("activity of every pin from simulation of the netlist, typical corner, extracted parasitics")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
@@ -263,11 +213,11 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("activity")
+    command = commands.add_parser("window")
     command.add_argument("--saif", required=True)
     command.add_argument("--log", required=True)
     command.add_argument("--out", required=True)
-    command.set_defaults(action=activity)
+    command.set_defaults(action=window)
 
     command = commands.add_parser("summary")
     command.add_argument("--folder", required=True)

@@ -112,6 +112,21 @@
         end
   endtask
 
+  // Power window of whole L1 blocks, with every channel running and the readout going. Only the
+  // virus prints its window as figures, since sign-off takes the power window from them.
+  bit power_window = 1'b0;
+
+  task automatic mark_power_window(input int first, input int last, input bit figures);
+    wait_block(0, first, 0.0);
+    power_window = 1'b1;
+    if (figures)
+      $display("FIGURE power_from_ns %0d", longint'($realtime));
+    wait_block(0, last, 0.0);
+    power_window = 1'b0;
+    if (figures)
+      $display("FIGURE power_to_ns %0d", longint'($realtime));
+  endtask
+
   // each band is read during one half of the run, so that every channel
   // closes one epoch with reads and one without.
   task automatic test_tracking();
@@ -124,6 +139,9 @@
     wait_block(0, 0, 0.05);
     write_enable(0, enables_at(0, 0));
     write_enable(1, enables_at(1, 0));
+    fork
+      mark_power_window(3, 15, 1'b0);
+    join_none
     traffic_until(2'b01, 0, half, 0.1);
     traffic_until(2'b10, 0, last, 0.1);
     stop_capture(last);
@@ -147,8 +165,10 @@
     wait_block(0, 0, 0.02);
     write_enable(0, enables_at(0, 0));
     write_enable(1, enables_at(1, 0));
-    $display("FIGURE power_from_ns %0d", longint'($realtime));
     wait_block(0, 2, 0.0);
+    fork
+      mark_power_window(3, last, 1'b1);
+    join_none
     band = 0;
     chan = 0;
     while ($realtime + spi_frame_ns(1'b1, 8) < edge_time(block_edge(0, last) + 64)) begin
@@ -163,7 +183,6 @@
     wait_block(0, last, 0.2);
     ctrl_write(ctrl_shadow | CAP_RST_L1 | CAP_RST_L5);
     wait_block(0, last + 1, 0.8);
-    $display("FIGURE power_to_ns %0d", longint'($realtime));
     check_status(OVERRUN_L1 | OVERRUN_L5 | REFUSED, 0, "virus");
     for (band = 0; band < 2; band++)
       check_band_flags(band, enables_at(band, last), "virus");
