@@ -302,9 +302,10 @@ def virus_case():
     for band in (0, 1):
         regs = VIRUS_REGS[band]
         for chan in range(CHANNELS):
-            fk = 0x7FF00000 - 0x1000 * chan
+            fk = 0x7FFAAAAB - 0x1111 * chan
+            fc = 0x7FFD5555 - 0x1111 * chan
             n = (chan * 37 + 11 * band) % regs.length
-            context = [0x7FFFFFFF | fk << 32,
+            context = [fc | fk << 32,
                        int(rng.integers(0, 2**32)) | int(rng.integers(0, 2**32)) << 32,
                        make_w2(regs, int(rng.integers(1, 2**14)), n, 1),
                        int(rng.integers(0, 2**60)), int(rng.integers(0, 2**60))]
