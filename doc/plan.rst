@@ -987,9 +987,18 @@ The power-virus run inverts I and Q in every word, so that every bit of the
 broadcast word toggles in every cycle, turns BOC on and sets the highest code
 and carrier rates on all 32 channels, uses the shortest code (256 chips) so
 that every lane closes an epoch in every round, and reads results over SPI back
-to back. The tracking run tracks 32 channels on noise-like samples that carry
-the bands' own codes. The standard-cell power of the virus is to be at least
-1.3 times that of the tracking run.
+to back. Its rates lie within 0.01% of the highest and have alternating low
+bits, so that the phase adders carry in every cycle. The tracking run tracks
+32 channels on noise-like samples that carry the bands' own codes. The
+standard-cell power of the virus is to be at least 1.3 times that of the
+tracking run.
+
+Both runs are measured over L1 capture blocks 3 to 15 (150 us), in which
+every channel runs and the host reads results, and the virus prints that
+window as ``FIGURE power_from_ns`` and ``power_to_ns``. The activity of every
+pin comes from a zero-delay simulation of the final netlist, and the power is
+taken at the typical corner with parasitics extracted from the final
+database (``make power``).
 
 Unit interfaces
 ===============
