@@ -179,12 +179,19 @@ $(P)/ir_summary.txt: $(P)/ir.key
 	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=tracking IR_SCALE=1.0 $(OPENROAD) flow/ir.tcl,ir_tracking)
 	python3 flow/power_ir.py ir --results $(P)/virus_x1.25.ir.txt $(P)/tracking.ir.txt --maps $(P) --out $@
 
+# the specification's ratio of the workloads' standard-cell power, at least 1.3
+.PHONY: check-power-ratio
+ratio_met = { grep '^ratio' $(1) && grep -q '^ratio .* met$$' $(1); }
+check-power-ratio: $(P)/summary.txt
+	@$(call ratio_met,$<)
+
 # the models and the window must refuse a clock gate they do not know and a SAIF cut short
 power-test:
 	! python3 flow/cell_models.py --liberty tests/cases/power/cells.lib --netlist tests/cases/power/netlist.v --prefix gate_ \
 	  --out /tmp/power-test-cells.v
 	! python3 flow/power_ir.py window --saif tests/cases/power/short.saif --log tests/cases/power/sim.log \
 	  --out /tmp/power-test.saif
+	! $(call ratio_met,tests/cases/power/ratio_not_met.txt)
 
 # netlist simulations in Icarus: a shift through every scan chain, and the outputs after reset
 SIM_DB ?= $(B)/3_place.odb
@@ -343,6 +350,7 @@ signoff: $(B)/6_final.gds
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(B)/logs/times.txt; \
 	$(MAKE) scan-sim x-sim SIM_DB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
+	$(MAKE) check-power-ratio POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
 	$(MAKE) views || status=1; \
