@@ -94,8 +94,9 @@ Pins
      - BIST found a fault
 
 Input timing is against the pin edge of the named clock: front-end inputs
-2.0 ns hold and 15.9 ns setup budget outside the chip, SPI inputs 10 ns before
-the rising edge of ``spi_sclk``, and outputs as in the plan's port budgets.
+2.0 ns hold and 15.9 ns setup budget outside the chip, SPI inputs changing
+0 to 10 ns after the falling edge of ``spi_sclk`` (so at least 15 ns before the
+rising edge at 20 MHz), and outputs as in the plan's port budgets.
 
 SPI frame
 =========
