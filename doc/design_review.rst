@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it, and then corrected. The table keeps each failing case, its
 severity, the fix and the test or run that covers it. Rows 12 to 17 come from a
-second reading of the plan, and row 18 from the floorplan change that the
-routing runs called for.
+second reading of the plan, rows 18 and 19 from the floorplan changes that the
+routing runs called for, and rows 20 to 25 from a reading of the signed-off
+run K5 and its reports.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,51 @@ routing runs called for.
        sit beyond the macro's ends.
      - The floorplan check (no cell in the blocked space), the detour count
        of the routed nets, and the routed sign-off run.
+   * - 20
+     - Run K5 read 22.44 mV of static drop on VDD and 9.46 mV on VSS, on grids
+       that mirror each other. The analysis took the layer resistances stored
+       in the database, which the placement stage's ``set_layer_rc`` had set to
+       the platform's timing correlation (Metal1 at 1.37 ohm a square against
+       the LEF's 0.135), so the Metal1 spans set the drop, and VDD's outer
+       spans ran 95 um from the ring to the first strap against 48 um for VSS.
+     - high
+     - ``ir.tcl`` sets every metal and cut layer to the technology LEF's
+       value before it solves. The TopMetal1 straps start with VDD, and the
+       floorplan check holds every rail to a via stack at least every 50 um.
+     - ``make ir`` and ``make check-floorplan`` (fails on run K5, passes on
+       run L), ``runs/15-grid-feed.rst``.
+   * - 21
+     - Metal1 rails and Metal5 straps both run across, so the denser Metal5
+       straps over the lanes reached the rails only through the TopMetal1
+       stacks, 75.6 um apart for each net. A stack of about 18 ohm carried the
+       current of 75.6 um of two rows.
+     - medium
+     - TopMetal1 at half the pitch (37.8 um), with a stack to every rail that
+       it crosses. Clock cells draw 4 to 7% of the power in the hottest
+       squares, so the clock tree was left as it was.
+     - Hot-spot maps and worst and mean drops before and after,
+       ``runs/15-grid-feed.rst``, and global route of run L.
+   * - 22
+     - The power ratio of 1.312 and the IR figures rested on activity that
+       OpenSTA propagated from the RTL's registers, which overstated adders and
+       XOR trees up to 25 times (50.8 mW of cells in the virus against 39.05 mW
+       from gate-level activity). The virus's window also began before its
+       readout and ended after its capture reset.
+     - high
+     - ``make power`` simulates the final netlist over a steady-state window
+       of each workload, and ``make ir`` takes those powers. With gate-level
+       activity the ratio is 1.102, and three virus patterns within its
+       definition did not reach 1.3, so the target stands in
+       ``signoff/pending``.
+     - ``make power``, ``make check-power-ratio``,
+       ``runs/13-gate-level-power.rst``.
+   * - 24
+     - Two mutants survived: the L5 gain copy gate's enable inverted, and the
+       register file's global settings gate clocked on the falling edge.
+     - low
+     - The bench checks the ``core_clk`` edge at which a host write takes
+       effect, through the ``fe_clk`` edge at which ``host_pps`` rises after
+       PPS_EN is set, which catches the second. The first changes nothing
+       that a port can show, since GAINS is written only while the band's
+       channels are disabled, and stays listed with that reason.
+     - Sign-off's mutant check (29 of 30), ``make bench-registers-test``.
