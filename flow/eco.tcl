@@ -53,12 +53,7 @@ proc report_state {title} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-# Cells that stand before the edits keep their place. New, resized and moved cells are legalized
-# around them, and the global routes of their nets are brought up to date before the next repair
-# reads them.
-# The global routes are restored from the detailed router's guides, so that unchanged nets keep
-# them. The incremental global route drops the detailed routes of the nets that it routes again.
-# nets without routes from the start, such as those of the pad rings, are not counted as estimated
+# nets that have no route at the start are not counted as estimated
 set unrouted [dict create]
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] eq "NULL"} {
@@ -66,6 +61,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Cells that stand before the edits keep their place. New, resized and moved cells are legalized
+# around them, and the global routes of their nets are brought up to date before the next repair
+# reads them.
+# The global routes are restored from the detailed router's guides, so that unchanged nets keep
+# them. The incremental global route drops the detailed routes of the nets that it routes again.
 remove_fillers
 source flow/global_route.tcl
 global_route -start_incremental
@@ -881,14 +881,14 @@ report_state "setup"
 route_changes
 
 # hold
-# The rounds repair hold with 0.05 ns of margin on their view, in which the nets that they route
-# again are estimated. Behind a clock net that the second round had buffered, the extracted slack
-# came out up to 0.15 ns below that estimate, beyond what a margin buys back at a fair cost (0.1 ns
-# took 561 buffers). The hold pass therefore repairs what misses on the extracted routes of the
-# second round. Its buffers change data paths alone, whose extracted slack came out at most 6 ps
-# below the estimate, and its 0.03 ns keeps 0.02 ns above that.
-set final_hold_margin [expr {$hold_pass ? 0.03 : 0.05}]
-repair_timing -hold -hold_margin $final_hold_margin
+# The rounds time the nets that they route again on estimates. Behind a clock net that the second
+# round had buffered, the extracted hold slack came out up to 0.15 ns below the estimate, beyond
+# what a margin buys back at a fair cost (0.1 ns took 561 buffers). The hold pass therefore repairs
+# what misses on the extracted routes of the second round, where its buffers change data paths
+# alone. Those paths, and the other loads of a buffered net, came out up to 30 ps below the
+# estimate, while the pass agreed with sign-off within 3 ps elsewhere, so 0.05 ns keeps 0.02 ns
+# above that loss.
+repair_timing -hold -hold_margin 0.05
 report_state "hold"
 legalize_changes
 check_placement -verbose
