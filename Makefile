@@ -267,6 +267,7 @@ check-routing-layers-test:
 # The bench's register timing check on a copy of the RTL whose global settings gate runs on the
 # falling edge of core_clk. The crossings run must fail there, and on a PPS write.
 BAD_RTL := build/bench_registers
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_SIM := tb/ibague_corr_tb.sv $(sort $(wildcard tb/sram/*.v)) tb/power/pad_cells.v \
   $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
 
