@@ -345,6 +345,16 @@ where it is worst).
      - 0 router violations, DRC clean
      - 63,514
      - 68.3%
+   * - Run K6, hold pass on extracted routes (:doc:`14-hold-trim`)
+     - ebe7ab5 on run K5's first ECO round
+     - timing checks of sign-off
+     - met signed off
+     - 0 signed off
+     - 0.048 signed off (fast corner)
+     -
+     - not run
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
