@@ -231,6 +231,19 @@ run K5 and its reports.
        ``signoff/pending``.
      - ``make power``, ``make check-power-ratio``,
        ``runs/13-gate-level-power.rst``.
+   * - 23
+     - The second ECO round repaired hold with 0.1 ns of margin for the nets
+       that it routes again and times on estimates, which cost 561 hold
+       buffers where 0.05 ns took 9, and the worst endpoint still signed off at
+       0.004 ns. The estimate's error lay behind the clock nets that the
+       round's clock edits changed (up to 0.149 ns), not in the data paths
+       that hold buffers change (at most 5.4 ps).
+     - medium
+     - The second round repairs with 0.05 ns, its routes are extracted, and a
+       hold pass on them makes no clock edits and repairs hold with 0.05 ns,
+       derived from its own error of up to 30 ps against sign-off.
+     - Sign-off's timing checks of run K6 (26 hold buffers, hold 0.048 ns),
+       ``runs/14-hold-trim.rst``.
    * - 24
      - Two mutants survived: the L5 gain copy gate's enable inverted, and the
        register file's global settings gate clocked on the falling edge.
