@@ -73,15 +73,15 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 | --- | --- |
 | `.ci/run` | the test command: model checks, lane vectors, sign-off of lock, design, bench, coverage and mutants, the flow through placement, early sign-off and the floorplan check |
-| `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off, the scan and reset simulations of the final netlist, power and IR, the floorplan check and the routing-layer check; fails where any fails |
+| `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the scan and reset simulations of the final netlist, power, IR and the power ratio, the floorplan check, the routing-layer check and the views; fails where any fails, and writes each step's time to `logs/times.txt` |
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, setup repair with ideal clocks, reports and the picture, in `build/flow/` |
 | `make route` | clock trees, repair in func, shift and bist, global routing with repair on the global routes, detailed routing with antenna repair |
-| `make eco` | two rounds of extraction, repair against it in every mode, routing of the changed nets and antenna rounds on the new routes, the second on the result of the first (`5_3_eco_first.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves both out) |
+| `make eco` | extraction and two rounds of repair in every mode, each routing its changed nets and repairing antennas, the second on the extracted routes of the first, then a hold pass on the extracted routes of the second (`5_3_eco_first.odb`, `5_3_eco_second.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
-| `make power ir` | virus and tracking power from RTL activity, and static IR drop with maps |
+| `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, and `power-test` shows the models, the window and the ratio check failing on bad inputs |
 | `make scan-sim x-sim` | a shift through every scan chain, and the outputs after reset, on a netlist in Icarus (`SIM_DB=` names the database) |
-| `make check-floorplan` | the placed database against the floorplan and scan targets |
+| `make check-floorplan` | the placed database against the floorplan, grid and scan targets (a via stack on every Metal1 rail at least every 50 um among them) |
 | `make check-routing-layers` | no signal or clock wire or via above Metal5 in the routed DEF; `check-routing-layers-test` shows it failing on a bad DEF |
 | `make bench-registers-test` | the crossings run of the bench on a copy of the RTL with the global settings on the falling edge of `core_clk`, which must fail at the PPS write timing check |
 | `make views` | the chip's LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, the SDC of each mode and both netlists, in `build/flow/views/`, each read back in OpenROAD or OpenSTA ([doc/integration.rst](doc/integration.rst), Views); `check-views-test` shows the read-back failing on a bad design |
