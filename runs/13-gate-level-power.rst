@@ -176,7 +176,9 @@ IR drop
 =======
 
 ``make ir`` takes the instance powers of the gate-level figures (the virus's
-times 1.25).
+times 1.25). The figures below were taken before the analysis set the layers
+to the technology LEF's resistances (``runs/15-grid-feed.rst``), with Metal1
+ten times too resistive, and are kept as they came out.
 
 .. list-table::
    :header-rows: 1
