@@ -109,3 +109,78 @@ changed.
 Run L at global route (flow of 62f4e83): no congestion report, worst setup
 -0.41 ns and TNS -4.53 ns in func mode, against -0.53 and -6.16 ns for run K,
 so the added stacks cost no routability that the global router sees.
+Detailed routing ended with no violation in 43 minutes on 8 threads.
+
+Run L, routed
+=============
+
+Run L is the flow of 7837ce4 on the frozen RTL (the grid above and the ECO hold
+pass of ``runs/14-hold-trim.rst``), started from run K5's synthesis and
+floorplan, which that flow leaves unchanged. ``make power ir`` on its final
+database takes the instance powers from gate-level activity
+(``runs/13-gate-level-power.rst``: virus 39.55 mW, tracking 35.86 mW of cells,
+44.15 and 39.52 mW in all), the virus's at 1.25 times (55.19 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst / mean / 99th percentile drop (mV)
+     - Worst instance
+   * - Virus x1.25, VDD
+     - 2.49 / 1.48 / 2.11
+     - ``clkbuf_4_0__f_u_core.u_band_l1.g_lane[0].u_lane.clk_sums_low`` at
+       (685.9, 635.5) um
+   * - Virus x1.25, VSS
+     - 2.46 / 1.50 / 2.20
+     - ``FILLER_70_523`` at (626.2, 638.8) um
+   * - Tracking, VDD
+     - 1.90 / 1.07 / 1.54
+     - as the virus
+   * - Tracking, VSS
+     - 1.83 / 1.08 / 1.60
+     - as the virus
+
+Against the limit of 24 mV the worst drop is 2.49 mV. The maps below share
+the colour scale of 0 to 16 mV. Those headed before are run K5 as its flow
+analysed it (propagated activity, database resistances, 75.6 um TopMetal1
+pitch), those headed after are run L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Before (run K5)
+     - After (run L)
+   * - Virus x1.25, VDD
+     - .. image:: 15-ir-before-virus-vdd.png
+     - .. image:: 15-ir-after-virus-vdd.png
+   * - Virus x1.25, VSS
+     - .. image:: 15-ir-before-virus-vss.png
+     - .. image:: 15-ir-after-virus-vss.png
+   * - Tracking, VDD
+     - .. image:: 15-ir-before-tracking-vdd.png
+     - .. image:: 15-ir-after-tracking-vdd.png
+   * - Tracking, VSS
+     - .. image:: 15-ir-before-tracking-vss.png
+     - .. image:: 15-ir-after-tracking-vss.png
+
+With gate-level activity the drop follows the lanes, where both the clock
+and the data toggle most, and the worst VDD instance is a clock buffer: the
+23 cells within 20 um of it draw 0.171 mW, of which 0.119 mW is in clock
+cells (the ``core_clk`` register tree's leaves 219 and 220 and the L1 lane 0
+gated trees). That spot lies 0.4 mV above the 99th percentile. Spreading
+those buffers apart in the clock tree stage is not in run L, so the clock
+buffers stand where the tree builder put them.
+
+The drop figures rest on the technology LEF's abstracts of the SRAM macros
+(supply pins on Metal4, no internal grid) and on their typical-corner power,
+so the drop inside and next to the macros is an estimate.
+
+Not checked
+===========
+
+* The solver's rail slivers (above) are left in and make the figures
+  pessimistic.
+* The pads' own current and the I/O rails are not analysed.
+* ``IR_SOURCES=straps`` was not run on run L.
