@@ -92,10 +92,12 @@ $(B)/drt.key: $(B)/5_1_grt.odb flow/detail_route.tcl $(SETTINGS) FORCE
 $(B)/5_route.odb: $(B)/drt.key
 	$(call run,$(OPENROAD) flow/detail_route.tcl,detail_route)
 
-# repair on the extracted detailed routes, then routing of the changed nets, in two rounds, since
-# the nets that the first round routes again are only estimated there, and a hold pass on the
-# extracted routes of the second; the final stage takes the last (FINAL_FROM=5_route takes the
-# antenna-repaired routes without any)
+# repair on the extracted detailed routes, then routing of the changed nets, in three rounds, each
+# on the extracted routes of the one before, since the nets that a round routes again are only
+# estimated there, and a hold pass on the extracted routes of the third; the final stage takes the
+# last (FINAL_FROM=5_route takes the antenna-repaired routes without any)
+# The third round is there because the second's clock edits, timed on estimates, came out slower
+# once extracted (run L: 181 ps of clock slew on eight register clock pins, setup -0.10 ns).
 FINAL_FROM ?= 5_3_eco
 export FINAL_FROM
 $(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl $(SETTINGS) $(SDC) FORCE
@@ -108,7 +110,10 @@ $(B)/5_3_eco.odb: $(B)/eco.key
 	$(call run,ECO_IN=5_3_eco_first ECO_OUT=5_3_eco_second $(OPENROAD) flow/eco.tcl,eco_second)
 	$(call run,ECO_OUT=5_3_eco_second $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_second)
 	$(call run,EXTRACT_IN=5_3_eco_second $(OPENROAD) flow/extract.tcl,extract_second)
-	$(call run,ECO_IN=5_3_eco_second ECO_PASS=hold $(OPENROAD) flow/eco.tcl,eco_hold)
+	$(call run,ECO_IN=5_3_eco_second ECO_OUT=5_3_eco_third $(OPENROAD) flow/eco.tcl,eco_third)
+	$(call run,ECO_OUT=5_3_eco_third $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_third)
+	$(call run,EXTRACT_IN=5_3_eco_third $(OPENROAD) flow/extract.tcl,extract_third)
+	$(call run,ECO_IN=5_3_eco_third ECO_PASS=hold $(OPENROAD) flow/eco.tcl,eco_hold)
 	$(call run,$(OPENROAD) flow/eco_antenna.tcl,eco_antenna_hold)
 
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE

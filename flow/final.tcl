@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 # joints of the pad feeds
 # A feed is cut into strips on each side of the ring edge, and the two sets of strips meet off
 # line, which leaves notches and necks below 1.64 um on TopMetal1 (TM1.a, TM1.b). Each such joint
-# gets a solid bar of 5 um across its strips, on the side that keeps 1.64 um from other nets.
+# gets a solid bar of 5 um across its strips, on the side that keeps 1.64 um from every shape that
+# it does not touch.
 set bar_layer TopMetal1
 set bar_depth [ord::microns_to_dbu 5.0]
 set bar_spacing [ord::microns_to_dbu 1.64]
@@ -21,11 +22,14 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-proc clear_of_other_nets {net_name rect} {
+# A shape of the same net that the bar does not touch counts as well, since the gap between them
+# would be a notch (run L: a TopMetal1 strap 1.02 um beside a bar).
+proc clear_of_shapes {net_name rect} {
   lassign $rect x0 y0 x1 y1
   foreach shape $::shapes {
     lassign $shape other swire a0 b0 a1 b1
-    if {$other ne $net_name && $a0 < $x1 + $::bar_spacing && $a1 > $x0 - $::bar_spacing
+    set touches [expr {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0}]
+    if {($other ne $net_name || !$touches) && $a0 < $x1 + $::bar_spacing && $a1 > $x0 - $::bar_spacing
         && $b0 < $y1 + $::bar_spacing && $b1 > $y0 - $::bar_spacing} {
       return 0
     }
@@ -77,7 +81,7 @@ foreach feed_joint $feed_joints {
     set near [expr {$side > 0 ? $at : $at - $bar_depth}]
     set far [expr {$side > 0 ? $at + $bar_depth : $at}]
     set rect [expr {$axis eq "y" ? [list $from $near $to $far] : [list $near $from $far $to]}]
-    if {[clear_of_other_nets $net $rect]} {
+    if {[clear_of_shapes $net $rect]} {
       set swire [lindex [lsearch -inline -index 0 $shapes $net] 1]
       odb::dbSBox_create $swire $layer {*}$rect STRIPE
       puts "feed joint $net at $axis [ord::dbu_to_microns $at] um: bar [lmap value $rect {ord::dbu_to_microns $value}]"
