@@ -561,20 +561,22 @@ which channels have written a record since the last tracking reset, and
 Power
 =====
 
-``make power`` estimates the power of the two workloads of the plan
-(:doc:`plan`, Workloads) at the typical corner, from the activity of an RTL
-simulation over four blocks (50.0 us) mapped onto the final database. The
-power virus toggles every bit of the broadcast word in every cycle and runs
-all 32 channels at the highest rates and the shortest code. The tracking run
-tracks 32 channels on noise-like samples. The standard-cell power of the virus
-is to be at least 1.3 times that of the tracking run.
+``make power`` measures the power of the two workloads of the plan
+(:doc:`plan`, Workloads) at the typical corner, from a simulation of the final
+netlist over a steady-state window of 12 blocks (150.0 us) of each workload,
+with the activity of every pin and the extracted parasitics of the final
+database. The power virus toggles every bit of the broadcast word in every
+cycle and runs all 32 channels at the highest rates and the shortest code.
+The tracking run tracks 32 channels on noise-like samples. The standard-cell
+power of the virus is to be at least 1.3 times that of the tracking run.
 
 ``make ir`` solves the static drop of VDD and VSS at 1.25 times the virus power
-of the cells and macros, with each rail fed only from its six core pads at the
-pads' core-side rail pins. The limit is 24 mV (2% of 1.2 V), which is 19.2 mV
-at the virus power itself. The pads' own current is left out, and the I/O rails
-are not analysed. Sign-off's power and IR checks run as well, on the activity
-of the bench's ``test=virus`` run. The figures are in Results of run K5.
+of the cells and macros, and at the tracking power, with each rail fed only
+from its six core pads at the pads' core-side rail pins and every layer at the
+technology LEF's resistance. The limit is 24 mV (2% of 1.2 V), which is
+19.2 mV at the virus power itself. The pads' own current is left out, and the
+I/O rails are not analysed. Sign-off's power and IR checks run as well, on the
+activity of the bench's ``test=virus`` run. The figures are in Results.
 
 Test
 ====
