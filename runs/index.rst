@@ -355,6 +355,26 @@ where it is worst).
      - not run
      -
      -
+   * - Run L, grid at 37.8 um and hold pass (:doc:`15-grid-feed`, :doc:`17-runs-l-m`)
+     - 7837ce4 on RTL 5b9d3ea
+     - whole sign-off
+     - -0.41 at global route, -0.101 signed off (gain outputs -0.045)
+     - -4.53 at global route, -0.10 signed off
+     - 0.049 signed off
+     - 0
+     - 0 router violations, one TM1.b marker
+     - 64,424
+     - 68.9%
+   * - Run M, third ECO round (:doc:`17-runs-l-m`)
+     - 5abe91c on run L's second ECO round
+     - timing checks of sign-off
+     - -0.056 signed off (gain outputs -0.049)
+     - -0.06 signed off
+     - 0.051 signed off
+     -
+     - 0 router violations
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
