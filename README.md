@@ -10,13 +10,12 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run K5 (flow e14d18b on the RTL of
-5b9d3ea): the L1 band in the
-south half and the L5 band in the north half, each with its sample buffer and
-filter RAM at the outer edge and its two context macros on either side of its
-lanes, the two inner context macros back to back at the middle, inside the
-56-pad ring. The dark spaces between the outer row of macros and the outer
-context macros are kept free of cells.
+The picture is the routed chip of run L (flow 7837ce4 on the RTL of 5b9d3ea):
+the L1 band in the south half and the L5 band in the north half, each with its
+sample buffer and filter RAM at the outer edge and its two context macros on
+either side of its lanes, the two inner context macros back to back at the
+middle, inside the 56-pad ring. The dark spaces between the outer row of
+macros and the outer context macros are kept free of cells.
 
 ## Status
 
@@ -29,34 +28,47 @@ on gated clocks, because the power report of run H gave a virus ratio of 1.259
 against 1.3 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)).
 
 The whole flow runs from RTL to GDS with `make signoff`, the ECO stage
-included, and the whole sign-off (every check, in every mode at the slow,
-typical and fast corners) has been run on run K5, the flow of e14d18b, and
-recorded in [runs/signoff.csv](runs/signoff.csv). The chip is **not signed
-off**: every check passes but the routing check, which counts the bond
-pads' terminals on TopMetal2 as wiring above Metal5, a fault of the check that
-is listed with its stand-in (`make check-routing-layers`), so the run ends
-SIGNOFF OPEN rather than PASS
-([runs/12-leaf-reassignment.rst](runs/12-leaf-reassignment.rst)). Every miss
-stands in `signoff/pending` with its figure.
+included. The last whole sign-off is that of run L, the flow of 7837ce4,
+recorded in [runs/signoff.csv](runs/signoff.csv)
+([runs/17-runs-l-m.rst](runs/17-runs-l-m.rst)). The chip is **not signed
+off**, for these reasons:
+
+* Setup misses by 0.056 ns on one lane endpoint and by 0.049 ns on the output
+  budget of `fe_l1_gain[2]` (run M, the flow of 5abe91c, timing checks). Each
+  ECO round's setup repair is timed on estimates of the nets that it routes
+  again.
+* The power-virus workload draws 1.103 times the standard-cell power of the
+  tracking run, against at least 1.3, now that both are measured from
+  gate-level activity ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)).
+  Clock power is most of both, and three virus patterns within its
+  definition did not reach 1.3.
+* The routing check counts the bond pads' terminals on TopMetal2 as wiring
+  above Metal5, a fault of the check that is listed with its stand-in
+  (`make check-routing-layers`).
+
+Run L's other misses (181 ps of clock slew at the typical corner, one TM1.b
+marker beside a pad-feed bar) are fixed in 5abe91c: run M meets the clock
+slew limit, and its DRC is not yet recorded. No run has yet been made from a
+clean checkout. Every miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run K5 |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run K5 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run K5 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off of the bench of 01cb962 |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run K5 |
-| Setup, slow corner | WNS 0 in every mode | met in func, shift and bist, the gain outputs included | sign-off, run K5 |
-| Setup at placement | within 5% of the period (-0.38 ns) | -0.354 ns, TNS -4.16 ns (run J); -0.032 ns on the frozen RTL (run I) | `make report`, runs J and I |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.004 ns | sign-off, run K5 |
-| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner | sign-off, run K5 |
-| Static IR drop | 24 mV at 1.25 times the virus power | 22.44 mV VDD, 9.46 mV VSS from `make ir` at 1.25 times the virus power; sign-off's IR check passes | sign-off and `make ir`, run K5 |
-| Virus against tracking power | at least 1.3 | 1.312 (virus 50.8 mW, tracking 38.7 mW of cells) | `make power`, run K5 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`, 63,113 nets), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run K5 |
-| DRC, LVS | clean | both clean, the metal density of every 800 um window included | sign-off, run K5 |
-| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run K5 |
-| Cells | 32,000 planned | 49,113 synthesized, 63,514 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run K5 |
-| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 68.3% routed | sign-off, run K5 |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run L |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run L |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run L |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run L |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run L |
+| Setup, slow corner | WNS 0 in every mode | -0.056 ns on one lane endpoint, -0.049 ns on the `fe_l1_gain[2]` output budget (run M); -0.101 and -0.045 ns in run L | sign-off, runs M and L |
+| Setup at placement | within 5% of the period (-0.38 ns) | -0.26 ns after detailed placement; -0.41 ns, TNS -4.53 ns and no overflow at global route | `detail.log` and `route.log`, run L |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.051 ns (run M), 0.049 ns (run L) | sign-off, runs M and L |
+| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner (run M); 181 ps on eight clock pins at the typical corner in run L | sign-off, runs M and L |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.49 mV VDD, 2.46 mV VSS at 1.25 times the gate-level virus power (55.2 mW); tracking 1.90 and 1.83 mV | `make ir`, run L |
+| Virus against tracking power | at least 1.3 | 1.103 (39.55 against 35.86 mW of cells, gate-level activity) | `make power`, run L |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run L |
+| DRC, LVS | clean | LVS clean; DRC one TM1.b marker beside a pad-feed bar, fixed in 5abe91c | sign-off, run L |
+| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run L |
+| Cells | 32,000 planned | 49,113 synthesized, 64,424 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run L |
+| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 68.9% routed | sign-off, run L |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
