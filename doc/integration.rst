@@ -712,81 +712,88 @@ accesses. ``test_done`` rises 2,568 ``core_clk`` cycles after the release of
 ``test=bist`` run on the final netlist in sign-off (gate level), and the RTL
 bench gives the same.
 
-Results of run K5
-=================
+Results
+=======
 
-The figures below are those of run K5 (flow e14d18b on the RTL of 5b9d3ea),
-the routed and signed-off database that the test hand-off used (record
-``runs/16-test-handoff.rst``).
+The figures below are those of run L (flow 7837ce4 on the RTL of 5b9d3ea) and,
+where named, run M (flow 5abe91c on run L's second ECO round), recorded in
+``runs/17-runs-l-m.rst``. The test procedures above were checked on run K5
+(``runs/16-test-handoff.rst``), whose chains, BIST and reset behaviour run L
+repeats.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run K5
+     - Value
      - Made by
    * - Power of the virus workload
-     - 57.29 mW: cells 50.81 mW, macros 6.35 mW, pads 0.13 mW
-     - ``make power``, typical corner
+     - 44.15 mW: cells 39.55 mW, macros 4.46 mW, pads 0.14 mW
+     - ``make power``, gate-level activity, typical corner, run L
    * - Power of the tracking workload
-     - 44.20 mW: cells 38.74 mW, macros 5.25 mW, pads 0.21 mW
-     - ``make power``, typical corner
+     - 39.52 mW: cells 35.86 mW, macros 3.46 mW, pads 0.21 mW
+     - ``make power``, run L
    * - Virus against tracking, standard cells
-     - 1.312 (at least 1.3)
-     - ``make power``
-   * - Static IR drop at 1.25 times the virus power (71.46 mW)
-     - 6.73 mV VDD, 6.67 mV VSS (at most 24 mV)
-     - ``make ir`` of 62f4e83 on the final database, layer resistances of the
-       technology LEF
-   * - The same, as the flow of run K5 gave it
-     - 22.44 mV VDD at (423.6, 1594.8) um, 9.46 mV VSS
-     - ``make ir`` of e14d18b, which read Metal1 at 1.37 ohm a square, the
-       timing correlation value stored at placement, against the LEF's 0.135
+     - 1.103 (at least 1.3, not met)
+     - ``make power``, run L
+   * - Static IR drop at 1.25 times the virus power (55.19 mW)
+     - 2.49 mV VDD, 2.46 mV VSS (at most 24 mV)
+     - ``make ir``, run L
+   * - Static IR drop at the tracking power
+     - 1.90 mV VDD, 1.83 mV VSS
+     - ``make ir``, run L
    * - Sign-off's power and IR checks
-     - 20.22 mW, 3.47 mV VDD, 3.19 mV VSS, both pass
-     - sign-off, bench run ``test=virus``, typical corner
-   * - Setup and hold, every mode and corner
-     - met, worst hold 0.004 ns
-     - sign-off
-   * - Shift-mode timing between the former clock domains
-     - setup slack 40.95 ns or more (slow corner), hold slack 0.208 ns or more
-       (fast corner)
-     - sign-off's shift-mode timing
+     - 20.50 mW, 2.91 mV, both pass
+     - sign-off, bench run ``test=virus``, typical corner, run L
+   * - Setup, every mode, slow corner
+     - -0.056 ns on one lane endpoint, -0.049 ns on the ``fe_l1_gain[2]``
+       output budget, not met
+     - sign-off, run M
+   * - Hold, every mode and corner
+     - met, worst 0.051 ns
+     - sign-off, run M
+   * - Clock slew and port skew
+     - met
+     - sign-off, run M
    * - Memory BIST on the final netlist
-     - every macro passes (``BIST_STATUS`` 0x100), ``test_done`` after 2,568
-       cycles, from four starts
-     - sign-off's netlist run of the bench
+     - every macro passes, ``test_done`` after 2,568 cycles
+     - sign-off's netlist run of the bench, run L
    * - Scan shift on the final netlist
      - all four chains, 0 mismatches and 0 unknown bits
-     - ``make scan-sim``
+     - ``make scan-sim``, run L
    * - Outputs after reset
-     - 651 samples from 100 ns, none unknown, ``test_so`` and ``spi_miso``
-       low
-     - ``make x-sim``
-   * - Floorplan check of the placed database
-     - passes but for the rail feeds: 5,784 Metal1 rail spans longer than
-       50 um between via stacks, under a rule added after run K5 with the
-       grid of 62f4e83
-     - ``make check-floorplan``
+     - 651 samples from 100 ns, none unknown
+     - ``make x-sim``, run L
+   * - DRC and LVS
+     - LVS clean; one TM1.b marker beside a pad-feed bar, whose placement
+       5abe91c corrects
+     - sign-off, run L
 
 Open items
 ----------
 
-The whole sign-off of run K5 ends SIGNOFF OPEN, and ``signoff/pending`` holds
-two rows.
+``signoff/pending`` holds these rows, and the chip is not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run K5
+     - Figure
      - Standing
+   * - Setup (``ibague_corr:slack``)
+     - -0.056 ns and -0.049 ns, run M
+     - Each ECO round's setup repair is timed on estimates of the nets that
+       it routes again. A setup pass on extracted routes is the next step.
+   * - Power ratio (``power_ratio``)
+     - 1.103, run L
+     - Clock power is most of both workloads, since both clock all 32
+       channels for the same cycles.
    * - Routing check (``ibague_corr:routing``)
      - 36 port nets counted above Metal5
      - The check counts the ports' terminals on the bond pads' TopMetal2,
        where the bond wires land, as signal wiring. ``make
        check-routing-layers`` finds no signal or clock wire or via above
-       Metal5 in the 63,113 routed nets.
+       Metal5.
    * - Mutant of the L5 gain copy (``mutant_gain_copy``)
      - 29 of 30 mutants caught
      - The survivor takes ``GAINS`` one cycle later into the copy that only
@@ -860,7 +867,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-On run K5 the views come to the following sizes.
+On run L the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -869,17 +876,17 @@ On run K5 the views come to the following sizes.
      - Size
      - Read back
    * - Abstract
-     - 294 kB
+     - 291 kB
      - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
    * - Netlists
-     - 9.4 MB, 16.8 MB
+     - 9.4 MB, 16.7 MB
      - linked in OpenROAD and OpenSTA
    * - Timing model, each corner
      - 26 kB
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
-     - 74 MB
-     - 63,159 nets, none unannotated
+     - 75 MB
+     - 63,989 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift
