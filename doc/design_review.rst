@@ -254,3 +254,14 @@ run K5 and its reports.
        that a port can show, since GAINS is written only while the band's
        channels are disabled, and stays listed with that reason.
      - Sign-off's mutant check (29 of 30), ``make bench-registers-test``.
+   * - 25
+     - ``make signoff`` had not been run as a whole, so a release run could not
+       be planned, and it judged ``build/flow`` whatever folder it had built,
+       without recording the verdict.
+     - medium
+     - ``make signoff`` passes its build folder to the sign-off, records the
+       verdict in ``runs/signoff.csv``, runs the power ratio check and the
+       views, and writes each step's time to ``logs/times.txt``.
+     - ``make signoff`` of run L in its own build folder, with its stage
+       times in ``runs/17-runs-l-m.rst``. A run from a clean checkout is
+       still to be made.
