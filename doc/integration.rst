@@ -765,9 +765,8 @@ repeats.
      - 651 samples from 100 ns, none unknown
      - ``make x-sim``, run L
    * - DRC and LVS
-     - LVS clean; one TM1.b marker beside a pad-feed bar, whose placement
-       5abe91c corrects
-     - sign-off, run L
+     - both clean
+     - sign-off, run M
 
 Open items
 ----------

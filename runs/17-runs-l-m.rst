@@ -86,6 +86,16 @@ build folder.
      - 64,424, 68.9%
      -
 
+Whole sign-off of run M (recorded in ``runs/signoff.csv``)::
+
+  FAIL  slack   fail setup/func/slow_1p08V_125C: -0.056112 ns, u_core.u_band_l1.g_lane[1].u_lane.index[1] to s1[0]; 1 of 19166 endpoints miss
+                fail output_setup/func/slow_1p08V_125C: -0.049194 ns, u_pad_fe_l1_gain_2.c2p to fe_l1_gain[2]
+  PASS  drc     3 of 3 items passed, 2848 s
+  SIGNOFF FAIL ibague_corr (not signed off): 27 passed; failed: slack; open: routing
+
+The sign-off read ``signoff/pending`` before its setup row was added, so the
+verdict is FAIL rather than OPEN.
+
 The third round cleared the clock slew (seven clock slew buffers) and met
 setup on its estimates, but its own pin swaps and sizings came out 0.056 ns
 short on one lane endpoint once routed, and the ``fe_l1_gain[2]`` output
@@ -137,5 +147,5 @@ Not run
 
 * Run L did not start from a clean checkout, since its synthesis and
   floorplan were copied from run K5 (the same RTL and scripts).
-* Run M was not built by ``make`` as a whole, and its power and IR were not
-  measured again.
+* Run M was not built by ``make`` as a whole, and its power, IR, netlist
+  simulations and views were not made again (run L's stand).

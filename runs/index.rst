@@ -367,12 +367,12 @@ where it is worst).
      - 68.9%
    * - Run M, third ECO round (:doc:`17-runs-l-m`)
      - 5abe91c on run L's second ECO round
-     - timing checks of sign-off
+     - whole sign-off
      - -0.056 signed off (gain outputs -0.049)
      - -0.06 signed off
      - 0.051 signed off
      -
-     - 0 router violations
+     - 0 router violations, DRC clean
      -
      -
 

@@ -28,10 +28,10 @@ on gated clocks, because the power report of run H gave a virus ratio of 1.259
 against 1.3 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)).
 
 The whole flow runs from RTL to GDS with `make signoff`, the ECO stage
-included. The last whole sign-off is that of run L, the flow of 7837ce4,
-recorded in [runs/signoff.csv](runs/signoff.csv)
-([runs/17-runs-l-m.rst](runs/17-runs-l-m.rst)). The chip is **not signed
-off**, for these reasons:
+included. The last whole sign-off is that of run M, the flow of 5abe91c on run
+L's second ECO round, recorded in [runs/signoff.csv](runs/signoff.csv)
+([runs/17-runs-l-m.rst](runs/17-runs-l-m.rst)): 27 checks pass, DRC and LVS
+among them. The chip is **not signed off**, for these reasons:
 
 * Setup misses by 0.056 ns on one lane endpoint and by 0.049 ns on the output
   budget of `fe_l1_gain[2]` (run M, the flow of 5abe91c, timing checks). Each
@@ -47,9 +47,9 @@ off**, for these reasons:
   (`make check-routing-layers`).
 
 Run L's other misses (181 ps of clock slew at the typical corner, one TM1.b
-marker beside a pad-feed bar) are fixed in 5abe91c: run M meets the clock
-slew limit, and its DRC is not yet recorded. No run has yet been made from a
-clean checkout. Every miss stands in `signoff/pending` with its figure.
+marker beside a pad-feed bar) are fixed in 5abe91c, and run M passes both
+checks. No run has yet been made from a clean checkout. Every miss stands in
+`signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -65,7 +65,7 @@ clean checkout. Every miss stands in `signoff/pending` with its figure.
 | Static IR drop | 24 mV at 1.25 times the virus power | 2.49 mV VDD, 2.46 mV VSS at 1.25 times the gate-level virus power (55.2 mW); tracking 1.90 and 1.83 mV | `make ir`, run L |
 | Virus against tracking power | at least 1.3 | 1.103 (39.55 against 35.86 mW of cells, gate-level activity) | `make power`, run L |
 | Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run L |
-| DRC, LVS | clean | LVS clean; DRC one TM1.b marker beside a pad-feed bar, fixed in 5abe91c | sign-off, run L |
+| DRC, LVS | clean | both clean (run M); run L had one TM1.b marker beside a pad-feed bar | sign-off, runs M and L |
 | Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run L |
 | Cells | 32,000 planned | 49,113 synthesized, 64,424 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run L |
 | Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 68.9% routed | sign-off, run L |
