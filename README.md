@@ -34,7 +34,7 @@ L's second ECO round, recorded in [runs/signoff.csv](runs/signoff.csv)
 among them. The chip is **not signed off**, for these reasons:
 
 * Setup misses by 0.056 ns on one lane endpoint and by 0.049 ns on the output
-  budget of `fe_l1_gain[2]` (run M, the flow of 5abe91c, timing checks). Each
+  budget of `fe_l1_gain[2]` (run M, whole sign-off). Each
   ECO round's setup repair is timed on estimates of the nets that it routes
   again.
 * The power-virus workload draws 1.103 times the standard-cell power of the
