@@ -31,11 +31,12 @@ define key
 endef
 
 # each step's wall time goes to logs/times.txt, for planning the long runs
-define run
-	@start=$$(date +%s); echo "$(1) > $(B)/logs/$(2).log"; \
+define timed
+start=$$(date +%s); echo "$(1) > $(B)/logs/$(2).log"; \
 	$(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 30 $(B)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(B)/logs/times.txt
 endef
+run = @$(call timed,$(1),$(2))
 
 $(B)/synth.key: $(RTL_FILES) flow/synth.tcl $(SETTINGS) FORCE
 	$(key)
@@ -308,9 +309,9 @@ $(B)/views.key: $(B)/6_final.odb $(B)/6_final.v $(B)/6_final_pg.v flow/views.tcl
 $(V)/manifest.txt: $(B)/views.key
 	@mkdir -p $(V)
 	$(call run,$(OPENROAD) flow/views.tcl,views)
-	for mode in $(VIEW_MODES); do $(call run,VIEW_MODE=$$mode $(OPENROAD) flow/view_sdc.tcl,view_sdc_$$mode); done
+	for mode in $(VIEW_MODES); do $(call timed,VIEW_MODE=$$mode $(OPENROAD) flow/view_sdc.tcl,view_sdc_$$mode); done
 	for corner in $(VIEW_CORNERS); do \
-	  $(call run,VIEW_CORNER=$$corner $(OPENROAD) flow/view_model.tcl,view_model_$$corner); done
+	  $(call timed,VIEW_CORNER=$$corner $(OPENROAD) flow/view_model.tcl,view_model_$$corner); done
 	cp $(B)/6_final.v $(V)/$(DESIGN).v
 	cp $(B)/6_final_pg.v $(V)/$(DESIGN)_pg.v
 	cd $(V) && sha256sum $(VIEW_FILES) > manifest.txt.new && mv manifest.txt.new manifest.txt
@@ -326,7 +327,7 @@ $(V)/check.txt: $(B)/views_check.key
 	$(call run,CHECK_TOP=$(DESIGN) CHECK_LEF=$(V)/$(DESIGN).lef CHECK_NETLIST=$(V)/$(DESIGN)_pg.v CHECK_SUPPLY_PORTS=1 \
 	  $(OPENROAD) flow/check_views.tcl,check_views_pg)
 	sdc="$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN)_$(mode).sdc)"; for corner in $(VIEW_CORNERS); do \
-	  $(call run,VIEW_CORNER=$$corner CHECK_TOP=$(DESIGN) CHECK_NETLIST=$(V)/$(DESIGN).v \
+	  $(call timed,VIEW_CORNER=$$corner CHECK_TOP=$(DESIGN) CHECK_NETLIST=$(V)/$(DESIGN).v \
 	    CHECK_LIBERTY=$(V)/$(DESIGN)_$$corner.lib CHECK_SPEF=$(V)/$(DESIGN)_$$corner.spef CHECK_SUPPLIES="$(SUPPLIES)" \
 	    CHECK_SDC="$$sdc" $(STA) flow/check_views_sta.tcl,check_views_$$corner); sdc=""; done
 	grep -e '^abstract:' -e '^timing model:' -e '^parasitics:' -e '^constraints' \
