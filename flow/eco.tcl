@@ -40,6 +40,17 @@ foreach mode {func shift bist} {
   define_scene ${mode}_fast -mode $mode -liberty [dict get $corner_libs fast] -spef min_rc
 }
 define_scene func_typ -mode func -liberty [dict get $corner_libs typ] -spef typical_rc
+
+# Defining the scenes leaves every port's load at zero, so the outputs were timed without their
+# board loads (run M: fe_l1_gain[2] read 1.25 ns of slack here against -0.049 ns at sign-off, and
+# no round repaired it). A load goes to the mode of the command scene, so the loads are set again
+# in each mode that has them. Scan shift, at 50 ns, keeps none here.
+set command_scene [sta::cmd_scene]
+foreach mode {func bist} {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  source constraints/loads.sdc
+}
+sta::set_cmd_scene $command_scene
 source $platform/setRC.tcl
 est::set_parasitics_src detailed_routing
 
@@ -805,6 +816,7 @@ if {!$hold_pass} {
   set tried [dict create]
   set trimmed 0
   set bypassed 0
+  set upsized 0
   # the path ends go stale once a cell changes, so their launching registers are taken first
   set launching [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
@@ -822,6 +834,7 @@ if {!$hold_pass} {
         break
       }
       set cell [$driver getInst]
+      set cell_name [$cell getName]
       set master [[$cell getMaster] getName]
       set input [tree_input $cell]
       if {$input eq "NULL" || $input eq ""} {
@@ -887,10 +900,30 @@ if {!$hold_pass} {
           }
         }
       }
+      # A tree buffer below the strongest size is sized up where setup improves and hold keeps its
+      # margin. The gain outputs leave 7.78 ns for the fe_clk insertion, the register and the pad's
+      # 4.4 ns into 10 pF, and a repeater of 243 fF ahead of the fe_clk tree gave its root buffer a
+      # 0.19 ns edge (run M).
+      if {[regexp {^(clkbuf|clksplit|clock_repeater|clock_slew)_} $cell_name] && $master ne $clock_strong_buffer
+          && ![dict exists $tried $cell_name]} {
+        dict set tried $cell_name 1
+        set launched [branch_outputs [[$cell findITerm X] getNet]]
+        set setup_before [sta::total_negative_slack_cmd max]
+        set hold_before [worst_hold $launched]
+        $cell swapMaster [$db findMaster $clock_strong_buffer]
+        if {[sta::total_negative_slack_cmd max] > $setup_before
+            && [worst_hold $launched] >= min($hold_before, $hold_margin)} {
+          puts "$cell_name: $master to $clock_strong_buffer"
+          incr upsized
+        } else {
+          $cell swapMaster [$db findMaster $master]
+        }
+      }
       set net $input_net
     }
   }
   puts "delay cells made faster ahead of launching registers: $trimmed, taken out: $bypassed"
+  puts "tree buffers sized up ahead of launching registers: $upsized"
   report_state "launch clock delay"
   route_changes
 }
