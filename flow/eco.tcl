@@ -816,7 +816,6 @@ if {!$hold_pass} {
   set tried [dict create]
   set trimmed 0
   set bypassed 0
-  set upsized 0
   # the path ends go stale once a cell changes, so their launching registers are taken first
   set launching [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
@@ -834,7 +833,6 @@ if {!$hold_pass} {
         break
       }
       set cell [$driver getInst]
-      set cell_name [$cell getName]
       set master [[$cell getMaster] getName]
       set input [tree_input $cell]
       if {$input eq "NULL" || $input eq ""} {
@@ -900,30 +898,10 @@ if {!$hold_pass} {
           }
         }
       }
-      # A tree buffer below the strongest size is sized up where setup improves and hold keeps its
-      # margin. The gain outputs leave 7.78 ns for the fe_clk insertion, the register and the pad's
-      # 4.4 ns into 10 pF, and a repeater of 243 fF ahead of the fe_clk tree gave its root buffer a
-      # 0.19 ns edge (run M).
-      if {[regexp {^(clkbuf|clksplit|clock_repeater|clock_slew)_} $cell_name] && $master ne $clock_strong_buffer
-          && ![dict exists $tried $cell_name]} {
-        dict set tried $cell_name 1
-        set launched [branch_outputs [[$cell findITerm X] getNet]]
-        set setup_before [sta::total_negative_slack_cmd max]
-        set hold_before [worst_hold $launched]
-        $cell swapMaster [$db findMaster $clock_strong_buffer]
-        if {[sta::total_negative_slack_cmd max] > $setup_before
-            && [worst_hold $launched] >= min($hold_before, $hold_margin)} {
-          puts "$cell_name: $master to $clock_strong_buffer"
-          incr upsized
-        } else {
-          $cell swapMaster [$db findMaster $master]
-        }
-      }
       set net $input_net
     }
   }
   puts "delay cells made faster ahead of launching registers: $trimmed, taken out: $bypassed"
-  puts "tree buffers sized up ahead of launching registers: $upsized"
   report_state "launch clock delay"
   route_changes
 }
