@@ -6,8 +6,9 @@ The plan was reviewed against the requirements alone, by working concrete cases
 through it, and then corrected. The table keeps each failing case, its
 severity, the fix and the test or run that covers it. Rows 12 to 17 come from a
 second reading of the plan, rows 18 and 19 from the floorplan changes that the
-routing runs called for, and rows 20 to 25 from a reading of the signed-off
-run K5 and its reports.
+routing runs called for, rows 20 to 25 from a reading of the signed-off
+run K5 and its reports, and rows 26 to 29 from the setup misses and the IR map
+of runs L and M.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,37 @@ run K5 and its reports.
      - ``make signoff`` of run L in its own build folder, with its stage
        times in ``runs/17-runs-l-m.rst``. A run from a clean checkout is
        still to be made.
+   * - 26
+     - The ECO's scenes timed every output without its board load, so the gain
+       outputs read 1.25 ns of slack there against -0.05 ns at sign-off, and
+       no round repaired them.
+     - high
+     - The output loads are in ``constraints/loads.sdc``, which the ECO sets
+       again in func and bist after defining its scenes.
+     - The gain output paths in the ECO's log against sign-off, run R
+       (``runs/18-setup-closure.rst``), and the clean run of release 1.0.
+   * - 27
+     - The clock tree stage kept the balance delay off output port registers
+       found through buffers only. The gain registers drive their pads
+       through an inverter, so their branches were delayed like any other
+       (0.15 ns on ``fe_l1_gain[2]``).
+     - medium
+     - Port registers are found through buffers and inverters.
+     - Gain output slack at the clock tree stage on run L's placement, and
+       the clean run of release 1.0.
+   * - 28
+     - Balance cells already at ``buf_2`` put a lane's index registers
+       0.35 ns after the registers that they feed, and setup repair on
+       estimates of rerouted nets missed by 0.14 ns once extracted.
+     - medium
+     - The ECO takes such a cell out where setup improves and hold keeps its
+       margin, and routes its input net again.
+     - Runs O and R, ``runs/18-setup-closure.rst``.
+   * - 29
+     - The worst VDD instance of the IR map was a clock buffer in a cluster
+       of leaf buffers (0.119 of 0.171 mW within 20 um in clock cells).
+     - low
+     - Tree buffers keep eight sites free on each side in legalization.
+     - The most tree buffers within 20 um of one (15 before, 11 after, on
+       run L's placement), and the IR maps of the two clean runs in
+       ``runs/release-1.0.rst``.

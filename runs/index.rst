@@ -375,6 +375,56 @@ where it is worst).
      - 0 router violations, DRC clean
      -
      -
+   * - Run N, setup margin in the hold pass (:doc:`18-setup-closure`)
+     - 5abe91c with a 0.07 ns margin, on run M's second ECO round
+     - timing checks of sign-off
+     - -0.086 signed off (gain outputs -0.049)
+     - -0.12 signed off
+     - 0.051 signed off
+     -
+     - not run
+     -
+     -
+   * - Run O, balance cells taken out (:doc:`18-setup-closure`)
+     - 9cadc63 without the bist loop, on run M's second ECO round
+     - timing checks of sign-off
+     - met in func, -0.045 in bist (gain outputs -0.050)
+     - -0.05 signed off
+     - 0.051 signed off
+     -
+     - not run
+     -
+     -
+   * - Run P, port A scan input in bist (:doc:`18-setup-closure`)
+     - 9cadc63, on run M's second ECO round
+     - timing checks of sign-off
+     - met (gain outputs -0.050)
+     - -0.05 signed off
+     - 0.051 signed off
+     -
+     - not run
+     -
+     -
+   * - Run Q, tree buffers sized up (:doc:`18-setup-closure`)
+     - 675f1dc, on run M's second ECO round
+     - timing checks of sign-off
+     - -0.084 signed off (gain outputs -0.048)
+     - -0.08 signed off
+     - 0.051 signed off
+     -
+     - not run
+     -
+     -
+   * - Run R, board loads in the ECO (:doc:`18-setup-closure`)
+     - d965de4, on run M's second ECO round
+     - timing checks of sign-off
+     - met signed off (gain outputs 0.011)
+     - 0 signed off
+     - 0.051 signed off
+     -
+     - not run
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
