@@ -465,14 +465,9 @@ if {!$hold_pass} {
         dict unset routed_clock_nets [[sta::sta_to_db_net $net] getName]
         set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0]]]
         $new_net setSigType CLOCK
-        set x_dbu [ord::microns_to_dbu $x]
-        set y_dbu [ord::microns_to_dbu $y]
-        if {[blocked $x_dbu $y_dbu]} {
-          set buffer [[$new_net getFirstOutput] getInst]
-          if {[fix_in_hole $buffer $x_dbu $y_dbu]} {
-            puts "[$buffer getName] fixed in the blocked space"
-          }
-        }
+        # A buffer whose place falls in the blocked space is left to legalization, which moves it
+        # to the nearest free site. Fixed in a hole of the blockage, as the pad drivers are, one
+        # failed the placement check of run T's second round.
         incr clock_buffer_count
       }
     }
