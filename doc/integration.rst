@@ -715,11 +715,10 @@ bench gives the same.
 Results
 =======
 
-The figures below are those of run L (flow 7837ce4 on the RTL of 5b9d3ea) and,
-where named, run M (flow 5abe91c on run L's second ECO round), recorded in
-``runs/17-runs-l-m.rst``. The test procedures above were checked on run K5
-(``runs/16-test-handoff.rst``), whose chains, BIST and reset behaviour run L
-repeats.
+The figures below are those of release 1.0, run S: ``make signoff`` of commit
+2143bd0 from a fresh clone with an empty ``build/`` (``runs/release-1.0.rst``).
+The test procedures above were checked on run K5 (``runs/16-test-handoff.rst``),
+whose chains, BIST and reset behaviour run S repeats.
 
 .. list-table::
    :header-rows: 1
@@ -728,45 +727,45 @@ repeats.
      - Value
      - Made by
    * - Power of the virus workload
-     - 44.15 mW: cells 39.55 mW, macros 4.46 mW, pads 0.14 mW
-     - ``make power``, gate-level activity, typical corner, run L
+     - 44.30 mW: cells 39.70 mW, macros 4.46 mW, pads 0.14 mW
+     - ``make power``, gate-level activity, typical corner
    * - Power of the tracking workload
-     - 39.52 mW: cells 35.86 mW, macros 3.46 mW, pads 0.21 mW
-     - ``make power``, run L
+     - 39.65 mW: cells 35.99 mW, macros 3.46 mW, pads 0.21 mW
+     - ``make power``
    * - Virus against tracking, standard cells
      - 1.103 (at least 1.3, not met)
-     - ``make power``, run L
-   * - Static IR drop at 1.25 times the virus power (55.19 mW)
-     - 2.49 mV VDD, 2.46 mV VSS (at most 24 mV)
-     - ``make ir``, run L
+     - ``make power``
+   * - Static IR drop at 1.25 times the virus power
+     - 2.54 mV VDD, 2.47 mV VSS (at most 24 mV)
+     - ``make ir``
    * - Static IR drop at the tracking power
-     - 1.90 mV VDD, 1.83 mV VSS
-     - ``make ir``, run L
+     - 1.90 mV VDD, 1.84 mV VSS
+     - ``make ir``
    * - Sign-off's power and IR checks
-     - 20.50 mW, 2.91 mV, both pass
-     - sign-off, bench run ``test=virus``, typical corner, run L
+     - 20.62 mW, 2.93 mV VDD and 2.75 mV VSS, both pass
+     - sign-off, bench run ``test=virus``, typical corner
    * - Setup, every mode, slow corner
      - -0.056 ns on one lane endpoint, -0.049 ns on the ``fe_l1_gain[2]``
        output budget, not met
-     - sign-off, run M
+     - sign-off
    * - Hold, every mode and corner
      - met, worst 0.051 ns
-     - sign-off, run M
+     - sign-off
    * - Clock slew and port skew
      - met
-     - sign-off, run M
+     - sign-off
    * - Memory BIST on the final netlist
      - every macro passes, ``test_done`` after 2,568 cycles
-     - sign-off's netlist run of the bench, run L
+     - sign-off's netlist run of the bench
    * - Scan shift on the final netlist
      - all four chains, 0 mismatches and 0 unknown bits
-     - ``make scan-sim``, run L
+     - ``make scan-sim``
    * - Outputs after reset
      - 651 samples from 100 ns, none unknown
-     - ``make x-sim``, run L
+     - ``make x-sim``
    * - DRC and LVS
      - both clean
-     - sign-off, run M
+     - sign-off
 
 Open items
 ----------
@@ -780,11 +779,13 @@ Open items
      - Figure
      - Standing
    * - Setup (``ibague_corr:slack``)
-     - -0.056 ns and -0.049 ns, run M
-     - Each ECO round's setup repair is timed on estimates of the nets that
-       it routes again. A setup pass on extracted routes is the next step.
+     - -0.056 ns and -0.049 ns, run S
+     - The ECO timed the outputs without their board loads and could not
+       take out balance delay cells ahead of late launches. Commit d965de4
+       fixes both and meets every slack item on run M's second ECO round
+       (``runs/18-setup-closure.rst``). No clean run of it has finished yet.
    * - Power ratio (``power_ratio``)
-     - 1.103, run L
+     - 1.103, run S
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles.
    * - Routing check (``ibague_corr:routing``)
@@ -866,7 +867,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-On run L the views come to the following sizes.
+In run S the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -885,7 +886,7 @@ On run L the views come to the following sizes.
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
      - 75 MB
-     - 63,989 nets, none unannotated
+     - 64,107 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift

@@ -425,6 +425,26 @@ where it is worst).
      - not run
      -
      -
+   * - Run S, release 1.0, ``make signoff`` from a fresh clone (:doc:`release-1.0`)
+     - 2143bd0 on RTL 5b9d3ea
+     - whole sign-off
+     - -0.41 at global route, -0.056 signed off (gain outputs -0.049)
+     - -4.53 at global route, -0.06 signed off
+     - 0.051 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 64,544
+     - 68.95%
+   * - Run T, ``make signoff`` from a fresh clone (:doc:`release-1.0`)
+     - d965de4 on RTL 5b9d3ea
+     - second ECO round, stopped at its placement check
+     - -0.56 at global route
+     - -6.33 at global route
+     -
+     - 0
+     -
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

@@ -1,0 +1,212 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 is commit 2143bd0, built by run S: ``make signoff`` in a fresh
+clone of that commit, with ``build/`` a link to an empty folder, on this
+machine's 15 cores (four threads a stage, eight for detailed routing and the
+ECO). It started at 05:36 and ended at 08:45, 3 h 9 min. Nothing was reused
+from an earlier build, and run S reproduced run M to the picosecond (setup
+-0.056112 ns, hold 0.050956 ns), from synthesis on.
+
+The chip is **not signed off**. Sign-off ends SIGNOFF OPEN with two open
+rows, and ``make signoff`` fails on the power ratio, one of its own checks.
+
+Verdict
+=======
+
+Whole sign-off of run S (``make signoff``, with ``--record``)::
+
+  OPEN  slack        56 of 60 items passed, 134 s
+        fail setup/func/slow_1p08V_125C: -0.056112 ns (at least 0), u_core.u_band_l1.g_lane[1].u_lane.index[1]$_DFF_PN0_/Q to u_core.u_band_l1.g_lane[1].u_lane.s1[0]$_DFF_PN0_/D; 1 of 19166 endpoints miss
+        fail output_setup/func/slow_1p08V_125C: -0.049194 ns (at least 0), u_pad_fe_l1_gain_2.c2p$_DFFE_PN1P_/Q to fe_l1_gain[2]; 1 of 11 endpoints miss
+        (and the same two paths in bist)
+  OPEN  routing      5 of 6 items passed, 401 s
+        fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 80.000 1495.000 um, ...
+  SIGNOFF OPEN ibague_corr (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Lock is not applicable in a clone outside the project's folder, and the
+release sign-off below compares it. DRC (863 rules with density) and LVS are
+clean, hold is met at 0.051 ns, the clock trees meet their slew and port skew
+in every mode and corner, and the bench passes on RTL, on the synthesized
+netlist and on the final netlist, BIST included.
+
+Open rows
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure
+     - Cause and status
+   * - ``ibague_corr:slack``
+     - -0.056 ns on one lane endpoint, -0.049 ns on the ``fe_l1_gain[2]``
+       output budget, slow corner, func and bist
+     - Fixed in d965de4 and met on run M's second ECO round (run R,
+       ``runs/18-setup-closure.rst``). The clean run of d965de4 stopped in
+       its second ECO round (run T, below), on a fault fixed in 3b465ad.
+   * - ``ibague_corr:routing``
+     - 36 port terminals on the bond pads' TopMetal2
+     - A fault of the check (``tool:`` row). ``make check-routing-layers``
+       finds no signal or clock wire or via above Metal5 in the 64,061
+       routed nets.
+   * - ``power_ratio``
+     - 1.103 (39.70 against 35.99 mW of standard cells), against at least
+       1.3
+     - Clock power is most of both workloads, and three virus patterns within
+       its definition did not reach 1.3 (``runs/13-gate-level-power.rst``).
+   * - ``mutant_gain_copy``
+     - 29 of 30 mutants caught
+     - The survivor changes no port.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run S
+     - Source
+   * - Setup, slow corner
+     - -0.056 ns (lane), -0.049 ns (``fe_l1_gain[2]``)
+     - sign-off
+   * - Hold
+     - 0.051 ns
+     - sign-off
+   * - Clock slew at typical, port skew
+     - met in every mode and corner; ``fe_clk`` port skew 0.454 of 0.732 ns
+     - sign-off
+   * - Power of ``test=virus``, sign-off's window
+     - 20.62 mW, of which 9.57 mW clock
+     - sign-off
+   * - Standard-cell power, gate-level activity
+     - virus 39.70 mW, tracking 35.99 mW, ratio 1.103
+     - ``make power``
+   * - Static IR drop, virus at 1.25 times
+     - VDD 2.54 mV, VSS 2.47 mV (24 mV allowed)
+     - ``make ir``
+   * - Static IR drop, tracking
+     - VDD 1.90 mV, VSS 1.84 mV
+     - ``make ir``
+   * - Static IR drop, sign-off's own analysis
+     - VDD 2.93 mV, VSS 2.75 mV (1.6% allowed)
+     - sign-off
+   * - Cells
+     - 49,113 synthesized, 64,544 placed
+     - sign-off
+   * - Utilization
+     - 68.95% (cells and macros over the core)
+     - sign-off
+   * - Wire
+     - 3.95 m, 496,037 vias, no router violation
+     - sign-off
+   * - Block throughput
+     - 1,234 cycles of 1,662
+     - bench, ``FIGURE block_cycles``
+
+The IR figures of ``make ir`` rest on the technology LEF's abstracts of the
+SRAM macros and on their typical-corner power, so they are estimates.
+
+Test
+====
+
+``make scan-sim`` on the final netlist shifted 513 or 512 checked bits
+through each chain with no mismatch and no unknown::
+
+  chain 0: 2240 flops, 2 lockup latches, 2239 shift cycles
+  chain 1: 2240 flops, 0 lockup latches, 2240 shift cycles
+  chain 2: 2240 flops, 0 lockup latches, 2240 shift cycles
+  chain 3: 2239 flops, 1 lockup latches, 2239 shift cycles
+
+``make x-sim`` found no control output unknown after reset (651 samples from
+100 ns). Sign-off's netlist runs passed on every macro's BIST
+(``runs/16-test-handoff.rst`` gives the procedure and the cycle counts).
+
+Views
+=====
+
+``make views`` built, from the final database, the LEF abstract (288 kB),
+the Liberty model and the SPEF at the slow, typical and fast corners, the SDC
+of func, shift and bist, and the netlist with and without supply pins, beside
+the GDS with seal ring and fill. Each was read back::
+
+  abstract: 2247.0 by 2247.0 um, 40 pins, netlist: 36 ports
+  abstract: 2247.0 by 2247.0 um, 40 pins, netlist: 40 ports
+  timing model: 48 pins, 54 arc sets, 36 ports
+  parasitics: 64107 nets, 0 unannotated, 0 partially annotated, 619 driver pins without a net
+  constraints ibague_corr_func: 3 clocks
+  constraints ibague_corr_shift: 1 clocks
+  constraints ibague_corr_bist: 3 clocks
+
+Stage times
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis, floorplan, grid
+     - 41 s
+   * - Placement, scan, detailed placement
+     - 4 min
+   * - Clock trees and their repair in three modes
+     - 5 min
+   * - Global routing with repair
+     - 6 min
+   * - Detailed routing
+     - 34 min
+   * - ECO: three rounds, their antenna steps and extractions, hold pass
+     - 82 min
+   * - Final database and GDS
+     - 3 min
+   * - Whole sign-off
+     - 44 min
+   * - Scan and reset simulations, power, IR
+     - 8 min
+   * - Ratio check, floorplan check, routing-layer check, views
+     - 3 min
+
+The views' steps of commit 2143bd0 wrote seconds since 1970 to
+``logs/times.txt``, so their times above come from the logs' times (fixed in
+02e6386).
+
+Release sign-off
+================
+
+``signoff run signoff/ibague_corr.toml --release`` was run on run S's build
+from a checkout of 2143bd0 beside the project, where the lock can be compared.
+Under the release bars an open row counts as failed::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  FAIL  slack        56 of 60 items passed, 97 s
+        fail setup/func/slow_1p08V_125C: -0.056112 ns (at least 0), ...index[1]$_DFF_PN0_/Q to ...s1[0]$_DFF_PN0_/D
+        fail output_setup/func/slow_1p08V_125C: -0.049194 ns (at least 0), u_pad_fe_l1_gain_2.c2p$_DFFE_PN1P_/Q to fe_l1_gain[2]
+  FAIL  routing      5 of 6 items passed, 375 s
+  PASS  drc          3 of 3 items passed, 882 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL ibague_corr (not signed off): 28 passed; failed: routing, slack; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.0 therefore fails the release bars on the same two rows that the
+whole sign-off leaves open, and on nothing else. The record check found the
+run's figures within 2% of ``runs/signoff.csv``.
+
+Run T
+=====
+
+Run T is ``make signoff`` from a fresh clone of d965de4, the flow with the
+fixes of ``runs/18-setup-closure.rst`` and the tree buffers placed apart. At
+global route it read -0.56 ns (TNS -6.33 ns) against run S's -0.41 ns. Its
+second ECO round stopped at the placement check::
+
+  [WARNING DPL-0004] Placed in rows check failed (1).
+   clock_repeater_122277
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The repeater was a clock slew buffer that the round had fixed in a hole of
+the blocked space under an outer context macro, as it fixes the pad drivers.
+Such buffers are now left to legalization (3b465ad), and run T's second round,
+taken again from its first round with that change, passes the check.

@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run L (flow 7837ce4 on the RTL of 5b9d3ea):
+The picture is the routed chip of run S, release 1.0 (commit 2143bd0, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -27,48 +27,51 @@ the host settings, their copies, the block counter and the context macro ports
 on gated clocks, because the power report of run H gave a virus ratio of 1.259
 against 1.3 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)).
 
-The whole flow runs from RTL to GDS with `make signoff`, the ECO stage
-included. The last whole sign-off is that of run M, the flow of 5abe91c on run
-L's second ECO round, recorded in [runs/signoff.csv](runs/signoff.csv)
-([runs/17-runs-l-m.rst](runs/17-runs-l-m.rst)): 27 checks pass, DRC and LVS
-among them. The chip is **not signed off**, for these reasons:
+**Release 1.0** is commit 2143bd0, built by run S: `make signoff` in a fresh
+clone with an empty `build/`, from synthesis to the views in 3 h 9 min
+([runs/release-1.0.rst](runs/release-1.0.rst)). Its whole sign-off ends
+SIGNOFF OPEN: 26 checks pass, DRC and LVS among them, and two rows are open.
+`signoff run signoff/ibague_corr.toml --release` on its build fails on the
+same two rows, with 28 checks passing and the lock compared. The chip is
+**not signed off**, for these reasons:
 
 * Setup misses by 0.056 ns on one lane endpoint and by 0.049 ns on the output
-  budget of `fe_l1_gain[2]` (run M, whole sign-off). Each
-  ECO round's setup repair is timed on estimates of the nets that it routes
-  again.
+  budget of `fe_l1_gain[2]` (run S). Commit d965de4 fixes both: the ECO now
+  times the outputs with their board loads and takes out balance delay cells
+  ahead of late launches. On run M's second ECO round every slack item then
+  passes (run R, [runs/18-setup-closure.rst](runs/18-setup-closure.rst)), but
+  the clean run of that flow (run T) stopped at a placement check in its
+  second ECO round, fixed in 3b465ad, so no whole run of it exists yet.
 * The power-virus workload draws 1.103 times the standard-cell power of the
-  tracking run, against at least 1.3, now that both are measured from
-  gate-level activity ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)).
-  Clock power is most of both, and three virus patterns within its
-  definition did not reach 1.3.
+  tracking run, against at least 1.3, both measured from gate-level activity
+  ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
+  is most of both, and three virus patterns within its definition did not
+  reach 1.3. `make signoff` fails on this check.
 * The routing check counts the bond pads' terminals on TopMetal2 as wiring
   above Metal5, a fault of the check that is listed with its stand-in
   (`make check-routing-layers`).
 
-Run L's other misses (181 ps of clock slew at the typical corner, one TM1.b
-marker beside a pad-feed bar) are fixed in 5abe91c, and run M passes both
-checks. No run has yet been made from a clean checkout. Every miss stands in
-`signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. The figures below are
+those of run S, on commit 2143bd0, unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run L |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run L |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run L |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run L |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run L |
-| Setup, slow corner | WNS 0 in every mode | -0.056 ns on one lane endpoint, -0.049 ns on the `fe_l1_gain[2]` output budget (run M); -0.101 and -0.045 ns in run L | sign-off, runs M and L |
-| Setup at placement | within 5% of the period (-0.38 ns) | -0.26 ns after detailed placement; -0.41 ns, TNS -4.53 ns and no overflow at global route | `detail.log` and `route.log`, run L |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.051 ns (run M), 0.049 ns (run L) | sign-off, runs M and L |
-| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner (run M); 181 ps on eight clock pins at the typical corner in run L | sign-off, runs M and L |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.49 mV VDD, 2.46 mV VSS at 1.25 times the gate-level virus power (55.2 mW); tracking 1.90 and 1.83 mV | `make ir`, run L |
-| Virus against tracking power | at least 1.3 | 1.103 (39.55 against 35.86 mW of cells, gate-level activity) | `make power`, run L |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run L |
-| DRC, LVS | clean | both clean (run M); run L had one TM1.b marker beside a pad-feed bar | sign-off, runs M and L |
-| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run L |
-| Cells | 32,000 planned | 49,113 synthesized, 64,424 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run L |
-| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 68.9% routed | sign-off, run L |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run S |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run S |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run S |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run S |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run S |
+| Setup, slow corner | WNS 0 in every mode | -0.056 ns on one lane endpoint, -0.049 ns on the `fe_l1_gain[2]` output budget; met in every mode on run M's second ECO round with d965de4 (run R, gain outputs 0.011 ns) | sign-off, runs S and R |
+| Setup at placement | within 5% of the period (-0.38 ns) | -0.41 ns, TNS -4.53 ns and no overflow at global route | `route.log`, run S |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.051 ns | sign-off, run S |
+| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, `fe_clk` port skew 0.454 of 0.732 ns | sign-off, run S |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.54 mV VDD, 2.47 mV VSS at 1.25 times the gate-level virus power; tracking 1.90 and 1.84 mV (estimates: SRAM abstracts) | `make ir`, run S |
+| Virus against tracking power | at least 1.3 | 1.103 (39.70 against 35.99 mW of cells, gate-level activity) | `make power`, run S |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 in 64,061 nets (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run S |
+| DRC, LVS | clean | both clean | sign-off, run S |
+| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run S |
+| Cells | 32,000 planned | 49,113 synthesized, 64,544 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run S |
+| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 68.95% routed | sign-off, run S |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
@@ -88,7 +91,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the scan and reset simulations of the final netlist, power, IR and the power ratio, the floorplan check, the routing-layer check and the views; fails where any fails, and writes each step's time to `logs/times.txt` |
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, setup repair with ideal clocks, reports and the picture, in `build/flow/` |
 | `make route` | clock trees, repair in func, shift and bist, global routing with repair on the global routes, detailed routing with antenna repair |
-| `make eco` | extraction and two rounds of repair in every mode, each routing its changed nets and repairing antennas, the second on the extracted routes of the first, then a hold pass on the extracted routes of the second (`5_3_eco_first.odb`, `5_3_eco_second.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
+| `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then a hold pass on the extracted routes of the third (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
 | `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, and `power-test` shows the models, the window and the ratio check failing on bad inputs |
