@@ -58,10 +58,7 @@ proc leaf_kind {net} {
 }
 
 proc drives_pad {inst} {
-  # a register whose output reaches an output pad, directly or through buffers and inverters
-  # The gain outputs leave through an inverter, since their registers reset to one. Counting buffers
-  # alone left those registers out, and their branch was delayed like any other (run M: 0.15 ns of
-  # balance delay in a gain register's clock, whose output missed its budget by 0.049 ns).
+  # a register whose output reaches an output pad, directly or through one buffer
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
       continue
@@ -71,7 +68,7 @@ proc drives_pad {inst} {
       if {[string match sg13g2_IOPadOut* $master]} {
         return 1
       }
-      if {[regexp {^sg13g2_(buf|inv)} $master] && ![$load isOutputSignal] && [drives_pad [$load getInst]]} {
+      if {[string match sg13g2_buf* $master] && ![$load isOutputSignal] && [drives_pad [$load getInst]]} {
         return 1
       }
     }

@@ -122,12 +122,6 @@ foreach pad {u_pad_core_clk u_pad_fe_clk u_pad_spi_sclk} {
   }
 }
 
-# clock buffers apart
-# The leaf buffers of neighbouring clusters and a lane's gated trees came out side by side, and the
-# worst VDD instance of the IR map was one of them (run L: 0.119 of the 0.171 mW drawn within 20 um
-# was in clock cells). Every tree buffer keeps eight sites free on each side.
-set_placement_padding -instances [get_cells {clkbuf_* clksplit_*}] -left 8 -right 8
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
