@@ -263,9 +263,9 @@ of runs L and M.
      - ``make signoff`` passes its build folder to the sign-off, records the
        verdict in ``runs/signoff.csv``, runs the power ratio check and the
        views, and writes each step's time to ``logs/times.txt``.
-     - ``make signoff`` of run L in its own build folder, with its stage
-       times in ``runs/17-runs-l-m.rst``. A run from a clean checkout is
-       still to be made.
+     - ``make signoff`` of run L in its own build folder, and of run S from
+       a fresh clone with an empty ``build/``, with its stage times in
+       ``runs/release-1.0.rst``.
    * - 26
      - The ECO's scenes timed every output without its board load, so the gain
        outputs read 1.25 ns of slack there against -0.05 ns at sign-off, and
@@ -274,16 +274,19 @@ of runs L and M.
      - The output loads are in ``constraints/loads.sdc``, which the ECO sets
        again in func and bist after defining its scenes.
      - The gain output paths in the ECO's log against sign-off, run R
-       (``runs/18-setup-closure.rst``), and the clean run of release 1.0.
+       (``runs/18-setup-closure.rst``).
    * - 27
      - The clock tree stage kept the balance delay off output port registers
        found through buffers only. The gain registers drive their pads
        through an inverter, so their branches were delayed like any other
        (0.15 ns on ``fe_l1_gain[2]``).
      - medium
-     - Port registers are found through buffers and inverters.
-     - Gain output slack at the clock tree stage on run L's placement, and
-       the clean run of release 1.0.
+     - None in release 1.0. Finding port registers through inverters too
+       gained 0.05 ns at the clock tree stage, but the clean run that carried
+       it (runs T and T2) signed off the gain outputs at -0.248 ns, so it was
+       taken back. The ECO's board loads (row 26) met the outputs without it.
+     - Run R, ``runs/18-setup-closure.rst``; runs T and T2,
+       ``runs/release-1.0.rst``.
    * - 28
      - Balance cells already at ``buf_2`` put a lane's index registers
        0.35 ns after the registers that they feed, and setup repair on
@@ -296,7 +299,9 @@ of runs L and M.
      - The worst VDD instance of the IR map was a clock buffer in a cluster
        of leaf buffers (0.119 of 0.171 mW within 20 um in clock cells).
      - low
-     - Tree buffers keep eight sites free on each side in legalization.
-     - The most tree buffers within 20 um of one (15 before, 11 after, on
-       run L's placement), and the IR maps of the two clean runs in
-       ``runs/release-1.0.rst``.
+     - None in release 1.0. Keeping eight sites free beside each tree
+       buffer took the most tree buffers within 20 um of one from 15 to 11
+       on run L's placement, but the clean run that carried it (runs T and
+       T2) routed worse, so it was taken back. The spot is 0.35 mV above the
+       99th percentile, with the drop at a tenth of its limit.
+     - The IR map of release 1.0, ``runs/release-1.0.rst``.

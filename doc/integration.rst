@@ -781,9 +781,11 @@ Open items
    * - Setup (``ibague_corr:slack``)
      - -0.056 ns and -0.049 ns, run S
      - The ECO timed the outputs without their board loads and could not
-       take out balance delay cells ahead of late launches. Commit d965de4
+       take out balance delay cells ahead of late launches. The present ECO
        fixes both and meets every slack item on run M's second ECO round
-       (``runs/18-setup-closure.rst``). No clean run of it has finished yet.
+       (``runs/18-setup-closure.rst``). A clean run with two clock tree
+       changes, since taken back, signed off at -0.248 ns, and no clean run of
+       the present flow has been made (``runs/release-1.0.rst``).
    * - Power ratio (``power_ratio``)
      - 1.103, run S
      - Clock power is most of both workloads, since both clock all 32

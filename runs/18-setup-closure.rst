@@ -68,9 +68,10 @@ took out the balance cell on the ``fe_l1_gain[2]`` branch too.
 
 The clock tree stage had also balanced the gain registers' branches like any
 other, because the test for an output port register followed buffers only and
-the gain outputs leave their registers through an inverter (cc54699). At the
-clock tree stage on run L's placement, the worst of the six gain outputs went
-from 0.079 to 0.130 ns.
+the gain outputs leave their registers through an inverter. Counting inverters
+too (cc54699) took the worst of the six gain outputs from 0.079 to 0.130 ns at
+the clock tree stage on run L's placement, but it was taken back after run T2
+(below).
 
 Two other ideas were tried and dropped. Moving the gain registers' leaves two
 tree levels up gave 0.06 ns on ``fe_l1_gain[2]`` and lost 0.18 ns on
@@ -133,6 +134,20 @@ parasitics checks::
   figures: period_ns=7.518 setup_slack_ns=0 hold_slack_ns=0.050615
 
 The port skew of the ``fe_clk`` port registers stays at 0.447 ns of the
-0.732 ns allowed. Runs N to R start from run M's second round, so they do not
-include the clock tree changes of cc54699 and 0e80554. The clean run of
-d965de4 carries all of them (``runs/release-1.0.rst``).
+0.732 ns allowed.
+
+Clean run
+---------
+
+Runs N to R start from run M's second round, whose clock trees are those of
+release 1.0. Run T, the clean run of d965de4, also carried two clock tree
+changes: the inverter rule above, and tree buffers kept eight sites apart
+(0e80554, against the clock buffer cluster in the IR map). It stopped in its
+second ECO round on a clock repeater fixed in the blocked space (3b465ad
+leaves such buffers to legalization), and taken on from its first round (run
+T2) it signed off at -0.242 ns on the lane endpoint and -0.248 ns on the gain
+outputs. Its global route read -0.56 ns against -0.41 ns, and its ECO put two
+slew repeaters ahead of the ``fe_clk`` clock mux, 0.34 ns more insertion to
+every ``fe_clk`` register (``runs/release-1.0.rst``). 95dc7a3 takes both
+clock tree changes back, so the flow is that of run R on the clock trees of
+release 1.0. A clean run of it has not been made.

@@ -445,6 +445,16 @@ where it is worst).
      -
      -
      -
+   * - Run T2, run T taken on from its first ECO round (:doc:`release-1.0`)
+     - 3b465ad on run T's first ECO round
+     - timing checks of sign-off
+     - -0.242 signed off (gain outputs -0.248)
+     - -0.36 signed off, gain outputs -0.99
+     - 0.051 signed off
+     -
+     - not run
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

@@ -45,7 +45,9 @@ Open rows
        output budget, slow corner, func and bist
      - Fixed in d965de4 and met on run M's second ECO round (run R,
        ``runs/18-setup-closure.rst``). The clean run of d965de4 stopped in
-       its second ECO round (run T, below), on a fault fixed in 3b465ad.
+       its second ECO round (run T, below), and taken on with the fix of that
+       fault it signed off at -0.248 ns (run T2), with clock tree changes
+       since taken back.
    * - ``ibague_corr:routing``
      - 36 port terminals on the bond pads' TopMetal2
      - A fault of the check (``tool:`` row). ``make check-routing-layers``
@@ -108,6 +110,51 @@ Figures
 
 The IR figures of ``make ir`` rest on the technology LEF's abstracts of the
 SRAM macros and on their typical-corner power, so they are estimates.
+
+IR drop
+=======
+
+``make ir`` on the final layout of run S, fed from the six core pads of each
+rail. The mean and the 99th percentile were taken from its voltage files over
+every instance::
+
+  run              net   worst_mv     x_um     y_um  instance
+  virus_x1.25      VDD       2.54   1277.8   1020.6  FILLER_170_1880
+  virus_x1.25      VSS       2.47    626.2    638.8  FILLER_70_523
+  tracking         VDD       1.90    685.9    635.5  clkbuf_4_0__f_u_core.u_band_l1.g_lane\[0\].u_lane.clk_sums_low
+  tracking         VSS       1.84    626.2    638.8  FILLER_70_523
+  worst drop 2.54 mV against 24.0 mV met
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Net
+     - Worst / mean / 99th percentile (mV)
+     - Map
+   * - Virus at 1.25 times
+     - VDD
+     - 2.54 / 1.49 / 2.12
+     - ``release-1.0-ir-virus-vdd.png``
+   * - Virus at 1.25 times
+     - VSS
+     - 2.47 / 1.51 / 2.21
+     - ``release-1.0-ir-virus-vss.png``
+   * - Tracking
+     - VDD
+     - 1.90 / 1.07 / 1.55
+     - ``release-1.0-ir-tracking-vdd.png``
+   * - Tracking
+     - VSS
+     - 1.84 / 1.09 / 1.61
+     - ``release-1.0-ir-tracking-vss.png``
+
+The maps share the colour scale of ``runs/15-grid-feed.rst`` (0 to 16 mV in
+squares of 10 um), whose maps show the grid before and after its fix. The
+worst tracking VDD instance is still a clock buffer among the lane's leaf
+buffers, 0.35 mV above the 99th percentile. Spacing the tree buffers apart
+was tried in run T and taken back with the other clock tree changes (below),
+so the clock buffers stand where the tree builder put them.
 
 Test
 ====
@@ -194,11 +241,13 @@ Release 1.0 therefore fails the release bars on the same two rows that the
 whole sign-off leaves open, and on nothing else. The record check found the
 run's figures within 2% of ``runs/signoff.csv``.
 
-Run T
-=====
+Runs T and T2
+=============
 
 Run T is ``make signoff`` from a fresh clone of d965de4, the flow with the
-fixes of ``runs/18-setup-closure.rst`` and the tree buffers placed apart. At
+ECO fixes of ``runs/18-setup-closure.rst`` and two clock tree changes: tree
+buffers kept eight sites apart, and output port registers found through
+inverters as well as buffers. At
 global route it read -0.56 ns (TNS -6.33 ns) against run S's -0.41 ns. Its
 second ECO round stopped at the placement check::
 
@@ -208,5 +257,28 @@ second ECO round stopped at the placement check::
 
 The repeater was a clock slew buffer that the round had fixed in a hole of
 the blocked space under an outer context macro, as it fixes the pad drivers.
-Such buffers are now left to legalization (3b465ad), and run T's second round,
-taken again from its first round with that change, passes the check.
+Such buffers are now left to legalization (3b465ad).
+
+Run T2 took run T's first ECO round on with 3b465ad: the second and third
+rounds, the hold pass and the final stage, then sign-off's timing checks. It
+passed the placement check, but signed off worse than run S::
+
+  OPEN  slack        56 of 60 items passed, 69 s
+        fail setup/func/slow_1p08V_125C: -0.24183 ns (at least 0), ...index[1]$_DFF_PN0_/Q to ...s1[0]$_DFF_PN0_/D; 9 of 19157 endpoints miss
+        fail output_setup/func/slow_1p08V_125C: -0.24841 ns (at least 0), u_pad_fe_l1_gain_0.c2p$_DFFE_PN0P_/Q to fe_l1_gain[0]; 6 of 11 endpoints miss
+  PASS  clocks       27 of 27 items passed, 126 s
+  figures: period_ns=7.518 setup_slack_ns=-0.24841 hold_slack_ns=0.050574
+
+Two things set it apart from run S. Its global route started 0.15 ns worse,
+and its ECO put two slew repeaters between the ``fe_clk`` pad buffer and the
+clock mux, which moved every ``fe_clk`` register 0.34 ns later::
+
+  fe_clk_pad_buffer21715/X (sg13g2_buf_16)   0.1469   0.5813
+  clock_repeater_022517/X (sg13g2_buf_16)    0.3564   0.9378
+  clock_repeater_122277/X (sg13g2_buf_16)    0.1162   1.0540
+  u_core.u_fe_clk_mux.u_cell/X (sg13g2_mux2_2) 0.2622 1.3162     (run S: 0.9790)
+
+Both follow from the clock tree stage, where run T differed from run S by the
+spacing of the tree buffers and the inverter rule for port registers. The
+ECO's fixes were shown on run S's own clock trees (run R), so 95dc7a3 takes
+both clock tree changes back. No clean run of that flow has been made.
