@@ -6,8 +6,9 @@ Release 1.0 is commit 2143bd0, built by run S: ``make signoff`` in a fresh
 clone of that commit, with ``build/`` a link to an empty folder, on this
 machine's 15 cores (four threads a stage, eight for detailed routing and the
 ECO). It started at 05:36 and ended at 08:45, 3 h 9 min. Nothing was reused
-from an earlier build, and run S reproduced run M to the picosecond (setup
--0.056112 ns, hold 0.050956 ns), from synthesis on.
+from an earlier build. Run S gave exactly the sign-off figures of run M, which
+had been pieced together from earlier builds: its ``--record`` rewrote
+``runs/signoff.csv`` unchanged (setup -0.056112 ns, hold 0.050956 ns).
 
 The chip is **not signed off**. Sign-off ends SIGNOFF OPEN with two open
 rows, and ``make signoff`` fails on the power ratio, one of its own checks.
