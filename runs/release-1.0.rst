@@ -279,7 +279,10 @@ clock mux, which moved every ``fe_clk`` register 0.34 ns later::
   clock_repeater_122277/X (sg13g2_buf_16)    0.1162   1.0540
   u_core.u_fe_clk_mux.u_cell/X (sg13g2_mux2_2) 0.2622 1.3162     (run S: 0.9790)
 
-Both follow from the clock tree stage, where run T differed from run S by the
-spacing of the tree buffers and the inverter rule for port registers. The
+The clock mux stood within 4 um of its place in run S after the clock tree
+stage, and the pad buffer drove 210 fF against 147 fF; why the ECO's first
+round found that edge slow in run T and not in run S was not traced. Both
+differences follow the clock tree stage, where run T differed from run S by
+the spacing of the tree buffers and the inverter rule for port registers. The
 ECO's fixes were shown on run S's own clock trees (run R), so 95dc7a3 takes
 both clock tree changes back. No clean run of that flow has been made.
