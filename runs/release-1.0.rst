@@ -169,8 +169,17 @@ through each chain with no mismatch and no unknown::
   chain 3: 2239 flops, 1 lockup latches, 2239 shift cycles
 
 ``make x-sim`` found no control output unknown after reset (651 samples from
-100 ns). Sign-off's netlist runs passed on every macro's BIST
-(``runs/16-test-handoff.rst`` gives the procedure and the cycle counts).
+100 ns). Sign-off's netlist run of ``test=bist`` on the final netlist passed
+from all four starts, each log reading as that of seed 1::
+
+  19408.954 ns: BIST done after 2568 core_clk cycles
+  bench: 182 checks, 0 failed
+  BENCH PASS
+
+Each macro's result is in the bench's checks that ``test_fail`` stays low and
+that ``BIST_STATUS`` reads 0x100, all eight fail bits clear
+(``runs/16-test-handoff.rst`` gives the procedure). A full BIST run takes
+2,568 ``core_clk`` cycles, 19.3 us at 133 MHz.
 
 Views
 =====
