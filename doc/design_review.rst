@@ -271,10 +271,12 @@ of runs L and M.
        outputs read 1.25 ns of slack there against -0.05 ns at sign-off, and
        no round repaired them.
      - high
-     - The output loads are in ``constraints/loads.sdc``, which the ECO sets
-       again in func and bist after defining its scenes.
-     - The gain output paths in the ECO's log against sign-off, run R
-       (``runs/18-setup-closure.rst``).
+     - None in release 1.0. Setting the loads again in the ECO (675f1dc) made
+       its timing agree with sign-off, but from run S's routed database the
+       ECO then left the gain outputs at -0.098 ns against -0.049 ns without
+       it (run U), so it was taken back until the ECO's handling of those
+       paths is understood.
+     - Runs R and U, ``runs/18-setup-closure.rst``.
    * - 27
      - The clock tree stage kept the balance delay off output port registers
        found through buffers only. The gain registers drive their pads
@@ -284,7 +286,7 @@ of runs L and M.
      - None in release 1.0. Finding port registers through inverters too
        gained 0.05 ns at the clock tree stage, but the clean run that carried
        it (runs T and T2) signed off the gain outputs at -0.248 ns, so it was
-       taken back. The ECO's board loads (row 26) met the outputs without it.
+       taken back.
      - Run R, ``runs/18-setup-closure.rst``; runs T and T2,
        ``runs/release-1.0.rst``.
    * - 28
@@ -292,9 +294,11 @@ of runs L and M.
        0.35 ns after the registers that they feed, and setup repair on
        estimates of rerouted nets missed by 0.14 ns once extracted.
      - medium
-     - The ECO takes such a cell out where setup improves and hold keeps its
-       margin, and routes its input net again.
-     - Runs O and R, ``runs/18-setup-closure.rst``.
+     - None in release 1.0. Taking such a cell out where setup improves and
+       hold keeps its margin (9cadc63) met the lane endpoint in runs O, R and
+       U, but it went with the loads of row 26 and was taken back with them;
+       it is the first fix to take in again alone.
+     - Runs O, R and U, ``runs/18-setup-closure.rst``.
    * - 29
      - The worst VDD instance of the IR map was a clock buffer in a cluster
        of leaf buffers (0.119 of 0.171 mW within 20 um in clock cells).

@@ -781,11 +781,10 @@ Open items
    * - Setup (``ibague_corr:slack``)
      - -0.056 ns and -0.049 ns, run S
      - The ECO timed the outputs without their board loads and could not
-       take out balance delay cells ahead of late launches. The present ECO
-       fixes both and meets every slack item on run M's second ECO round
-       (``runs/18-setup-closure.rst``). A clean run with two clock tree
-       changes, since taken back, signed off at -0.248 ns, and no clean run of
-       the present flow has been made (``runs/release-1.0.rst``).
+       take out balance delay cells ahead of late launches. An ECO with both
+       met every slack item from run M's second ECO round, but left the gain
+       outputs at -0.098 ns from run S's routed database, so the flow stays
+       that of release 1.0 (``runs/18-setup-closure.rst``).
    * - Power ratio (``power_ratio``)
      - 1.103, run S
      - Clock power is most of both workloads, since both clock all 32

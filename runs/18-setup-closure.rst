@@ -149,5 +149,47 @@ T2) it signed off at -0.242 ns on the lane endpoint and -0.248 ns on the gain
 outputs. Its global route read -0.56 ns against -0.41 ns, and its ECO put two
 slew repeaters ahead of the ``fe_clk`` clock mux, 0.34 ns more insertion to
 every ``fe_clk`` register (``runs/release-1.0.rst``). 95dc7a3 takes both
-clock tree changes back, so the flow is that of run R on the clock trees of
-release 1.0. A clean run of it has not been made.
+clock tree changes back.
+
+Run U then took run S's routed database, whose clock trees are those of
+release 1.0, through every round of the ECO of 3b465ad, the hold pass and the
+final stage. The balance cells came out in every round (seven in the first),
+and the lane endpoint was met, but the gain outputs ended worse than in run S::
+
+  fail setup/func/slow_1p08V_125C: -0.029241 ns (at least 0), u_core.u_band_l5.block_done$_DFF_PN0_/Q to u_core.u_band_l5.u_seq.blocks[31]$_DFFE_PN0P_/D; 2 of 19166 endpoints miss
+  fail output_setup/func/slow_1p08V_125C: -0.097709 ns (at least 0), u_pad_fe_l1_gain_0.c2p$_DFFE_PN0P_/Q to fe_l1_gain[0]; 3 of 11 endpoints miss
+  figures: period_ns=7.518 setup_slack_ns=-0.097709 hold_slack_ns=0.056079
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start
+     - Setup inside the chip (ns)
+     - Gain outputs (ns)
+   * - S, release 1.0
+     - clean run of 2143bd0
+     - -0.056
+     - -0.049
+   * - R
+     - run M's second ECO round
+     - met
+     - 0.011
+   * - T2
+     - run T's first ECO round, clock tree changes included
+     - -0.242
+     - -0.248
+   * - U
+     - run S's routed database
+     - -0.029
+     - -0.098
+
+Only run R, which began with two rounds of the old ECO behind it, met every
+item. With the output loads in view from the first round, the ECO reworks the
+gain output paths in every round and leaves them slower than the old ECO did,
+which never saw them fail; why was not traced. b1208b7 therefore returns the
+ECO and the constraints to those of release 1.0, which ``make signoff``
+reproduces. The fixes stay in the history (9cadc63, 675f1dc, 3b465ad) with
+these runs. The next step is to take them in one at a time, the balance cell
+removal first, since it met the lane endpoint in runs O, R and U, and to judge
+each on run S's routed database before a clean run.

@@ -455,6 +455,16 @@ where it is worst).
      - not run
      -
      -
+   * - Run U, the ECO of 3b465ad on run S's routed database (:doc:`18-setup-closure`)
+     - 3b465ad on run S's detailed routes
+     - timing checks of sign-off
+     - -0.029 signed off (gain outputs -0.098)
+     - -0.05 signed off, gain outputs -0.18
+     - 0.056 signed off
+     -
+     - not run
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

@@ -44,11 +44,11 @@ Open rows
    * - ``ibague_corr:slack``
      - -0.056 ns on one lane endpoint, -0.049 ns on the ``fe_l1_gain[2]``
        output budget, slow corner, func and bist
-     - Fixed in d965de4 and met on run M's second ECO round (run R,
-       ``runs/18-setup-closure.rst``). The clean run of d965de4 stopped in
-       its second ECO round (run T, below), and taken on with the fix of that
-       fault it signed off at -0.248 ns (run T2), with clock tree changes
-       since taken back.
+     - An ECO with the output loads in view and balance cells taken out met
+       every item from run M's second ECO round (run R), but signed off at
+       -0.098 ns from run S's routed database (run U) and at -0.248 ns in a
+       clean run with clock tree changes (runs T and T2, below), so the flow
+       stays that of this release (``runs/18-setup-closure.rst``).
    * - ``ibague_corr:routing``
      - 36 port terminals on the bond pads' TopMetal2
      - A fault of the check (``tool:`` row). ``make check-routing-layers``
@@ -290,8 +290,9 @@ clock mux, which moved every ``fe_clk`` register 0.34 ns later::
 
 The clock mux stood within 4 um of its place in run S after the clock tree
 stage, and the pad buffer drove 210 fF against 147 fF; why the ECO's first
-round found that edge slow in run T and not in run S was not traced. Both
-differences follow the clock tree stage, where run T differed from run S by
-the spacing of the tree buffers and the inverter rule for port registers. The
-ECO's fixes were shown on run S's own clock trees (run R), so 95dc7a3 takes
-both clock tree changes back. No clean run of that flow has been made.
+round found that edge slow in run T and not in run S was not traced. Run T
+differed from run S at the clock tree stage by the spacing of the tree
+buffers and the inverter rule for port registers, and 95dc7a3 takes both
+back. Run U (``runs/18-setup-closure.rst``) then showed the ECO of 3b465ad
+alone leaving the gain outputs at -0.098 ns on run S's own routes, so b1208b7
+takes the ECO changes back too, and the flow is that of this release.

@@ -36,13 +36,13 @@ same two rows, with 28 checks passing and the lock compared. The chip is
 **not signed off**, for these reasons:
 
 * Setup misses by 0.056 ns on one lane endpoint and by 0.049 ns on the output
-  budget of `fe_l1_gain[2]` (run S). The ECO now times the outputs with their
-  board loads and takes out balance delay cells ahead of late launches, and on
-  run M's second ECO round every slack item then passes (run R,
-  [runs/18-setup-closure.rst](runs/18-setup-closure.rst)). The clean run of
-  that flow (runs T and T2) also carried two clock tree changes and signed off
-  worse, at -0.248 ns; those changes are taken back (95dc7a3), and no clean
-  run of the present flow has been made.
+  budget of `fe_l1_gain[2]` (run S). An ECO that times the outputs with their
+  board loads and takes out balance delay cells ahead of late launches met
+  every slack item from run M's second ECO round (run R), but from run S's
+  routed database it left the gain outputs at -0.098 ns (run U), and a clean
+  run with two clock tree changes as well signed off at -0.248 ns (runs T and
+  T2). The flow is therefore that of release 1.0 again (b1208b7), with those
+  runs in [runs/18-setup-closure.rst](runs/18-setup-closure.rst).
 * The power-virus workload draws 1.103 times the standard-cell power of the
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
@@ -62,7 +62,7 @@ those of run S, on commit 2143bd0, unless another run is named.
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run S |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run S |
 | Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run S |
-| Setup, slow corner | WNS 0 in every mode | -0.056 ns on one lane endpoint, -0.049 ns on the `fe_l1_gain[2]` output budget; met in every mode on run M's second ECO round with the present ECO (run R, gain outputs 0.011 ns) | sign-off, runs S and R |
+| Setup, slow corner | WNS 0 in every mode | -0.056 ns on one lane endpoint, -0.049 ns on the `fe_l1_gain[2]` output budget | sign-off, run S |
 | Setup at placement | within 5% of the period (-0.38 ns) | -0.41 ns, TNS -4.53 ns and no overflow at global route | `route.log`, run S |
 | Hold | 0 at both corners | met in every mode and corner, worst 0.051 ns | sign-off, run S |
 | Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, `fe_clk` port skew 0.454 of 0.732 ns | sign-off, run S |
