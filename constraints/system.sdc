@@ -8,19 +8,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source constraints/derate.sdc
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+source constraints/loads.sdc
 
 # front end
 set fe_inputs [get_ports {fe_l1_i[*] fe_l1_q[*] fe_l5_i[*] fe_l5_q[*]}]
 set_input_delay -clock fe_clk -max 15.9 $fe_inputs
 set_input_delay -clock fe_clk -min 2.0 $fe_inputs
 set fe_outputs [get_ports {fe_l1_gain[*] fe_l5_gain[*]}]
-set_load 10.0 $fe_outputs
 set_output_delay -clock fe_clk -max 15.9 $fe_outputs
 set_output_delay -clock fe_clk -min 0.0 $fe_outputs
 
 # interrupt and pulse per second
 set host_outputs [get_ports {host_irq host_pps}]
-set_load 5.0 $host_outputs
 set_output_delay -clock fe_clk -max 12.2 $host_outputs
 set_output_delay -clock fe_clk -min 0.0 $host_outputs
 
@@ -28,7 +27,6 @@ set_output_delay -clock fe_clk -min 0.0 $host_outputs
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
 set_input_delay -clock spi_sclk -clock_fall -max 10.0 $spi_inputs
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
-set_load 5.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # spi_cs_n also feeds a core_clk synchronizer. The bound is one core_clk period beyond the 10 ns
@@ -39,7 +37,6 @@ set_max_delay 17.518 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_c
 # test_done and test_fail change once per test, so the tester is given no
 # share of the period and the pad may take all of it
 set test_outputs [get_ports {test_done test_fail}]
-set_load 5.0 $test_outputs
 set_output_delay -clock core_clk -max 0.0 $test_outputs
 set_output_delay -clock core_clk -min 0.0 $test_outputs
 # test_done and test_fail change only in the cycle in which the test ends and then hold until reset

@@ -40,6 +40,17 @@ foreach mode {func shift bist} {
   define_scene ${mode}_fast -mode $mode -liberty [dict get $corner_libs fast] -spef min_rc
 }
 define_scene func_typ -mode func -liberty [dict get $corner_libs typ] -spef typical_rc
+
+# Defining the scenes leaves every port's load at zero, so the outputs were timed without their
+# board loads (run M: fe_l1_gain[2] read 1.25 ns of slack here against -0.049 ns at sign-off, and
+# no round repaired it). A load goes to the mode of the command scene, so the loads are set again
+# in each mode that has them. Scan shift, at 50 ns, keeps none here.
+set command_scene [sta::cmd_scene]
+foreach mode {func bist} {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  source constraints/loads.sdc
+}
+sta::set_cmd_scene $command_scene
 source $platform/setRC.tcl
 est::set_parasitics_src detailed_routing
 
@@ -52,6 +63,9 @@ proc report_state {title} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout
 }
+
+# nets that take the loads of a removed clock delay cell, routed again at the end
+set bypassed_nets [dict create]
 
 # nets that have no route at the start are not counted as estimated
 set unrouted [dict create]
@@ -327,9 +341,9 @@ if {!$hold_pass} {
   # distance, and each group gets a buffer at its centre. A slow pin alone gets a repeater halfway
   # back to its driver instead, and a net driven by a repeater gets nothing more, because on the
   # fe_clk trunk every further buffer delays the whole domain and with it the gain outputs.
-  # Halfway often lies in the blocked space, where legalization had moved each repeater back beside
-  # the last, so that six of them stood in a row before the fe_clk mux. A repeater there is fixed in
-  # a hole of the blockage instead.
+  # The net from a clock pad's buffer to its clock mux gets nothing either. Its mux input came out
+  # just over the limit in some rounds, and the repeater put there added 0.14 ns to every fe_clk
+  # register (run U: fe_l1_gain[0] at -0.098 ns).
   # A net that has taken a buffer is not judged again, since its extracted parasitics no longer match
   # its loads. Judged again, it took a second repeater halfway to the first, and four of them came to
   # stand in a row ahead of one front-end input register.
@@ -366,7 +380,8 @@ if {!$hold_pass} {
       }
       # a pad's own edge is not mended by buffers behind it
       set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && $driver ne "" && [string match PAD* [[[$driver getInst] getMaster] getType]]} {
+      if {$driver ne "NULL" && $driver ne "" && ([string match PAD* [[[$driver getInst] getMaster] getType]]
+          || [string match *_pad_buffer* [[$driver getInst] getName]])} {
         continue
       }
       foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
@@ -451,14 +466,9 @@ if {!$hold_pass} {
         dict unset routed_clock_nets [[sta::sta_to_db_net $net] getName]
         set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $members 0]]]
         $new_net setSigType CLOCK
-        set x_dbu [ord::microns_to_dbu $x]
-        set y_dbu [ord::microns_to_dbu $y]
-        if {[blocked $x_dbu $y_dbu]} {
-          set buffer [[$new_net getFirstOutput] getInst]
-          if {[fix_in_hole $buffer $x_dbu $y_dbu]} {
-            puts "[$buffer getName] fixed in the blocked space"
-          }
-        }
+        # A buffer whose place falls in the blocked space is left to legalization, which moves it
+        # to the nearest free site. Fixed in a hole of the blockage, as the pad drivers are, one
+        # failed the placement check of run T's second round.
         incr clock_buffer_count
       }
     }
@@ -517,8 +527,11 @@ if {!$hold_pass} {
   # of their own, and are clocked about 1.8 ns before the collar that reads them and the reset
   # synchronizer that releases them. Delay cells at the root of that tree move their clock by the
   # recovery miss, which also clears the hold miss into the collar. The registers have no other
-  # transfer on this clock.
+  # transfer on this clock. The scan input of one of them, fed from a lockup latch, missed setup in
+  # bist by 0.045 ns after the recovery was met (run M's third round), and a buffer there takes the
+  # rest, since a delay cell would be ten times the miss.
   set delay_cell sg13g2_dlygate4sd3_1
+  set setup_cell sg13g2_buf_2
   proc worst_slack {pins} {
     set worst 1e9
     foreach pin $pins {
@@ -532,15 +545,18 @@ if {!$hold_pass} {
       error "no port A read registers in $band"
     }
     set reset_pins [get_pins -of_objects $regs -filter "name == RESET_B"]
-    for {set round 0} {$round < 3} {incr round} {
+    set data_pins [get_pins -of_objects $regs -filter "name == D || name == SCD"]
+    for {set round 0} {$round < 4} {incr round} {
       set slack [worst_slack $reset_pins]
-      puts "$band port A registers: recovery slack $slack ns"
-      if {$slack >= 0.1} {
+      set setup [worst_slack $data_pins]
+      puts "$band port A registers: recovery slack $slack ns, setup slack $setup ns"
+      if {$slack >= 0.1 && $setup >= 0.05} {
         break
       }
+      set cell [expr {$slack < 0.1 ? $delay_cell : $setup_cell}]
       set root [get_nets "$band.u_buffer.a_clk_regs"]
       set loads [get_pins -of_objects $root -filter "direction == input"]
-      insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [pin_location [lindex $loads 0]] \
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [pin_location [lindex $loads 0]] \
         -buffer_name ${band}_a_clk_delay_$round
       [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] setSigType CLOCK
     }
@@ -795,6 +811,7 @@ if {!$hold_pass} {
     sg13g2_dlygate4sd1_1 {sg13g2_buf_2}]
   set tried [dict create]
   set trimmed 0
+  set bypassed 0
   # the path ends go stale once a cell changes, so their launching registers are taken first
   set launching [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
@@ -813,13 +830,20 @@ if {!$hold_pass} {
       }
       set cell [$driver getInst]
       set master [[$cell getMaster] getName]
-      if {[string match clkdly_* [$cell getName]] && [dict exists $faster_delay $master]
-          && ![dict exists $tried [$cell getName]]} {
+      set input [tree_input $cell]
+      if {$input eq "NULL" || $input eq ""} {
+        break
+      }
+      set input_net [$input getNet]
+      if {[string match clkdly_* [$cell getName]] && ![dict exists $tried [$cell getName]]
+          && ([dict exists $faster_delay $master] || $master eq "sg13g2_buf_2")} {
         dict set tried [$cell getName] 1
-        set launched [branch_outputs [[$cell findITerm X] getNet]]
+        set output_net [[$cell findITerm X] getNet]
+        set launched [branch_outputs $output_net]
         set setup_before [sta::total_negative_slack_cmd max]
         set hold_before [worst_hold $launched]
-        foreach option [dict get $faster_delay $master] {
+        set options [expr {[dict exists $faster_delay $master] ? [dict get $faster_delay $master] : {}}]
+        foreach option $options {
           $cell swapMaster [$db findMaster $option]
           if {[sta::total_negative_slack_cmd max] > $setup_before
               && [worst_hold $launched] >= min($hold_before, $hold_margin)} {
@@ -832,16 +856,50 @@ if {!$hold_pass} {
             break
           }
         }
+        # A buffer left as the fastest step is taken out: its loads move to its input net, which
+        # stays within the fanout limit, and the cell and its own net are removed. A chain of three
+        # such buffers put a lane's index registers 0.35 ns after the registers that they feed (run
+        # M), and sizing on estimates did not make up the 0.14 ns that the path then missed by.
+        if {$master eq "sg13g2_buf_2"} {
+          set loads {}
+          foreach iterm [$output_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              lappend loads $iterm
+            }
+          }
+          set fanout 0
+          foreach iterm [$input_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              incr fanout
+            }
+          }
+          if {[llength $loads] > 0 && $fanout - 1 + [llength $loads] <= 8} {
+            foreach iterm $loads {
+              $iterm disconnect
+              $iterm connect $input_net
+            }
+            if {[sta::total_negative_slack_cmd max] > $setup_before
+                && [worst_hold $launched] >= min($hold_before, $hold_margin)} {
+              puts "[$cell getName]: taken out"
+              incr bypassed
+              dict set ::bypassed_nets [$input_net getName] 1
+              odb::dbInst_destroy $cell
+              odb::dbNet_destroy $output_net
+            } else {
+              foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output_net
+              }
+            }
+          }
+        }
       }
-      set input [tree_input $cell]
-      if {$input eq "NULL" || $input eq ""} {
-        break
-      }
-      set net [$input getNet]
+      set net $input_net
     }
   }
-  puts "delay cells made faster ahead of launching registers: $trimmed"
+  puts "delay cells made faster ahead of launching registers: $trimmed, taken out: $bypassed"
   report_state "launch clock delay"
+  route_changes
 }
 
 # estimates of the last round against its extracted routes
@@ -908,6 +966,13 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+foreach name [dict keys $bypassed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 set wired 0
