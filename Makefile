@@ -95,10 +95,13 @@ $(B)/5_route.odb: $(B)/drt.key
 
 # repair on the extracted detailed routes, then routing of the changed nets, in three rounds, each
 # on the extracted routes of the one before, since the nets that a round routes again are only
-# estimated there, and a hold pass on the extracted routes of the third; the final stage takes the
-# last (FINAL_FROM=5_route takes the antenna-repaired routes without any)
+# estimated there, and two hold passes, on the extracted routes of the third round and of the first
+# pass; the final stage takes the last (FINAL_FROM=5_route takes the antenna-repaired routes without
+# any)
 # The third round is there because the second's clock edits, timed on estimates, came out slower
-# once extracted (run L: 181 ps of clock slew on eight register clock pins, setup -0.10 ns).
+# once extracted (run L: 181 ps of clock slew on eight register clock pins, setup -0.10 ns). The
+# second hold pass is there because the first met setup on estimates of the nets that it routed
+# again, and one endpoint came out 0.75 ps short once extracted (run V).
 FINAL_FROM ?= 5_3_eco
 export FINAL_FROM
 $(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl $(SETTINGS) $(SDC) FORCE
@@ -114,8 +117,11 @@ $(B)/5_3_eco.odb: $(B)/eco.key
 	$(call run,ECO_IN=5_3_eco_second ECO_OUT=5_3_eco_third $(OPENROAD) flow/eco.tcl,eco_third)
 	$(call run,ECO_OUT=5_3_eco_third $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_third)
 	$(call run,EXTRACT_IN=5_3_eco_third $(OPENROAD) flow/extract.tcl,extract_third)
-	$(call run,ECO_IN=5_3_eco_third ECO_PASS=hold $(OPENROAD) flow/eco.tcl,eco_hold)
-	$(call run,$(OPENROAD) flow/eco_antenna.tcl,eco_antenna_hold)
+	$(call run,ECO_IN=5_3_eco_third ECO_OUT=5_3_eco_hold ECO_PASS=hold $(OPENROAD) flow/eco.tcl,eco_hold)
+	$(call run,ECO_OUT=5_3_eco_hold $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_hold)
+	$(call run,EXTRACT_IN=5_3_eco_hold $(OPENROAD) flow/extract.tcl,extract_hold)
+	$(call run,ECO_IN=5_3_eco_hold ECO_PASS=last $(OPENROAD) flow/eco.tcl,eco_last)
+	$(call run,$(OPENROAD) flow/eco_antenna.tcl,eco_antenna_last)
 
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)

@@ -2,7 +2,8 @@ source flow/settings.tcl
 set_thread_count 8
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
-set hold_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "hold"}]
+set hold_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) in {hold last}}]
+set last_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "last"}]
 
 # One scene for each mode at the slow and fast corners, so that a repair made for one mode is timed
 # in the others. The typical scene serves the clock slew.
@@ -202,6 +203,152 @@ proc write_hold_slacks {slacks file_name} {
   close $file
 }
 
+# In a name read from a report, brackets of an instance name need escapes and those of a macro pin
+# index a bus.
+proc find_pin {name} {
+  set slash [string last / $name]
+  set inst [string range $name 0 [expr {$slash - 1}]]
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $inst][string range $name $slash end]]
+}
+
+# hold slack that a clock or delay edit keeps
+set hold_margin 0.05
+
+# balance delay ahead of the launching registers of failing setup paths
+# The tree balance put delay cells ahead of early branches, and some of those branches now launch
+# paths that miss setup against registers clocked earlier (a band's gain copy, 1.4 ns after the loop
+# filter registers that it feeds). Such a delay cell is made faster where the setup total improves
+# and hold keeps its margin in every mode, and is put back otherwise.
+proc branch_outputs {net} {
+  # output pins of the registers that a tree net clocks, through buffers, delay cells and gates
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dly|slgcp|mux|inv)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+        lappend pins {*}[branch_outputs [$output getNet]]
+      }
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set pin [find_pin [$inst getName]/[[$output getMTerm] getName]]
+          if {$pin ne ""} {
+            lappend pins $pin
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc worst_hold {pins} {
+  set worst 1.0
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  return $worst
+}
+proc trim_launch_delay {} {
+  set faster_delay [dict create sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_2} \
+    sg13g2_dlygate4sd1_1 {sg13g2_buf_2}]
+  set tried [dict create]
+  set trimmed 0
+  set bypassed 0
+  # the path ends go stale once a cell changes, so their launching registers are taken first
+  set launching [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    dict set launching [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName] 1
+  }
+  foreach name [dict keys $launching] {
+    set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    while {$net ne "NULL" && $net ne ""} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq "" || [string match PAD* [[[$driver getInst] getMaster] getType]]} {
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      set input [tree_input $cell]
+      if {$input eq "NULL" || $input eq ""} {
+        break
+      }
+      set input_net [$input getNet]
+      if {[string match clkdly_* [$cell getName]] && ![dict exists $tried [$cell getName]]
+          && ([dict exists $faster_delay $master] || $master eq "sg13g2_buf_2")} {
+        dict set tried [$cell getName] 1
+        set output_net [[$cell findITerm X] getNet]
+        set launched [branch_outputs $output_net]
+        set setup_before [sta::total_negative_slack_cmd max]
+        set hold_before [worst_hold $launched]
+        set options [expr {[dict exists $faster_delay $master] ? [dict get $faster_delay $master] : {}}]
+        foreach option $options {
+          $cell swapMaster [[ord::get_db] findMaster $option]
+          if {[sta::total_negative_slack_cmd max] > $setup_before
+              && [worst_hold $launched] >= min($hold_before, $::hold_margin)} {
+            puts "[$cell getName]: $master to $option"
+            incr trimmed
+            set master $option
+            set setup_before [sta::total_negative_slack_cmd max]
+          } else {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            break
+          }
+        }
+        # A buffer left as the fastest step is taken out: its loads move to its input net, which
+        # stays within the fanout limit, and the cell and its own net are removed. A chain of three
+        # such buffers put a lane's index registers 0.35 ns after the registers that they feed (run
+        # M), and sizing on estimates did not make up the 0.14 ns that the path then missed by.
+        if {$master eq "sg13g2_buf_2"} {
+          set loads {}
+          foreach iterm [$output_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              lappend loads $iterm
+            }
+          }
+          set fanout 0
+          foreach iterm [$input_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+              incr fanout
+            }
+          }
+          if {[llength $loads] > 0 && $fanout - 1 + [llength $loads] <= 8} {
+            foreach iterm $loads {
+              $iterm disconnect
+              $iterm connect $input_net
+            }
+            if {[sta::total_negative_slack_cmd max] > $setup_before
+                && [worst_hold $launched] >= min($hold_before, $::hold_margin)} {
+              puts "[$cell getName]: taken out"
+              incr bypassed
+              dict set ::bypassed_nets [$input_net getName] 1
+              odb::dbInst_destroy $cell
+              odb::dbNet_destroy $output_net
+            } else {
+              foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output_net
+              }
+            }
+          }
+        }
+      }
+      set net $input_net
+    }
+  }
+  puts "delay cells made faster ahead of launching registers: $trimmed, taken out: $bypassed"
+  report_state "launch clock delay"
+  route_changes
+}
+
 # clock, electrical and setup edits of the two rounds
 # The hold pass leaves them out. Its clock nets stay as the second round routed them, so that its
 # own estimates touch only the data paths that it buffers.
@@ -350,13 +497,6 @@ if {!$hold_pass} {
   set clock_slew_limit 0.14
   set clock_buffer sg13g2_buf_8
   set group_distance 150.0
-  # In a name read from a report, brackets of an instance name need escapes and those of a macro pin
-  # index a bus.
-  proc find_pin {name} {
-    set slash [string last / $name]
-    set inst [string range $name 0 [expr {$slash - 1}]]
-    return [get_pins -quiet [string map {[ \\[ ] \\]} $inst][string range $name $slash end]]
-  }
   proc pin_location {pin} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -680,7 +820,6 @@ if {!$hold_pass} {
   # paths that now miss setup. Each such cell becomes the fastest of a buffer and the shorter delay
   # cells that keeps 50 ps of hold slack through it. A cell is resized in place, since removing it
   # joins two nets, and the incremental global route then fails on the joined net (GRT-0703).
-  set hold_margin 0.05
   set candidates [dict create]
   foreach pin [failing_points] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -768,138 +907,7 @@ if {!$hold_pass} {
   puts "drive buffers: $drive_count"
   report_state "weak drivers"
 
-  # balance delay ahead of the launching registers of failing setup paths
-  # The tree balance put delay cells ahead of early branches, and some of those branches now launch
-  # paths that miss setup against registers clocked earlier (a band's gain copy, 1.4 ns after the loop
-  # filter registers that it feeds). Such a delay cell is made faster where the setup total improves
-  # and hold keeps its margin in every mode, and is put back otherwise.
-  proc branch_outputs {net} {
-    # output pins of the registers that a tree net clocks, through buffers, delay cells and gates
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|dly|slgcp|mux|inv)} $master]} {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
-          lappend pins {*}[branch_outputs [$output getNet]]
-        }
-      } elseif {[$inst findITerm CLK] ne "NULL"} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set pin [find_pin [$inst getName]/[[$output getMTerm] getName]]
-            if {$pin ne ""} {
-              lappend pins $pin
-            }
-          }
-        }
-      }
-    }
-    return $pins
-  }
-  proc worst_hold {pins} {
-    set worst 1.0
-    foreach pin $pins {
-      set worst [expr {min($worst, [get_property $pin slack_min])}]
-    }
-    return $worst
-  }
-  set faster_delay [dict create sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd1_1 sg13g2_buf_2} \
-    sg13g2_dlygate4sd1_1 {sg13g2_buf_2}]
-  set tried [dict create]
-  set trimmed 0
-  set bypassed 0
-  # the path ends go stale once a cell changes, so their launching registers are taken first
-  set launching [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-    dict set launching [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName] 1
-  }
-  foreach name [dict keys $launching] {
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-      continue
-    }
-    set net [$clock_pin getNet]
-    while {$net ne "NULL" && $net ne ""} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || $driver eq "" || [string match PAD* [[[$driver getInst] getMaster] getType]]} {
-        break
-      }
-      set cell [$driver getInst]
-      set master [[$cell getMaster] getName]
-      set input [tree_input $cell]
-      if {$input eq "NULL" || $input eq ""} {
-        break
-      }
-      set input_net [$input getNet]
-      if {[string match clkdly_* [$cell getName]] && ![dict exists $tried [$cell getName]]
-          && ([dict exists $faster_delay $master] || $master eq "sg13g2_buf_2")} {
-        dict set tried [$cell getName] 1
-        set output_net [[$cell findITerm X] getNet]
-        set launched [branch_outputs $output_net]
-        set setup_before [sta::total_negative_slack_cmd max]
-        set hold_before [worst_hold $launched]
-        set options [expr {[dict exists $faster_delay $master] ? [dict get $faster_delay $master] : {}}]
-        foreach option $options {
-          $cell swapMaster [$db findMaster $option]
-          if {[sta::total_negative_slack_cmd max] > $setup_before
-              && [worst_hold $launched] >= min($hold_before, $hold_margin)} {
-            puts "[$cell getName]: $master to $option"
-            incr trimmed
-            set master $option
-            set setup_before [sta::total_negative_slack_cmd max]
-          } else {
-            $cell swapMaster [$db findMaster $master]
-            break
-          }
-        }
-        # A buffer left as the fastest step is taken out: its loads move to its input net, which
-        # stays within the fanout limit, and the cell and its own net are removed. A chain of three
-        # such buffers put a lane's index registers 0.35 ns after the registers that they feed (run
-        # M), and sizing on estimates did not make up the 0.14 ns that the path then missed by.
-        if {$master eq "sg13g2_buf_2"} {
-          set loads {}
-          foreach iterm [$output_net getITerms] {
-            if {![$iterm isOutputSignal]} {
-              lappend loads $iterm
-            }
-          }
-          set fanout 0
-          foreach iterm [$input_net getITerms] {
-            if {![$iterm isOutputSignal]} {
-              incr fanout
-            }
-          }
-          if {[llength $loads] > 0 && $fanout - 1 + [llength $loads] <= 8} {
-            foreach iterm $loads {
-              $iterm disconnect
-              $iterm connect $input_net
-            }
-            if {[sta::total_negative_slack_cmd max] > $setup_before
-                && [worst_hold $launched] >= min($hold_before, $hold_margin)} {
-              puts "[$cell getName]: taken out"
-              incr bypassed
-              dict set ::bypassed_nets [$input_net getName] 1
-              odb::dbInst_destroy $cell
-              odb::dbNet_destroy $output_net
-            } else {
-              foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $output_net
-              }
-            }
-          }
-        }
-      }
-      set net $input_net
-    }
-  }
-  puts "delay cells made faster ahead of launching registers: $trimmed, taken out: $bypassed"
-  report_state "launch clock delay"
-  route_changes
+  trim_launch_delay
 }
 
 # estimates of the last round against its extracted routes
@@ -931,9 +939,18 @@ if {$hold_pass} {
   }
 }
 
+# launch clock delay on the extracted routes of the first hold pass
+# The first pass met setup on estimates and left one lane endpoint 0.75 ps short once extracted (run
+# V). Sizing that path again, with margins of 0 to 30 ps, lost 9 to 18 ps to the estimates of the
+# nets that it routed again (runs V2 to V4). The last pass takes out a balance cell ahead of such a
+# launch instead, which moves it by about 0.1 ns.
+if {$last_pass} {
+  trim_launch_delay
+}
+
 # setup by sizing and pin swaps, since buffering meets the same failure
 # The margin covers the rerouted nets, whose extracted delay came out up to 0.12 ns over the
-# estimate. The hold pass sizes only for misses on its extracted routes.
+# estimate. The hold passes size only for misses on their extracted routes.
 repair_timing -setup -setup_margin [expr {$hold_pass ? 0.0 : 0.15}] -repair_tns 100 -sequence "sizeup,swap"
 report_state "setup"
 route_changes

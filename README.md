@@ -92,7 +92,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the scan and reset simulations of the final netlist, power, IR and the power ratio, the floorplan check, the routing-layer check and the views; fails where any fails, and writes each step's time to `logs/times.txt` |
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, setup repair with ideal clocks, reports and the picture, in `build/flow/` |
 | `make route` | clock trees, repair in func, shift and bist, global routing with repair on the global routes, detailed routing with antenna repair |
-| `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then a hold pass on the extracted routes of the third (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
+| `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then two hold passes, on the extracted routes of the third round and of the first pass (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, `5_3_eco_hold.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
 | `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, and `power-test` shows the models, the window and the ratio check failing on bad inputs |
