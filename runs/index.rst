@@ -465,6 +465,76 @@ where it is worst).
      - not run
      -
      -
+   * - Run V, no repeater behind a clock pad buffer (:doc:`19-last-setup-misses`)
+     - ad6fce8 on run S's detailed routes
+     - timing checks of sign-off
+     - -0.00075 signed off (gain outputs 0.029)
+     - -0.00075 signed off
+     - 0.056 signed off
+     - 
+     - not run
+     -
+     -
+   * - Run W, tree buffers sized up by their own edge (:doc:`19-last-setup-misses`)
+     - run V's ECO with that rule, on run S's detailed routes
+     - timing checks of sign-off
+     - -0.120 signed off (gain outputs 0.022)
+     - -0.20 signed off
+     - 0.053 signed off
+     - 
+     - not run
+     -
+     -
+   * - Run X, tree buffers apart (:doc:`19-last-setup-misses`)
+     - 0e80554's clock tree stage on run S's placement
+     - global routing
+     - -0.56 at global route
+     - -6.22 at global route
+     - 0.04 at global route
+     - 0
+     - not run
+     -
+     -
+   * - Run V2, second hold pass (:doc:`19-last-setup-misses`)
+     - run V's first hold pass
+     - timing checks of sign-off
+     - -0.0086 signed off
+     - -0.009 signed off
+     - 0.056 signed off
+     - 
+     - not run
+     -
+     -
+   * - Run V3, second hold pass with 0.02 ns margin (:doc:`19-last-setup-misses`)
+     - run V's first hold pass
+     - timing checks of sign-off
+     - -0.0182 signed off
+     - -0.018 signed off
+     - 0.056 signed off
+     - 
+     - not run
+     -
+     -
+   * - Run V4, second hold pass with 0.03 ns margin (:doc:`19-last-setup-misses`)
+     - run V's first hold pass
+     - timing checks of sign-off
+     - -0.0182 signed off
+     - -0.018 signed off
+     - 0.056 signed off
+     - 
+     - not run
+     -
+     -
+   * - Run V5, balance cell taken out in the second hold pass (:doc:`19-last-setup-misses`)
+     - 28d6ea6 on run V's first hold pass
+     - timing checks of sign-off
+     - met signed off (gain outputs 0.029)
+     - 0 signed off
+     - 0.055 signed off
+     - 
+     - not run
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
