@@ -271,41 +271,63 @@ of runs L and M.
        outputs read 1.25 ns of slack there against -0.05 ns at sign-off, and
        no round repaired them.
      - high
-     - None in release 1.0. Setting the loads again in the ECO (675f1dc) made
-       its timing agree with sign-off, but from run S's routed database the
-       ECO then left the gain outputs at -0.098 ns against -0.049 ns without
-       it (run U), so it was taken back until the ECO's handling of those
-       paths is understood.
-     - Runs R and U, ``runs/18-setup-closure.rst``.
+     - The loads are set again in each mode after the scenes are defined
+       (675f1dc, in release 1.1 with ad6fce8). Run U's loss on the gain
+       outputs with this fix came from the repeater of row 30.
+     - Runs R, U and V5, ``runs/18-setup-closure.rst`` and
+       ``runs/19-last-setup-misses.rst``; sign-off's output budgets in the
+       release run.
    * - 27
      - The clock tree stage kept the balance delay off output port registers
        found through buffers only. The gain registers drive their pads
        through an inverter, so their branches were delayed like any other
        (0.15 ns on ``fe_l1_gain[2]``).
      - medium
-     - None in release 1.0. Finding port registers through inverters too
-       gained 0.05 ns at the clock tree stage, but the clean run that carried
-       it (runs T and T2) signed off the gain outputs at -0.248 ns, so it was
-       taken back.
+     - None. Finding port registers through inverters too gained 0.05 ns at
+       the clock tree stage, but the clean run that carried it (runs T and
+       T2) signed off the gain outputs at -0.248 ns, so it was taken back.
+       With the fixes of rows 26, 28 and 30 the ECO takes out the balance
+       cell on that branch, and the gain outputs keep 0.029 ns.
      - Run R, ``runs/18-setup-closure.rst``; runs T and T2,
-       ``runs/release-1.0.rst``.
+       ``runs/release-1.0.rst``; run V5, ``runs/19-last-setup-misses.rst``.
    * - 28
      - Balance cells already at ``buf_2`` put a lane's index registers
        0.35 ns after the registers that they feed, and setup repair on
        estimates of rerouted nets missed by 0.14 ns once extracted.
      - medium
-     - None in release 1.0. Taking such a cell out where setup improves and
-       hold keeps its margin (9cadc63) met the lane endpoint in runs O, R and
-       U, but it went with the loads of row 26 and was taken back with them;
-       it is the first fix to take in again alone.
-     - Runs O, R and U, ``runs/18-setup-closure.rst``.
+     - Such a cell is taken out where setup improves and hold keeps its
+       margin, in each ECO round (9cadc63, in release 1.1 with ad6fce8) and
+       in a second hold pass on extracted routes (28d6ea6), which met the
+       last lane endpoint that sizing could not (runs V2 to V5).
+     - Runs O, R, U and V to V5, ``runs/18-setup-closure.rst`` and
+       ``runs/19-last-setup-misses.rst``.
    * - 29
      - The worst VDD instance of the IR map was a clock buffer in a cluster
        of leaf buffers (0.119 of 0.171 mW within 20 um in clock cells).
      - low
-     - None in release 1.0. Keeping eight sites free beside each tree
-       buffer took the most tree buffers within 20 um of one from 15 to 11
-       on run L's placement, but the clean run that carried it (runs T and
-       T2) routed worse, so it was taken back. The spot is 0.35 mV above the
-       99th percentile, with the drop at a tenth of its limit.
-     - The IR map of release 1.0, ``runs/release-1.0.rst``.
+     - None. Keeping eight sites free beside each tree buffer cleared that
+       cluster by 0.2 mV (run T2), but the chip's worst instance stayed in
+       the middle strip, the mean and 99th percentile did not move, and the
+       spacing cost 0.15 ns at global routing on run S's placement (run X).
+       The drop follows the rails' distance from the pads, not the clock
+       cells' density, and is at a tenth of its limit.
+     - Runs T2 and X and their maps, ``runs/19-last-setup-misses.rst``; the
+       IR maps of the release run.
+   * - 30
+     - The ECO's clock slew step put a repeater between the ``fe_clk`` pad
+       buffer and the clock mux whenever the mux input came out just over
+       0.14 ns, which delayed every ``fe_clk`` register by 0.14 ns (gain
+       outputs -0.098 ns in run U).
+     - medium
+     - The net behind a clock pad's buffer is no longer judged, since the
+       buffer is already the largest (ad6fce8).
+     - Runs U and V, ``runs/19-last-setup-misses.rst``.
+   * - 31
+     - The tree builder adds dummy loads to even out its leaf capacitance:
+       619 cells (33 of them ``sg13g2_buf_16``) whose outputs drive nothing,
+       0.97 mW of the virus run's 39.70 mW of cells in run S, and the flow's
+       1,326 balance delay cells draw 2.59 mW more.
+     - low
+     - None. Leaving the dummy loads out would move the power ratio from
+       1.103 to 1.104 and change every clock tree, so they stay.
+     - Instance power of ``make power``, run S.

@@ -715,10 +715,10 @@ bench gives the same.
 Results
 =======
 
-The figures below are those of release 1.0, run S: ``make signoff`` of commit
-2143bd0 from a fresh clone with an empty ``build/`` (``runs/release-1.0.rst``).
+The figures below are those of release 1.1, run Z: ``make signoff`` of commit
+28d6ea6 from a fresh clone with an empty ``build/`` (``runs/release-1.1.rst``).
 The test procedures above were checked on run K5 (``runs/16-test-handoff.rst``),
-whose chains, BIST and reset behaviour run S repeats.
+whose chains, BIST and reset behaviour run Z repeats.
 
 .. list-table::
    :header-rows: 1
@@ -727,29 +727,29 @@ whose chains, BIST and reset behaviour run S repeats.
      - Value
      - Made by
    * - Power of the virus workload
-     - 44.30 mW: cells 39.70 mW, macros 4.46 mW, pads 0.14 mW
+     - 44.26 mW: cells 39.66 mW, macros 4.46 mW, pads 0.14 mW
      - ``make power``, gate-level activity, typical corner
    * - Power of the tracking workload
-     - 39.65 mW: cells 35.99 mW, macros 3.46 mW, pads 0.21 mW
+     - 39.61 mW: cells 35.95 mW, macros 3.46 mW, pads 0.21 mW
      - ``make power``
    * - Virus against tracking, standard cells
      - 1.103 (at least 1.3, not met)
      - ``make power``
    * - Static IR drop at 1.25 times the virus power
-     - 2.54 mV VDD, 2.47 mV VSS (at most 24 mV)
+     - 2.55 mV VDD, 2.47 mV VSS (at most 24 mV)
      - ``make ir``
    * - Static IR drop at the tracking power
      - 1.90 mV VDD, 1.84 mV VSS
      - ``make ir``
    * - Sign-off's power and IR checks
-     - 20.62 mW, 2.93 mV VDD and 2.75 mV VSS, both pass
+     - 20.61 mW, 2.93 mV VDD and 2.74 mV VSS, both pass
      - sign-off, bench run ``test=virus``, typical corner
    * - Setup, every mode, slow corner
-     - -0.056 ns on one lane endpoint, -0.049 ns on the ``fe_l1_gain[2]``
-       output budget, not met
+     - met, worst register endpoint 0.0095 ns, gain output budgets
+       0.029 ns
      - sign-off
    * - Hold, every mode and corner
-     - met, worst 0.051 ns
+     - met, worst 0.055 ns
      - sign-off
    * - Clock slew and port skew
      - met
@@ -778,15 +778,8 @@ Open items
    * - Item
      - Figure
      - Standing
-   * - Setup (``ibague_corr:slack``)
-     - -0.056 ns and -0.049 ns, run S
-     - The ECO timed the outputs without their board loads and could not
-       take out balance delay cells ahead of late launches. An ECO with both
-       met every slack item from run M's second ECO round, but left the gain
-       outputs at -0.098 ns from run S's routed database, so the flow stays
-       that of release 1.0 (``runs/18-setup-closure.rst``).
    * - Power ratio (``power_ratio``)
-     - 1.103, run S
+     - 1.103, run Z
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles.
    * - Routing check (``ibague_corr:routing``)
@@ -868,7 +861,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-In run S the views come to the following sizes.
+In run Z the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -877,17 +870,17 @@ In run S the views come to the following sizes.
      - Size
      - Read back
    * - Abstract
-     - 291 kB
+     - 293 kB
      - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
    * - Netlists
-     - 9.4 MB, 16.7 MB
+     - 9.4 MB, 16.6 MB
      - linked in OpenROAD and OpenSTA
    * - Timing model, each corner
      - 26 kB
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
      - 75 MB
-     - 64,107 nets, none unannotated
+     - 64,228 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift

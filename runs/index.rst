@@ -535,6 +535,16 @@ where it is worst).
      - not run
      -
      -
+   * - Run Z, release 1.1, ``make signoff`` from a fresh clone (:doc:`release-1.1`)
+     - 28d6ea6 on RTL 5b9d3ea
+     - whole sign-off
+     - -0.41 at global route, met signed off (gain outputs 0.029)
+     - -4.53 at global route, 0 signed off
+     - 0.055 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 64,664
+     - 69.04%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

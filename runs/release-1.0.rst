@@ -290,7 +290,9 @@ clock mux, which moved every ``fe_clk`` register 0.34 ns later::
 
 The clock mux stood within 4 um of its place in run S after the clock tree
 stage, and the pad buffer drove 210 fF against 147 fF; why the ECO's first
-round found that edge slow in run T and not in run S was not traced. Run T
+round found that edge slow in run T and not in run S was not traced here. The
+cause, the ECO's clock slew step judging the mux input just over its limit,
+is in ``runs/19-last-setup-misses.rst``, and release 1.1 leaves that net out. Run T
 differed from run S at the clock tree stage by the spacing of the tree
 buffers and the inverter rule for port registers, and 95dc7a3 takes both
 back. Run U (``runs/18-setup-closure.rst``) then showed the ECO of 3b465ad

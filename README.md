@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run S, release 1.0 (commit 2143bd0, `make picture`):
+The picture is the routed chip of run Z, release 1.1 (commit 28d6ea6, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -27,22 +27,17 @@ the host settings, their copies, the block counter and the context macro ports
 on gated clocks, because the power report of run H gave a virus ratio of 1.259
 against 1.3 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)).
 
-**Release 1.0** is commit 2143bd0, built by run S: `make signoff` in a fresh
-clone with an empty `build/`, from synthesis to the views in 3 h 9 min
-([runs/release-1.0.rst](runs/release-1.0.rst)). Its whole sign-off ends
-SIGNOFF OPEN: 26 checks pass, DRC and LVS among them, and two rows are open.
-`signoff run signoff/ibague_corr.toml --release` on its build fails on the
-same two rows, with 28 checks passing and the lock compared. The chip is
-**not signed off**, for these reasons:
+**Release 1.1** is built by run Z: `make signoff` of commit 28d6ea6 in a
+fresh clone with an empty `build/`, from synthesis to the views in 3 h 15 min
+([runs/release-1.1.rst](runs/release-1.1.rst)). It differs from release 1.0
+(2143bd0, [runs/release-1.0.rst](runs/release-1.0.rst)) in the ECO alone,
+which now meets setup and hold in every mode at both corners
+([runs/19-last-setup-misses.rst](runs/19-last-setup-misses.rst)). Its whole
+sign-off ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, timing and IR among
+them, and one row is open. `signoff run signoff/ibague_corr.toml --release`
+on its build fails on that row alone, with 29 checks passing and the lock
+compared. The chip is **not signed off**, for these reasons:
 
-* Setup misses by 0.056 ns on one lane endpoint and by 0.049 ns on the output
-  budget of `fe_l1_gain[2]` (run S). An ECO that times the outputs with their
-  board loads and takes out balance delay cells ahead of late launches met
-  every slack item from run M's second ECO round (run R), but from run S's
-  routed database it left the gain outputs at -0.098 ns (run U), and a clean
-  run with two clock tree changes as well signed off at -0.248 ns (runs T and
-  T2). The flow is therefore that of release 1.0 again (b1208b7), with those
-  runs in [runs/18-setup-closure.rst](runs/18-setup-closure.rst).
 * The power-virus workload draws 1.103 times the standard-cell power of the
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
@@ -53,26 +48,26 @@ same two rows, with 28 checks passing and the lock compared. The chip is
   (`make check-routing-layers`).
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
-those of run S, on commit 2143bd0, unless another run is named.
+those of run Z, on commit 28d6ea6, unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run S |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run S |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run S |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run S |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run S |
-| Setup, slow corner | WNS 0 in every mode | -0.056 ns on one lane endpoint, -0.049 ns on the `fe_l1_gain[2]` output budget | sign-off, run S |
-| Setup at placement | within 5% of the period (-0.38 ns) | -0.41 ns, TNS -4.53 ns and no overflow at global route | `route.log`, run S |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.051 ns | sign-off, run S |
-| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, `fe_clk` port skew 0.454 of 0.732 ns | sign-off, run S |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.54 mV VDD, 2.47 mV VSS at 1.25 times the gate-level virus power; tracking 1.90 and 1.84 mV (estimates: SRAM abstracts) | `make ir`, run S |
-| Virus against tracking power | at least 1.3 | 1.103 (39.70 against 35.99 mW of cells, gate-level activity) | `make power`, run S |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 in 64,061 nets (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run S |
-| DRC, LVS | clean | both clean | sign-off, run S |
-| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run S |
-| Cells | 32,000 planned | 49,113 synthesized, 64,544 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run S |
-| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 68.95% routed | sign-off, run S |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run Z |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run Z |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run Z |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run Z |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run Z |
+| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.0095 ns, gain output budgets 0.029 ns | sign-off, run Z |
+| Setup at placement | within 5% of the period (-0.38 ns) | -0.41 ns, TNS -4.53 ns and no overflow at global route | `route.log`, run Z |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.055 ns | sign-off, run Z |
+| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, slew 139.9 ps, `fe_clk` port skew 0.383 of 0.732 ns | sign-off, run Z |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.55 mV VDD, 2.47 mV VSS at 1.25 times the gate-level virus power; tracking 1.90 and 1.84 mV (estimates: SRAM abstracts) | `make ir`, run Z |
+| Virus against tracking power | at least 1.3 | 1.103 (39.66 against 35.95 mW of cells, gate-level activity) | `make power`, run Z |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run Z |
+| DRC, LVS | clean | both clean | sign-off, run Z |
+| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run Z |
+| Cells | 32,000 planned | 49,113 synthesized, 64,664 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run Z |
+| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 69.04% routed | sign-off, run Z |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
