@@ -201,13 +201,23 @@ ratio_met = { grep '^ratio' $(1) && grep -q '^ratio .* met$$' $(1); }
 check-power-ratio: $(P)/summary.txt
 	@$(call ratio_met,$<)
 
-# the models and the window must refuse a clock gate they do not know and a SAIF cut short
+# the ratio that clock gating could reach at best, from the same activity and instance powers
+.PHONY: power-gating
+power-gating: $(P)/gating.txt
+$(P)/gating.txt: $(P)/summary.txt flow/power_gating.py
+	python3 flow/power_gating.py --folder $(P) --out $@
+
+# the models and the window must refuse a clock gate they do not know and a SAIF cut short, and the
+# gating estimate a flip-flop without power
 power-test:
 	! python3 flow/cell_models.py --liberty tests/cases/power/cells.lib --netlist tests/cases/power/netlist.v --prefix gate_ \
 	  --out /tmp/power-test-cells.v
 	! python3 flow/power_ir.py window --saif tests/cases/power/short.saif --log tests/cases/power/sim.log \
 	  --out /tmp/power-test.saif
 	! $(call ratio_met,tests/cases/power/ratio_not_met.txt)
+	! python3 flow/power_gating.py --folder tests/cases/power/gating --out /tmp/power-test-gating.txt \
+	  2> /tmp/power-test-gating.log
+	grep '^FAIL virus: flip-flop count\[1\]' /tmp/power-test-gating.log
 
 # netlist simulations in Icarus: a shift through every scan chain, and the outputs after reset
 SIM_DB ?= $(B)/3_place.odb
@@ -368,6 +378,7 @@ signoff: $(B)/6_final.gds
 	$(MAKE) scan-sim x-sim SIM_DB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-power-ratio POWER_ODB=$(B)/6_final.odb || status=1; \
+	$(MAKE) power-gating POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
 	$(MAKE) views || status=1; \

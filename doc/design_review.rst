@@ -229,9 +229,10 @@ of runs L and M.
        of each workload, and ``make ir`` takes those powers. With gate-level
        activity the ratio is 1.102, and three virus patterns within its
        definition did not reach 1.3, so the target stands in
-       ``signoff/pending``.
-     - ``make power``, ``make check-power-ratio``,
-       ``runs/13-gate-level-power.rst``.
+       ``signoff/pending``. Ideal clock gating would give at most 1.161,
+       so no gating was added.
+     - ``make power``, ``make check-power-ratio``, ``make power-gating``,
+       ``runs/13-gate-level-power.rst``, ``runs/20-power-ratio-bound.rst``.
    * - 23
      - The second ECO round repaired hold with 0.1 ns of margin for the nets
        that it routes again and times on estimates, which cost 561 hold

@@ -781,7 +781,8 @@ Open items
    * - Power ratio (``power_ratio``)
      - 1.103, run Z
      - Clock power is most of both workloads, since both clock all 32
-       channels for the same cycles.
+       channels for the same cycles. Ideal clock gating would give at most
+       1.161 (``make power-gating``).
    * - Routing check (``ibague_corr:routing``)
      - 36 port nets counted above Metal5
      - The check counts the ports' terminals on the bond pads' TopMetal2,

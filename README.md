@@ -42,7 +42,10 @@ compared. The chip is **not signed off**, for these reasons:
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
   is most of both, and three virus patterns within its definition did not
-  reach 1.3. `make signoff` fails on this check.
+  reach 1.3. Even ideal clock gating would give at most 1.161, because the
+  two workloads' data activity differs by only 10%
+  ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
+  signoff` fails on this check.
 * The routing check counts the bond pads' terminals on TopMetal2 as wiring
   above Metal5, a fault of the check that is listed with its stand-in
   (`make check-routing-layers`).
@@ -62,7 +65,7 @@ those of run Z, on commit 28d6ea6, unless another run is named.
 | Hold | 0 at both corners | met in every mode and corner, worst 0.055 ns | sign-off, run Z |
 | Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, slew 139.9 ps, `fe_clk` port skew 0.383 of 0.732 ns | sign-off, run Z |
 | Static IR drop | 24 mV at 1.25 times the virus power | 2.55 mV VDD, 2.47 mV VSS at 1.25 times the gate-level virus power; tracking 1.90 and 1.84 mV (estimates: SRAM abstracts) | `make ir`, run Z |
-| Virus against tracking power | at least 1.3 | 1.103 (39.66 against 35.95 mW of cells, gate-level activity) | `make power`, run Z |
+| Virus against tracking power | at least 1.3 | 1.103 (39.66 against 35.95 mW of cells, gate-level activity); at most 1.161 with ideal clock gating | `make power`, `make power-gating`, run Z |
 | Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run Z |
 | DRC, LVS | clean | both clean | sign-off, run Z |
 | Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run Z |
@@ -90,7 +93,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then two hold passes, on the extracted routes of the third round and of the first pass (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, `5_3_eco_hold.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
-| `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, and `power-test` shows the models, the window and the ratio check failing on bad inputs |
+| `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, `power-gating` gives the ratio that ideal clock gating would reach, and `power-test` shows the models, the window, the ratio check and the gating estimate failing on bad inputs |
 | `make scan-sim x-sim` | a shift through every scan chain, and the outputs after reset, on a netlist in Icarus (`SIM_DB=` names the database) |
 | `make check-floorplan` | the placed database against the floorplan, grid and scan targets (a via stack on every Metal1 rail at least every 50 um among them) |
 | `make check-routing-layers` | no signal or clock wire or via above Metal5 in the routed DEF; `check-routing-layers-test` shows it failing on a bad DEF |
