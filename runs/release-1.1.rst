@@ -62,6 +62,8 @@ Open rows
        1.3
      - Clock power is most of both workloads, and three virus patterns within
        its definition did not reach 1.3 (``runs/13-gate-level-power.rst``).
+       Ideal clock gating would give at most 1.161 on this activity
+       (``runs/20-power-ratio-bound.rst``).
    * - ``mutant_gain_copy``
      - 29 of 30 mutants caught
      - The survivor changes no port.
