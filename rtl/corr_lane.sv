@@ -302,6 +302,8 @@ module corr_lane (
   end
 
   // register groups on gated clocks of their own, which saves the hold multiplexers
+  // Each group gate takes the lane's own condition and the free clock, so that no gate is clocked
+  // behind another and the tree can reach every gate as early as its subtree needs.
   logic rate_load;
   logic clk_rate;
   logic clk_phase;
@@ -313,50 +315,50 @@ module corr_lane (
   logic rate_take;
 
   clock_gate u_gate_rate (
-    .clk     (gclk),
-    .en      (load_w0 || rate_load),
+    .clk     (clk),
+    .en      (lane_active && (load_w0 || rate_load)),
     .test_en (test_se),
     .gclk    (clk_rate)
   );
 
   clock_gate u_gate_phase (
-    .clk     (gclk),
-    .en      (load_w1 || run),
+    .clk     (clk),
+    .en      (lane_active && (load_w1 || run)),
     .test_en (test_se),
     .gclk    (clk_phase)
   );
 
   clock_gate u_gate_code (
-    .clk     (gclk),
-    .en      (load_w2 || (run && (advance != 2'd0))),
+    .clk     (clk),
+    .en      (lane_active && (load_w2 || (run && (advance != 2'd0)))),
     .test_en (test_se),
     .gclk    (clk_code)
   );
 
   clock_gate u_gate_sums_low (
-    .clk     (gclk),
-    .en      (load_w3 || valid_b),
+    .clk     (clk),
+    .en      (lane_active && (load_w3 || valid_b)),
     .test_en (test_se),
     .gclk    (clk_sums_low)
   );
 
   clock_gate u_gate_sums_high (
-    .clk     (gclk),
-    .en      (load_w4 || valid_b),
+    .clk     (clk),
+    .en      (lane_active && (load_w4 || valid_b)),
     .test_en (test_se),
     .gclk    (clk_sums_high)
   );
 
   clock_gate u_gate_held (
-    .clk     (gclk),
-    .en      (rate_take),
+    .clk     (clk),
+    .en      (lane_active && rate_take),
     .test_en (test_se),
     .gclk    (clk_held)
   );
 
   clock_gate u_gate_dump (
-    .clk     (gclk),
-    .en      (closing_b),
+    .clk     (clk),
+    .en      (lane_active && closing_b),
     .test_en (test_se),
     .gclk    (clk_dump)
   );

@@ -524,22 +524,24 @@ module loop_filter #(
     logic [15:0] df;
     logic [31:0] fc;
 
+    // Slot and rate gates take the free clock. Their valid terms are part of wake, so each
+    // enable already holds the unit's condition and no gate is clocked behind another.
     clock_gate u_gate_sums (
-      .clk     (gclk),
+      .clk     (clk),
       .en      (a_valid && a_slot == e),
       .test_en (test_se),
       .gclk    (clk_sums)
     );
 
     clock_gate u_gate_state (
-      .clk     (gclk),
+      .clk     (clk),
       .en      (c_valid && c_slot == e),
       .test_en (test_se),
       .gclk    (clk_state)
     );
 
     clock_gate u_gate_result (
-      .clk     (gclk),
+      .clk     (clk),
       .en      (e_valid && e_slot == e),
       .test_en (test_se),
       .gclk    (clk_result)
@@ -595,7 +597,7 @@ module loop_filter #(
     logic [31:0] fk;
 
     clock_gate u_gate_rate (
-      .clk     (gclk),
+      .clk     (clk),
       .en      (e_valid && e_lane == l),
       .test_en (test_se),
       .gclk    (clk_rate)
