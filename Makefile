@@ -207,8 +207,18 @@ power-gating: $(P)/gating.txt
 $(P)/gating.txt: $(P)/summary.txt flow/power_gating.py
 	python3 flow/power_gating.py --folder $(P) --out $@
 
-# the models and the window must refuse a clock gate they do not know and a SAIF cut short, and the
-# gating estimate a flip-flop without power
+# standard-cell power by class of cell, the clock cells told apart by the names that the flow gives
+# them
+.PHONY: power-classes
+power-classes: $(P)/classes.txt
+$(P)/classes.txt: $(P)/summary.txt $(P)/netlist.v flow/power_classes.py flow/cell_models.py constraints/func.sdc
+	python3 flow/power_classes.py --folder $(P) --netlist $(P)/netlist.v --liberty $(STDCELL_TYP) \
+	  --sdc constraints/func.sdc --out $@
+
+# the models and the window must refuse a clock gate they do not know and a SAIF cut short, the
+# gating estimate a flip-flop without power, and the classes a cell on a clock net that no rule names
+# and a report line that they cannot read
+CLASS_CASE := tests/cases/power/classes
 power-test:
 	! python3 flow/cell_models.py --liberty tests/cases/power/cells.lib --netlist tests/cases/power/netlist.v --prefix gate_ \
 	  --out /tmp/power-test-cells.v
@@ -218,6 +228,12 @@ power-test:
 	! python3 flow/power_gating.py --folder tests/cases/power/gating --out /tmp/power-test-gating.txt \
 	  2> /tmp/power-test-gating.log
 	grep '^FAIL virus: flip-flop count\[1\]' /tmp/power-test-gating.log
+	! python3 flow/power_classes.py --folder $(CLASS_CASE) --netlist $(CLASS_CASE)/unclassified.v --liberty $(STDCELL_TYP) \
+	  --sdc $(CLASS_CASE)/clocks.sdc --out /tmp/power-test-classes.txt 2> /tmp/power-test-classes.log
+	grep '^FAIL u_sample: sg13g2_and2_1 drives a clock net and no rule classifies it' /tmp/power-test-classes.log
+	! python3 flow/power_classes.py --folder $(CLASS_CASE) --netlist $(CLASS_CASE)/netlist.v --liberty $(STDCELL_TYP) \
+	  --sdc $(CLASS_CASE)/clocks.sdc --out /tmp/power-test-classes.txt 2> /tmp/power-test-classes.log
+	grep '^FAIL $(CLASS_CASE)/tracking.instances.rpt:8: line not understood' /tmp/power-test-classes.log
 
 # netlist simulations in Icarus: a shift through every scan chain, and the outputs after reset
 SIM_DB ?= $(B)/3_place.odb
@@ -379,6 +395,7 @@ signoff: $(B)/6_final.gds
 	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-power-ratio POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power-gating POWER_ODB=$(B)/6_final.odb || status=1; \
+	$(MAKE) power-classes POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
 	$(MAKE) views || status=1; \
