@@ -133,6 +133,21 @@ $(B)/reports/3_place.png: $(B)/report.key
 check-floorplan: $(B)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
+# Clock insertion delay by branch, the clock cells of the tree, the enable slack of the clock gates
+# and the arrival differences of registers in the lanes, with placement parasitics, one corner a
+# session: slow, then fast.
+CLOCK_ODB ?= $(B)/4_cts.odb
+CLOCK_REPORT ?= $(B)/reports/clock_report.txt
+.PHONY: clock-report
+clock-report: $(CLOCK_ODB) flow/clock_report.tcl $(SETTINGS) $(SDC)
+	@mkdir -p $(B)/logs $(dir $(CLOCK_REPORT))
+	$(call run,CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_REPORT).slow $(OPENROAD) \
+	  flow/clock_report.tcl,clock_report_slow)
+	$(call run,CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=fast CLOCK_OUT=$(CLOCK_REPORT).fast $(OPENROAD) \
+	  flow/clock_report.tcl,clock_report_fast)
+	cat $(CLOCK_REPORT).slow $(CLOCK_REPORT).fast > $(CLOCK_REPORT)
+	rm $(CLOCK_REPORT).slow $(CLOCK_REPORT).fast
+
 # power of the bench workloads and static IR drop
 # Activity of every pin comes from a simulation of the netlist of POWER_ODB over the window that each
 # workload marks, with the SRAM models of tb/sram and cell models made from the kit's typical
