@@ -93,8 +93,9 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then two hold passes, on the extracted routes of the third round and of the first pass (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, `5_3_eco_hold.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
-| `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, `power-gating` gives the ratio that ideal clock gating would reach, and `power-test` shows the models, the window, the ratio check and the gating estimate failing on bad inputs |
+| `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, `power-gating` gives the ratio that ideal clock gating would reach, `power-classes` splits the standard-cell power by cell class (flip-flops, clock gates, tree, leaf, delay, dummy and ECO clock cells, logic), and `power-test` shows the models, the window, the ratio check, the gating estimate and the classes failing on bad inputs |
 | `make scan-sim x-sim` | a shift through every scan chain, and the outputs after reset, on a netlist in Icarus (`SIM_DB=` names the database) |
+| `make clock-report` | insertion delay of `CLOCK_ODB` (`4_cts.odb` by default) by clock and branch kind, the stages of the latest lane leaf and of each SRAM clock branch, the clock cells of the tree, the enable slack of every clock gate and the arrival differences of `pk` and `code_4`, `fk_next` and `dump_fk` in every lane, at the slow and the fast corner with placement parasitics, in `build/flow/reports/clock_report.txt` |
 | `make check-floorplan` | the placed database against the floorplan, grid and scan targets (a via stack on every Metal1 rail at least every 50 um among them) |
 | `make check-routing-layers` | no signal or clock wire or via above Metal5 in the routed DEF; `check-routing-layers-test` shows it failing on a bad DEF |
 | `make bench-registers-test` | the crossings run of the bench on a copy of the RTL with the global settings on the falling edge of `core_clk`, which must fail at the PPS write timing check |
