@@ -133,6 +133,21 @@ $(B)/reports/3_place.png: $(B)/report.key
 check-floorplan: $(B)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
+# Clock insertion delay by branch, the clock cells of the tree, the enable slack of the clock gates
+# and the arrival differences of registers in the lanes, with placement parasitics, one corner a
+# session: slow, then fast.
+CLOCK_ODB ?= $(B)/4_cts.odb
+CLOCK_REPORT ?= $(B)/reports/clock_report.txt
+.PHONY: clock-report
+clock-report: $(CLOCK_ODB) flow/clock_report.tcl $(SETTINGS) $(SDC)
+	@mkdir -p $(B)/logs $(dir $(CLOCK_REPORT))
+	$(call run,CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_REPORT).slow $(OPENROAD) \
+	  flow/clock_report.tcl,clock_report_slow)
+	$(call run,CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=fast CLOCK_OUT=$(CLOCK_REPORT).fast $(OPENROAD) \
+	  flow/clock_report.tcl,clock_report_fast)
+	cat $(CLOCK_REPORT).slow $(CLOCK_REPORT).fast > $(CLOCK_REPORT)
+	rm $(CLOCK_REPORT).slow $(CLOCK_REPORT).fast
+
 # power of the bench workloads and static IR drop
 # Activity of every pin comes from a simulation of the netlist of POWER_ODB over the window that each
 # workload marks, with the SRAM models of tb/sram and cell models made from the kit's typical
@@ -207,8 +222,18 @@ power-gating: $(P)/gating.txt
 $(P)/gating.txt: $(P)/summary.txt flow/power_gating.py
 	python3 flow/power_gating.py --folder $(P) --out $@
 
-# the models and the window must refuse a clock gate they do not know and a SAIF cut short, and the
-# gating estimate a flip-flop without power
+# standard-cell power by class of cell, the clock cells told apart by the names that the flow gives
+# them
+.PHONY: power-classes
+power-classes: $(P)/classes.txt
+$(P)/classes.txt: $(P)/summary.txt $(P)/netlist.v flow/power_classes.py flow/cell_models.py constraints/func.sdc
+	python3 flow/power_classes.py --folder $(P) --netlist $(P)/netlist.v --liberty $(STDCELL_TYP) \
+	  --sdc constraints/func.sdc --out $@
+
+# the models and the window must refuse a clock gate they do not know and a SAIF cut short, the
+# gating estimate a flip-flop without power, and the classes a cell on a clock net that no rule names
+# and a report line that they cannot read
+CLASS_CASE := tests/cases/power/classes
 power-test:
 	! python3 flow/cell_models.py --liberty tests/cases/power/cells.lib --netlist tests/cases/power/netlist.v --prefix gate_ \
 	  --out /tmp/power-test-cells.v
@@ -218,6 +243,12 @@ power-test:
 	! python3 flow/power_gating.py --folder tests/cases/power/gating --out /tmp/power-test-gating.txt \
 	  2> /tmp/power-test-gating.log
 	grep '^FAIL virus: flip-flop count\[1\]' /tmp/power-test-gating.log
+	! python3 flow/power_classes.py --folder $(CLASS_CASE) --netlist $(CLASS_CASE)/unclassified.v --liberty $(STDCELL_TYP) \
+	  --sdc $(CLASS_CASE)/clocks.sdc --out /tmp/power-test-classes.txt 2> /tmp/power-test-classes.log
+	grep '^FAIL u_sample: sg13g2_and2_1 drives a clock net and no rule classifies it' /tmp/power-test-classes.log
+	! python3 flow/power_classes.py --folder $(CLASS_CASE) --netlist $(CLASS_CASE)/netlist.v --liberty $(STDCELL_TYP) \
+	  --sdc $(CLASS_CASE)/clocks.sdc --out /tmp/power-test-classes.txt 2> /tmp/power-test-classes.log
+	grep '^FAIL $(CLASS_CASE)/tracking.instances.rpt:8: line not understood' /tmp/power-test-classes.log
 
 # netlist simulations in Icarus: a shift through every scan chain, and the outputs after reset
 SIM_DB ?= $(B)/3_place.odb
@@ -379,6 +410,7 @@ signoff: $(B)/6_final.gds
 	$(MAKE) power ir POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-power-ratio POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power-gating POWER_ODB=$(B)/6_final.odb || status=1; \
+	$(MAKE) power-classes POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
 	$(MAKE) views || status=1; \
