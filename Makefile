@@ -205,10 +205,14 @@ $(P)/summary.txt: $(P)/power.key
 
 $(P)/ir.key: $(POWER_ODB) $(P)/summary.txt flow/ir.tcl flow/settings.tcl flow/power_ir.py FORCE
 	$(key)
+# the third run is an estimate at 1.25 times the virus power that the specification assumes, 1.3
+# times the tracking run, beside the measured virus
 $(P)/ir_summary.txt: $(P)/ir.key
 	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=virus IR_SCALE=1.25 $(OPENROAD) flow/ir.tcl,ir_virus)
 	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=tracking IR_SCALE=1.0 $(OPENROAD) flow/ir.tcl,ir_tracking)
-	python3 flow/power_ir.py ir --results $(P)/virus_x1.25.ir.txt $(P)/tracking.ir.txt --maps $(P) --out $@
+	$(call run,POWER_ODB=$(POWER_ODB) IR_RUN=tracking IR_SCALE=1.625 $(OPENROAD) flow/ir.tcl,ir_assumed)
+	python3 flow/power_ir.py ir --results $(P)/virus_x1.25.ir.txt $(P)/tracking.ir.txt $(P)/tracking_x1.625.ir.txt \
+	  --maps $(P) --out $@
 
 # the specification's ratio of the workloads' standard-cell power, at least 1.3
 .PHONY: check-power-ratio
@@ -411,6 +415,7 @@ signoff: $(B)/6_final.gds
 	$(MAKE) check-power-ratio POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power-gating POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power-classes POWER_ODB=$(B)/6_final.odb || status=1; \
+	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
 	$(MAKE) views || status=1; \

@@ -701,28 +701,30 @@ registers wherever they lie, and one ``fe_clk`` leaf drove six registers spread
 over 1.2 mm. Each register of such a tree is therefore moved to the nearest
 leaf of the same tree that has room under the fanout limit, nearest pairs
 first, and a leaf left without loads is removed. The
-clock gates of the lanes and loop filters are sinks of the free tree, so the
-registers behind them come out up to 1.4 ns later than the free registers.
-The flow therefore measures every sink after the tree is built and puts delay
-cells ahead of the highest tree buffer whose sinks are all early, so that one
-chain serves a whole branch, until the branch meets the latest leaf of its
-clock. The target is taken once, before the first delay cell. The SRAM clock
-pins sit on their own branch, and are brought to the latest leaf less 0.8 ns,
-which gives each macro its planned advance. The last buffer of a branch
+tree builder puts the clock gates and the SRAM clock pins on a tree of their
+own, which reaches them all at about the same time, and builds a subtree
+behind each gate. Each gate is placed among the registers that it drives, and
+its subtree then adds 0.5 ns (20 registers) to 1.45 ns (the loop filter's 674
+registers). The flow measures every gate's subtree after the tree is built and
+moves the gate's clock pin to the tree net that reaches it that much ahead of
+the latest free register, and each SRAM's clock pins to the net 0.8 ns ahead
+of it, which gives each macro its planned advance. Only nets that drive no
+free register are taken, and nets above free registers only when they drive
+tree cells alone and lie within 120 um, so that the moves leave the free
+leaves where they were. A pass that leaves the gates further from their
+targets than before is undone. The lane gates need about 1.1 ns, more than
+the nets near them give, so the free registers are first made later by one
+delay cell at the top of their own tree. In each lane the gates of ``pk`` and
+of the dump registers are then moved once more, so that the mean arrival of
+``pk`` meets that of ``code_4`` and the dump registers meet ``fk_next``, since
+the code loop (``pk`` to ``code_4``) has no margin for skew. The tree has no
+dummy loads and no other delay cells. The last buffer of a branch
 (``sg13g2_buf_8``) drives at most eight leaf buffers (``sg13g2_buf_4``), and
 only the root, the leaves that reach macros, clock gates or clock muxes, and
-the drivers of port registers keep ``sg13g2_buf_16``. Leaves that hold
-a front-end output register keep their own, earlier arrival. A branch behind an
-inverter (the falling-edge ``spi_miso`` register) is measured by its falling
-output and brought to the same target as the rising branches of its clock.
-No delay cell goes in above the ``core_clk`` input of a clock mux, because in
-scan shift the whole ``spi_sclk`` or ``fe_clk`` tree hangs off that branch and
-would come out as late as the chain. Registers that share a net with tree
-cells get their delay through one buffer for each eight of them, and a net that the tree builder leaves with more than
-eight loads is split behind buffers before the delay cells are added. The root
-buffers of each tree are placed next to the clock pad or clock mux. The result is a
-``core_clk`` insertion delay of about 4 ns and an ``fe_clk`` insertion delay
-of about 2.4 ns at the slow corner.
+the drivers of port registers keep ``sg13g2_buf_16``. Leaves that hold a
+front-end output register keep their own, earlier arrival. A net that the
+tree builder leaves with more than eight loads is split behind buffers. The
+root buffers of each tree are placed next to the clock pad or clock mux.
 
 Port registers are placed next to their pads. The gain code leaves the chip
 from its own copy of the gain register (``gain_copy`` in ``fe_agc``), which
@@ -730,8 +732,13 @@ drives nothing but its pad, because the 10 pF pad takes about 4.7 ns of the
 7.78 ns that the output delay leaves.
 
 A clock gate's own clock pin is reached earlier than the registers behind
-it, so a gate enable has about 1.4 ns less than the period. Every gate enable
-must therefore come from a register with little logic after it.
+it, by as much as its subtree adds (up to 1.45 ns), so a gate enable has that
+much less than the period. Every gate enable must therefore come from a
+register with little logic after it. In the lanes and loop filters each
+register group has one gate, clocked by the free clock, whose enable includes
+the unit's own condition (``lane_active``, or a valid term of ``wake``), so
+that no gate is clocked behind another. The code state's gate takes
+``advance``, which is the registered top of ``code_4``, not the adder's carry.
 
 Registers that hold their value for long stretches have gated clocks of their
 own, because in both workloads they would otherwise take about 6 mW of clock

@@ -25,38 +25,6 @@ proc tree_root {inst} {
   }
 }
 
-proc leaf_arrival {pin root} {
-  # An inverted branch's rising output comes from the clock's falling edge, so its own latency is
-  # the arrival of its falling output.
-  if {[string match "* inverted" $root]} {
-    return [get_property [get_pins $pin] arrival_max_fall]
-  }
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc leaf_kind {net} {
-  # registers, macros, or a mix with tree cells, which is left alone
-  set kind ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
-      continue
-    }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match RM_* $master]} {
-      set this macro
-    } elseif {[regexp {^sg13g2_(buf|dly|slgcp|mux|inv)} $master]} {
-      return ""
-    } else {
-      set this register
-    }
-    if {$kind ne "" && $kind ne $this} {
-      return ""
-    }
-    set kind $this
-  }
-  return $kind
-}
-
 proc drives_pad {inst} {
   # a register whose output reaches an output pad, directly or through one buffer
   foreach output [$inst getITerms] {
@@ -83,31 +51,6 @@ proc holds_port_register {net} {
     }
   }
   return 0
-}
-
-proc leaf_buffers {} {
-  # tree buffers, and clock gates that drive their registers without a buffer
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set gate [string match sg13g2_slgcp* [[$inst getMaster] getName]]
-    if {![string match clkbuf_* [$inst getName]] && !$gate} {
-      continue
-    }
-    set output [expr {$gate ? "GCLK" : "X"}]
-    set kind [leaf_kind [[$inst findITerm $output] getNet]]
-    if {$kind eq ""} {
-      continue
-    }
-    # The front end's output registers keep their own arrival, which is earlier, since their pad
-    # paths leave little of the period.
-    set root [tree_root $inst]
-    if {[string match u_pad_fe_clk* $root] && [holds_port_register [[$inst findITerm $output] getNet]]} {
-      continue
-    }
-    set arrival [leaf_arrival [$inst getName]/$output $root]
-    lappend leaves [list $inst $kind $root $arrival]
-  }
-  return $leaves
 }
 
 proc add_delay {inst count cell} {
@@ -149,180 +92,6 @@ proc macro_clocks {} {
     }
   }
   return $groups
-}
-
-proc add_macro_delay {pins count cell} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set net [[lindex $pins 0] getNet]
-  # at the clock pin rather than the macro origin, so that legalization keeps the chain near it
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  if {!$found} {
-    lassign [[[lindex $pins 0] getInst] getLocation] x y
-  }
-  set x [expr {int($x)}]
-  set y [expr {int($y)}]
-  foreach pin $pins {
-    $pin disconnect
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    set name clkdly_$::delay_index
-    incr ::delay_index
-    set delay [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $output
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set net $output
-  }
-  foreach pin $pins {
-    $pin connect $net
-  }
-}
-
-proc add_group_delay {pins count cell} {
-  # Registers taken off a tree net get the delay chain through one buffer for each eight of them,
-  # since a delay cell cannot drive their clock pins within the slew and fanout limits.
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set buffer [[ord::get_db] findMaster sg13g2_buf_4]
-  set net [[lindex $pins 0] getNet]
-  lassign [[[lindex $pins 0] getInst] getLocation] x y
-  foreach pin $pins {
-    $pin disconnect
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    set name clkdly_$::delay_index
-    incr ::delay_index
-    set delay [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $output
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set net $output
-  }
-  for {set first 0} {$first < [llength $pins]} {incr first 8} {
-    set chunk [lrange $pins $first [expr {$first + 7}]]
-    set name clkdly_$::delay_index
-    incr ::delay_index
-    set drive [odb::dbInst_create $block $buffer $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$drive findITerm A] connect $net
-    [$drive findITerm X] connect $output
-    lassign [[[lindex $chunk 0] getInst] getLocation] x y
-    $drive setLocation $x $y
-    $drive setPlacementStatus PLACED
-    foreach pin $chunk {
-      $pin connect $output
-    }
-  }
-}
-
-proc mixed_groups {} {
-  # registers that share a net with tree cells, by net
-  set groups {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    set tree_cell [expr {[string match sg13g2_slgcp* $master] || [string match *clk_mux* [$inst getName]]}]
-    if {![string match clkbuf_* [$inst getName]] && !$tree_cell} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set net [$output getNet]
-    if {[leaf_kind $net] ne ""} {
-      continue
-    }
-    set registers {}
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isOutputSignal] || [string match clkload* [$load getName]]} {
-        continue
-      }
-      if {![regexp {^(sg13g2_(buf|dly|slgcp|mux|inv)|RM_)} [[$load getMaster] getName]]} {
-        lappend registers $iterm
-      }
-    }
-    if {[llength $registers] > 0} {
-      lappend groups [list $inst $registers]
-    }
-  }
-  return $groups
-}
-
-proc balance_leaves {advance step cell} {
-  set leaves [leaf_buffers]
-  # both edges of a clock share one target
-  set latest [dict create]
-  foreach leaf $leaves {
-    lassign $leaf inst kind root arrival
-    set root [lindex [split $root] 0]
-    if {$kind eq "register" && (![dict exists $latest $root] || $arrival > [dict get $latest $root])} {
-      dict set latest $root $arrival
-    }
-  }
-  if {[info exists ::fixed_latest]} {
-    set latest $::fixed_latest
-  }
-  set added 0
-  foreach leaf $leaves {
-    lassign $leaf inst kind root arrival
-    set root [lindex [split $root] 0]
-    if {![dict exists $latest $root]} {
-      continue
-    }
-    set target [dict get $latest $root]
-    if {$kind eq "macro"} {
-      set target [expr {$target - $advance}]
-    }
-    set count [expr {int(($target - $arrival) / $step)}]
-    if {$count > 0} {
-      add_delay $inst $count $cell
-      incr added $count
-    }
-  }
-  foreach group [mixed_groups] {
-    lassign $group inst pins
-    set root [tree_root $inst]
-    set base [lindex [split $root] 0]
-    if {![dict exists $latest $base]} {
-      continue
-    }
-    set pin [lindex $pins 0]
-    set arrival [leaf_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $root]
-    set count [expr {int(([dict get $latest $base] - $arrival) / $step)}]
-    if {$count > 0} {
-      add_group_delay $pins $count $cell
-      incr added $count
-    }
-  }
-  dict for {key pins} [macro_clocks] {
-    lassign $key inst net
-    set driver [$net getFirstOutput]
-    set root [tree_root [$driver getInst]]
-    set base [lindex [split $root] 0]
-    if {![dict exists $latest $base]} {
-      continue
-    }
-    set pin [lindex $pins 0]
-    set arrival [leaf_arrival [$inst getName]/[[$pin getMTerm] getName] $root]
-    set count [expr {int(([dict get $latest $base] - $advance - $arrival) / $step)}]
-    if {$count > 0} {
-      add_macro_delay $pins $count $cell
-      incr added $count
-    }
-  }
-  dict for {root time} $latest {
-    puts [format "latest leaf of %s at %.3f ns" $root $time]
-  }
-  puts "$added $cell added"
 }
 
 proc split_clock_nets {limit cell} {
@@ -381,146 +150,6 @@ proc tree_input {inst} {
     return [$inst findITerm A0]
   }
   return [$inst findITerm A]
-}
-
-proc sink_slacks {advance} {
-  # every register and macro clock pin with its distance to the target of its clock, and the
-  # least of it over each tree cell above it
-  set block [ord::get_db_block]
-  set roots [dict create]
-  set sinks {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} continue
-    set dinst [$driver getInst]
-    if {[string match sg13g2_IOPad* [[$dinst getMaster] getName]]} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      # In test mode a clock mux hangs its whole tree off the branch at its A1 input, so no delay
-      # goes in above that input. The registers beside it are balanced at their leaf.
-      if {[string match sg13g2_mux2* $master] && [[$iterm getMTerm] getName] eq "A1"} {
-        lappend sinks [list $dinst test_clock "" 0.0 1]
-        continue
-      }
-      if {[string match clkload* [$inst getName]] || [regexp {^sg13g2_(buf|dly|slgcp|mux|inv)} $master]} continue
-      set kind [expr {[string match RM_* $master] ? "macro" : "register"}]
-      if {$kind eq "macro" && ![string match *_CLK [[$iterm getMTerm] getName]]} continue
-      if {![dict exists $roots $net]} {
-        dict set roots $net [tree_root $dinst]
-      }
-      set root [dict get $roots $net]
-      if {$kind eq "macro"} {
-        set arrival [leaf_arrival [$inst getName]/[[$iterm getMTerm] getName] $root]
-      } else {
-        set arrival [leaf_arrival [$dinst getName]/[[$driver getMTerm] getName] $root]
-      }
-      set keep [expr {$kind eq "register" && [string match u_pad_fe_clk* $root] && [drives_pad $inst]}]
-      lappend sinks [list $dinst $kind [lindex [split $root] 0] $arrival $keep]
-    }
-  }
-  # The target is taken once, at the first pass, so that a branch that overshoots cannot raise it.
-  if {[info exists ::fixed_latest]} {
-    set latest $::fixed_latest
-  } else {
-    set latest [dict create]
-    foreach sink $sinks {
-      lassign $sink driver kind base arrival keep
-      if {$kind eq "register" && (![dict exists $latest $base] || $arrival > [dict get $latest $base])} {
-        dict set latest $base $arrival
-      }
-    }
-    set ::fixed_latest $latest
-    dict for {base time} $latest {
-      puts [format "tree target of %s at %.3f ns" $base $time]
-    }
-  }
-  set late {}
-  foreach sink $sinks {
-    lassign $sink driver kind base arrival keep
-    if {![dict exists $latest $base]} continue
-    set target [dict get $latest $base]
-    if {$kind eq "macro"} {
-      set target [expr {$target - $advance}]
-    }
-    if {$arrival > $target + 0.05} {
-      lappend late [list [expr {$arrival - $target}] [$driver getName] $kind]
-    }
-  }
-  puts "sinks late by more than 50 ps: [llength $late]"
-  foreach item [lrange [lsort -real -decreasing -index 0 $late] 0 4] {
-    puts "  late $item"
-  }
-  set slack [dict create]
-  foreach sink $sinks {
-    lassign $sink driver kind base arrival keep
-    if {$kind eq "test_clock"} {
-      set value 0.0
-    } else {
-      if {![dict exists $latest $base]} continue
-      set target [dict get $latest $base]
-      if {$kind eq "macro"} {
-        set target [expr {$target - $advance}]
-      }
-      set value [expr {$keep ? 0.0 : max(0.0, $target - $arrival)}]
-    }
-    set inst $driver
-    while 1 {
-      if {[dict exists $slack $inst] && [dict get $slack $inst] <= $value} break
-      dict set slack $inst $value
-      set net [[tree_input $inst] getNet]
-      set up [$net getFirstOutput]
-      if {$up eq "NULL" || $up eq ""} break
-      set inst [$up getInst]
-      if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} break
-    }
-  }
-  return $slack
-}
-
-proc balance_tree {advance step cell} {
-  # Delay goes in ahead of the highest tree buffer whose every sink below is early by at least
-  # one step, so that one chain serves a whole branch rather than one chain for each leaf.
-  set slack [sink_slacks $advance]
-  set children [dict create]
-  set tops {}
-  dict for {inst value} $slack {
-    set up [[[tree_input $inst] getNet] getFirstOutput]
-    if {$up eq "NULL" || $up eq "" || [string match sg13g2_IOPad* [[[$up getInst] getMaster] getName]]} {
-      lappend tops $inst
-    } else {
-      dict lappend children [$up getInst] $inst
-    }
-  }
-  set added 0
-  set chains 0
-  set stack {}
-  foreach top $tops {
-    lappend stack [list $top 0.0]
-  }
-  while {[llength $stack] > 0} {
-    lassign [lindex $stack end] inst applied
-    set stack [lrange $stack 0 end-1]
-    set need [expr {[dict get $slack $inst] - $applied}]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {$need >= $step && ([string match clkbuf_* $name] || [string match clksplit_* $name]
-        || [string match sg13g2_slgcp* $master])} {
-      set count [expr {int($need / $step)}]
-      add_delay $inst $count $cell
-      incr added $count
-      incr chains
-      set applied [expr {$applied + $count * $step}]
-    }
-    if {[dict exists $children $inst]} {
-      foreach child [dict get $children $inst] {
-        lappend stack [list $child $applied]
-      }
-    }
-  }
-  puts "$added $cell added in $chains chains"
 }
 
 proc reassign_unclustered_sinks {limit} {
@@ -625,4 +254,375 @@ proc reassign_unclustered_sinks {limit} {
     }
   }
   puts "registers moved to a nearer leaf: $moved, empty leaves removed: $removed"
+}
+
+proc free_net {net} {
+  # a clock net with no gate or inverter between it and its pad
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && $driver ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return 1
+    }
+    if {[regexp {^sg13g2_(slgcp|inv)} $master]} {
+      return 0
+    }
+    set driver [[[tree_input $inst] getNet] getFirstOutput]
+  }
+  return 0
+}
+
+proc subtree_sinks {net} {
+  # register and macro clock pins below a net, through buffers, delay cells and gates
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dly|slgcp|inv)} [[$inst getMaster] getName]]} {
+      lappend pins {*}[subtree_sinks [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc remove_idle_tree_cells {} {
+  # tree buffers left without loads, repeated until each one above them has loads again
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(clkbuf|clksplit)_} [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# A branch to a moved cell adds about 0.15 ns for each millimetre of wire at the slow corner, and a
+# tree net above free registers is only taken within 120 um, where the added load slows them little.
+set wire_delay 0.00015
+set near_reach 120
+
+proc free_taps {root_pad} {
+  # Free nets of a clock that a gate or macro may move to, each with its driver's arrival, place,
+  # load count and whether free registers hang below it, and the latest free register.
+  # Nets above registers are only taken when they drive tree cells alone, since a load added above
+  # the registers makes them later than the target (up to 0.27 ns in a trial).
+  set block [ord::get_db_block]
+  set root_net [[[$block findInst $root_pad] findITerm p2c] getNet]
+  set nets {}
+  set parent [dict create]
+  set holds_registers [dict create]
+  set latest 0.0
+  set stack [list $root_net]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dly)} $master] || ([string match sg13g2_mux2* $master] && [[$iterm getMTerm] getName] eq "A0")} {
+        set below [[$inst getFirstOutput] getNet]
+        dict set parent $below $net
+        lappend stack $below
+      } elseif {![regexp {^(sg13g2_(slgcp|inv|mux)|RM_)} $master]} {
+        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        set up $net
+        while {![dict exists $holds_registers $up]} {
+          dict set holds_registers $up 1
+          if {![dict exists $parent $up]} {
+            break
+          }
+          set up [dict get $parent $up]
+        }
+      }
+    }
+  }
+  set taps {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      continue
+    }
+    set dinst [$driver getInst]
+    if {![regexp {^(clkbuf|clksplit|clkdly)_} [$dinst getName]]} {
+      continue
+    }
+    set internal 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![regexp {^sg13g2_(buf|dly|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+        set internal 0
+      }
+    }
+    set above_registers [dict exists $holds_registers $net]
+    if {$above_registers && !$internal} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set arrival [get_property [get_pins [$dinst getName]/X] arrival_max_rise]
+    lappend taps [list $net $arrival {*}[pin_point $driver] $loads $above_registers]
+  }
+  return [list $taps $latest]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# A branch to a moved cell adds about 0.15 ns for each millimetre of wire at the slow corner, and a
+# tree net above free registers is only taken within 120 um, where the added load slows them little.
+set wire_delay 0.00015
+set near_reach 120
+
+proc nearest_tap {taps room pins wanted reach} {
+  # the tap whose estimated arrival at the pins comes nearest the wanted time, or "" when none
+  # improves on the present net by 20 ps and by half the present error
+  set units_um [[ord::get_db_block] getDbUnitsPerMicron]
+  set first [lindex $pins 0]
+  set current [$first getNet]
+  set error_now [expr {[pin_arrival $first] - $wanted}]
+  lassign [pin_point $first] x y
+  set best ""
+  set best_error $error_now
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y loads above_registers
+    if {[dict get $room $net] < [llength $pins] || $net eq $current} {
+      continue
+    }
+    set distance [expr {double(abs($x - $tap_x) + abs($y - $tap_y)) / $units_um}]
+    if {$distance > ($above_registers ? $::near_reach : $reach)} {
+      continue
+    }
+    set error [expr {$arrival + $::wire_delay * $distance - $wanted}]
+    if {abs($error) < min(abs($best_error) - 0.02, 0.5 * abs($error_now))} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return [list $best $best_error $error_now]
+}
+
+proc move_pins {pins net} {
+  set from [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return [list $pins $from]
+}
+
+proc reach_early {root_pad advance reach extra} {
+  # Each clock gate of a clock moves to the free tree net whose arrival, with its own subtree
+  # added, comes nearest the latest free register, and each macro clock group to the net nearest
+  # that time less its advance, within reach (um). Each net takes at most extra new loads in a
+  # pass. The target is taken once, at the first pass. Returns the total error before the moves
+  # and the moves, so that a pass that made things worse can be undone.
+  set block [ord::get_db_block]
+  lassign [free_taps $root_pad] taps latest
+  if {![info exists ::reach_target($root_pad)]} {
+    set ::reach_target($root_pad) $latest
+  }
+  set target $::reach_target($root_pad)
+  puts [format "%s: latest free register at %.3f ns, target %.3f ns, %d free tree nets" $root_pad $latest $target [llength $taps]]
+
+  # units: each gate with its subtree, and each macro clock group
+  set units {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {![free_net [$clock getNet]] || [lindex [split [tree_root $inst]] 0] ne $root_pad} {
+      continue
+    }
+    set start [pin_arrival $clock]
+    set end $start
+    foreach pin [subtree_sinks [[$inst findITerm GCLK] getNet]] {
+      set end [expr {max($end, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    lappend units [list [list $clock] [expr {$target - ($end - $start)}] [$inst getName]]
+  }
+  dict for {key pins} [macro_clocks] {
+    lassign $key inst net
+    if {![free_net $net] || [lindex [split [tree_root [[$net getFirstOutput] getInst]]] 0] ne $root_pad} {
+      continue
+    }
+    lappend units [list $pins [expr {$target - $advance}] [$inst getName]]
+  }
+
+  # earliest wanted arrival first, since those have the fewest nets to choose from
+  set room [dict create]
+  foreach tap $taps {
+    dict set room [lindex $tap 0] [expr {min($extra, 8 - [lindex $tap 4])}]
+  }
+  set cost 0.0
+  set moves {}
+  set misses {}
+  foreach unit [lsort -real -index 1 $units] {
+    lassign $unit pins wanted name
+    lassign [nearest_tap $taps $room $pins $wanted $reach] best best_error error_now
+    set cost [expr {$cost + abs($error_now)}]
+    if {abs($error_now) <= 0.05} {
+      continue
+    }
+    if {$best ne ""} {
+      set current [[lindex $pins 0] getNet]
+      lappend moves [move_pins $pins $best]
+      dict incr room $best -[llength $pins]
+      if {[dict exists $room $current]} {
+        dict incr room $current [llength $pins]
+      }
+    }
+    if {abs($best_error) > 0.05} {
+      lappend misses [list $best_error $name]
+    }
+  }
+  puts "$root_pad: [llength $moves] gates and macro groups moved to another tree net, from a total error of [format %.2f $cost] ns"
+  puts "$root_pad: [llength $misses] left more than 50 ps from their target"
+  foreach miss [lsort -real -index 0 $misses] {
+    puts [format "  %+.3f ns %s" {*}$miss]
+  }
+  return [list $cost $moves]
+}
+
+proc clock_gate_of {iterm} {
+  # the clock gate above a register's clock pin
+  set net [$iterm getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc align_lane_pairs {root_pad reach} {
+  # In each lane, pk takes code_4 and the band's dump_fk takes fk_next, one register per bit, with
+  # code_4 and fk_next behind the lane gate and pk and dump_fk behind gates of their own. The gates
+  # of pk and dump_fk move to the tree net that brings the mean arrival of their registers to that
+  # of the lane gate's registers, since the code loop has no margin for skew between them.
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set lane ""
+    if {[regexp {^(.*\.g_lane\\?\[\d+\\?\]\.u_lane)\.(pk|code_4|fk_next)\\?\[\d+\\?\]} $name -> lane bus]} {
+    } elseif {[regexp {^(.*\.u_band_l\d)\.dump_fk\\?\[(\d+)\\?\]} $name -> band bit]} {
+      # the lanes' dump registers stand in the band as one bus, 32 bits a lane
+      set lane "$band.g_lane\\\[[expr {$bit / 32}]\\\].u_lane"
+      set bus dump_fk
+    }
+    if {$lane ne "" && [$inst findITerm CLK] ne "NULL"} {
+      set clock [$inst findITerm CLK]
+      dict lappend groups $lane $bus [pin_arrival $clock] $clock
+    }
+  }
+  lassign [free_taps $root_pad] taps latest
+  set room [dict create]
+  foreach tap $taps {
+    dict set room [lindex $tap 0] [expr {min(1, 8 - [lindex $tap 4])}]
+  }
+  set moves {}
+  dict for {lane members} $groups {
+    set sums [dict create]
+    set counts [dict create]
+    set gates [dict create]
+    foreach {bus arrival clock} $members {
+      dict incr counts $bus
+      dict set sums $bus [expr {[dict exists $sums $bus] ? [dict get $sums $bus] + $arrival : $arrival}]
+      dict set gates $bus [clock_gate_of $clock]
+    }
+    foreach {moving fixed} {pk code_4 dump_fk fk_next} {
+      if {![dict exists $counts $moving] || ![dict exists $counts $fixed]} {
+        error "$lane: no $moving or $fixed registers"
+      }
+      set offset [expr {[dict get $sums $moving] / [dict get $counts $moving] - [dict get $sums $fixed] / [dict get $counts $fixed]}]
+      set gate [dict get $gates $moving]
+      if {$gate eq "" || $gate eq [dict get $gates $fixed]} {
+        continue
+      }
+      set clock [$gate findITerm CLK]
+      set wanted [expr {[pin_arrival $clock] - $offset}]
+      lassign [nearest_tap $taps $room [list $clock] $wanted $reach] best best_error error_now
+      if {abs($offset) > 0.015 && $best ne ""} {
+        lappend moves [move_pins [list $clock] $best]
+        dict incr room $best -1
+        puts [format "%s: %s %+.3f ns from %s, gate moved to a net %+.3f ns from the wanted time" $lane $moving $offset $fixed $best_error]
+      } else {
+        puts [format "%s: %s %+.3f ns from %s, gate left" $lane $moving $offset $fixed]
+      }
+    }
+  }
+  return $moves
+}
+
+proc undo_moves {moves} {
+  foreach move $moves {
+    lassign $move pins net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+}
+
+
+proc delay_register_tree {root_pad count cell} {
+  # delay ahead of the top of the tree builder's register tree, which the gates and macros of the
+  # clock do not hang below
+  set block [ord::get_db_block]
+  set stack [list [[[$block findInst $root_pad] findITerm p2c] getNet]]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      if {[string match clkbuf_regs_* [$inst getName]]} {
+        add_delay $inst $count $cell
+        puts "$count $cell ahead of [$inst getName]"
+        return
+      }
+      lappend stack [[$inst findITerm X] getNet]
+    }
+  }
+  error "no register tree below $root_pad"
 }

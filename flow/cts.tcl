@@ -58,7 +58,7 @@ set clock_buffer_distance 200
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer
 
 source flow/clock_balance.tcl
@@ -133,23 +133,44 @@ split_clock_nets 8 sg13g2_buf_8
 detailed_placement
 estimate_parasitics -placement
 
-# The branches behind the clock gates come out up to 1.4 ns later than the free ones, and the
-# tree builder's own balancing adds nothing here. Delay cells go in ahead of the highest tree buffer
-# whose sinks are all early, until they meet the latest leaf of its clock, and each SRAM that time
-# less its advance. Each pass measures again, with a finer cell. Leaves of the front end's output
-# registers keep their earlier arrival, which stays within the skew allowed at the ports.
-foreach {step cell} {0.66 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.13 sg13g2_buf_2} {
-  balance_tree $sram_clock_advance $step $cell
+# The clock gates and SRAM clock pins come out of the tree builder on a tree of their own, all at
+# about the same time, and the registers behind a gate then come out as much later as the gate's
+# subtree adds (0.5 to 1.4 ns). Each gate's clock pin is moved instead to the tree net that reaches
+# it that much ahead of the latest free register, and each SRAM's clock pins to the net 0.8 ns
+# ahead of it, so that no delay cell is needed to balance them. The lane gates need about 1.1 ns,
+# more than the nets near them give, so the free registers are first made later by one delay cell
+# at the top of their own tree.
+delay_register_tree u_pad_core_clk.u_cell 1 sg13g2_dlygate4sd1_1
+detailed_placement
+estimate_parasitics -placement
+
+# A pass that leaves the gates further from their targets than before is undone, since each move
+# also loads the net that it goes to.
+set total_error 1e9
+set last_moves {}
+foreach pass {1 2 3 4} {
+  lassign [reach_early u_pad_core_clk.u_cell $sram_clock_advance 600 1] error moves
+  if {$error > $total_error} {
+    undo_moves $moves
+    undo_moves $last_moves
+    puts "pass $pass undone with the one before it"
+    break
+  }
+  set total_error $error
+  set last_moves $moves
   detailed_placement
   estimate_parasitics -placement
 }
 
-# registers that share a net with tree cells, and what is left at the leaves
-foreach {step cell} {0.66 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.13 sg13g2_buf_2} {
-  balance_leaves $sram_clock_advance $step $cell
+# pk against code_4 and dump_fk against fk_next in each lane, measured once more after the last
+# pass without moving
+foreach reach {600 600 0} {
+  align_lane_pairs u_pad_core_clk.u_cell $reach
   detailed_placement
   estimate_parasitics -placement
 }
+puts "tree buffers left without loads removed: [remove_idle_tree_cells]"
+detailed_placement
 check_placement -verbose
 global_connect
 

@@ -41,6 +41,30 @@ foreach pad [$block getInsts] {
   }
 }
 
+# each clock gate among the registers that it drives, so that it drives a short tree there rather
+# than a long root wire
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock gate [$gate getName] drives nothing"
+  }
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
 # the test inputs are constant under the functional constraints, which would leave the scan enable and
 # the mode nets unbuffered
 estimate_parasitics -placement

@@ -215,10 +215,9 @@ proc find_pin {name} {
 set hold_margin 0.05
 
 # balance delay ahead of the launching registers of failing setup paths
-# The tree balance put delay cells ahead of early branches, and some of those branches now launch
-# paths that miss setup against registers clocked earlier (a band's gain copy, 1.4 ns after the loop
-# filter registers that it feeds). Such a delay cell is made faster where the setup total improves
-# and hold keeps its margin in every mode, and is put back otherwise.
+# A delay cell in the tree ahead of a launching register (the one at the top of the free registers'
+# tree, or a balance cell of an older tree) is made faster where the setup total improves and hold
+# keeps its margin in every mode, and is put back otherwise.
 proc branch_outputs {net} {
   # output pins of the registers that a tree net clocks, through buffers, delay cells and gates
   set pins {}
@@ -346,6 +345,136 @@ proc trim_launch_delay {} {
   }
   puts "delay cells made faster ahead of launching registers: $trimmed, taken out: $bypassed"
   report_state "launch clock delay"
+  route_changes
+}
+
+# late launches moved to an earlier leaf
+# The tree has no balance delay ahead of its leaves, so the cell that trim_launch_delay makes faster
+# is rarely there. A register that launches a failing setup path moves instead to an earlier leaf
+# net below the same clock gate (or the same free tree), within 80 um and with room under the
+# fanout limit, or else its leaf buffer is sized up, in each case only where the setup total
+# improves and hold keeps its margin in every mode.
+proc clock_domain {net} {
+  # the clock gate or clock source above a tree net
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dly)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc advance_launch {} {
+  set block [ord::get_db_block]
+  set units_um [$block getDbUnitsPerMicron]
+  set reach [expr {80 * $units_um}]
+  set larger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+
+  # leaf nets by clock domain
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && ![regexp {^sg13g2_(slgcp|buf|dly|mux|inv)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      dict lappend leaves [clock_domain $net] $net
+    }
+  }
+
+  set launching [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    dict set launching [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName] 1
+  }
+  set moved 0
+  set sized 0
+  foreach name [dict keys $launching] {
+    set register [$block findInst $name]
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set home [$clock_pin getNet]
+    set home_driver [[$home getFirstOutput] getInst]
+    set domain [clock_domain $home]
+    if {![dict exists $leaves $domain]} {
+      continue
+    }
+    set launched {}
+    foreach output [$register getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set pin [get_pins -quiet $name/[[$output getMTerm] getName]]
+        if {$pin ne ""} {
+          lappend launched $pin
+        }
+      }
+    }
+    set clock_name [get_pins -quiet $name/CLK]
+    set arrival [get_property $clock_name arrival_max_rise]
+    lassign [$register getLocation] x y
+    set candidates {}
+    foreach net [dict get $leaves $domain] {
+      if {$net eq $home || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] leaf_x leaf_y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
+        continue
+      }
+      set leaf_arrival [get_property [get_pins -quiet [$driver getName]/X] arrival_max_rise]
+      if {$leaf_arrival < $arrival - 0.05} {
+        lappend candidates [list $leaf_arrival $net]
+      }
+    }
+    set setup_before [sta::total_negative_slack_cmd max]
+    set hold_before [worst_hold $launched]
+    set done 0
+    foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
+      set net [lindex $candidate 1]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      if {[sta::total_negative_slack_cmd max] > $setup_before
+          && [worst_hold $launched] >= min($hold_before, $::hold_margin)} {
+        puts "$name: clock from [$home getName] to [$net getName]"
+        dict set ::bypassed_nets [$home getName] 1
+        dict set ::bypassed_nets [$net getName] 1
+        incr moved
+        set done 1
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $home
+    }
+    if {$done || ![dict exists $larger [[$home_driver getMaster] getName]]} {
+      continue
+    }
+    set master [[$home_driver getMaster] getName]
+    $home_driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    if {[sta::total_negative_slack_cmd max] > $setup_before
+        && [worst_hold $launched] >= min($hold_before, $::hold_margin)} {
+      puts "[$home_driver getName]: $master to [dict get $larger $master] for $name"
+      incr sized
+    } else {
+      $home_driver swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  puts "late launches moved to an earlier leaf: $moved, leaf buffers sized up: $sized"
+  report_state "launch leaves"
   route_changes
 }
 
@@ -541,6 +670,7 @@ if {!$hold_pass} {
   set clock_wire_slew 0.05
   set clock_buffer_count 0
   set clock_upsized 0
+  set clock_early_left 0
   for {set round 0} {$round < 8} {incr round} {
     set slow [slow_clock_pins $clock_slew_limit]
     puts "clock pins over $clock_slew_limit ns at the typical corner: [llength $slow]"
@@ -584,10 +714,23 @@ if {!$hold_pass} {
       foreach pin $pins {
         set wire_slew [expr {max($wire_slew, [typical_slew $pin] - [typical_slew $driver])}]
       }
-      if {[regexp {^(clkbuf|clksplit|clock_repeater|clock_slew)_} [$driver_inst getName]]
-          && [[$driver_inst getMaster] getName] ne $clock_strong_buffer && $wire_slew < $clock_wire_slew} {
+      # A net that reaches a clock gate or a macro early is only sized, since a buffer on it would
+      # delay the whole subtree behind the gate.
+      set early 0
+      foreach pin $pins {
+        if {[regexp {^(sg13g2_slgcp|RM_)} [[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+          set early 1
+        }
+      }
+      set tree_driver [regexp {^(clkbuf|clksplit|clkdly|clock_repeater|clock_slew)_} [$driver_inst getName]]
+      if {$tree_driver && [string match sg13g2_buf* [[$driver_inst getMaster] getName]]
+          && [[$driver_inst getMaster] getName] ne $clock_strong_buffer && ($early || $wire_slew < $clock_wire_slew)} {
         $driver_inst swapMaster [[ord::get_db] findMaster $clock_strong_buffer]
         incr clock_upsized
+        continue
+      }
+      if {$early} {
+        incr clock_early_left
         continue
       }
       if {[string match clock_repeater_* [get_full_name [get_cells -of_objects $driver]]]} {
@@ -613,7 +756,7 @@ if {!$hold_pass} {
       }
     }
   }
-  puts "clock slew buffers: $clock_buffer_count, tree buffers sized up: $clock_upsized"
+  puts "clock slew buffers: $clock_buffer_count, tree buffers sized up: $clock_upsized, early nets left at the strongest driver: $clock_early_left"
   foreach pin [slow_clock_pins $clock_slew_limit] {
     puts "  still slow: [get_full_name $pin] [typical_slew $pin] ns"
   }
@@ -908,6 +1051,7 @@ if {!$hold_pass} {
   report_state "weak drivers"
 
   trim_launch_delay
+  advance_launch
 }
 
 # estimates of the last round against its extracted routes
@@ -939,13 +1083,14 @@ if {$hold_pass} {
   }
 }
 
-# launch clock delay on the extracted routes of the first hold pass
+# launch clock edits on the extracted routes of the first hold pass
 # The first pass met setup on estimates and left one lane endpoint 0.75 ps short once extracted (run
 # V). Sizing that path again, with margins of 0 to 30 ps, lost 9 to 18 ps to the estimates of the
-# nets that it routed again (runs V2 to V4). The last pass takes out a balance cell ahead of such a
-# launch instead, which moves it by about 0.1 ns.
+# nets that it routed again (runs V2 to V4). The last pass moves such a launch earlier in the tree
+# instead, by a faster delay cell, an earlier leaf or a larger leaf buffer.
 if {$last_pass} {
   trim_launch_delay
+  advance_launch
 }
 
 # setup by sizing and pin swaps, since buffering meets the same failure
