@@ -7,8 +7,9 @@ through it, and then corrected. The table keeps each failing case, its
 severity, the fix and the test or run that covers it. Rows 12 to 17 come from a
 second reading of the plan, rows 18 and 19 from the floorplan changes that the
 routing runs called for, rows 20 to 25 from a reading of the signed-off
-run K5 and its reports, and rows 26 to 29 from the setup misses and the IR map
-of runs L and M.
+run K5 and its reports, rows 26 to 29 from the setup misses and the IR map
+of runs L and M, and rows 32 to 36 from a reading of the clock tree rework of
+release 1.2 against the release 1.1 implementation.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +330,65 @@ of runs L and M.
        0.97 mW of the virus run's 39.70 mW of cells in run S, and the flow's
        1,326 balance delay cells draw 2.59 mW more.
      - low
-     - None. Leaving the dummy loads out would move the power ratio from
-       1.103 to 1.104 and change every clock tree, so they stay.
+     - None in release 1.1: leaving the dummy loads out would have moved the
+       power ratio from 1.103 to 1.104 and changed every clock tree. The
+       release 1.2 tree has neither dummy loads nor balance cells (row 35).
      - Instance power of ``make power``, run S.
+   * - 32
+     - Release 1.1 met its last setup paths by taking balance delay cells out
+       ahead of late launches (lane ``index[1]`` to ``s1[0]``, the
+       ``fe_l1_gain[2]`` branch, ``code_4[3]`` to ``advance[1]``), and sizing
+       alone lost 9 to 18 ps. Without balance cells that edit has nothing to
+       act on, and the clock slew step would put a repeater on the long nets
+       that reach the gates early, delaying a whole subtree.
+     - high
+     - The ECO moves a register that launches a failing setup path to an
+       earlier leaf below the same gate (within 80 um, under the fanout
+       limit), or sizes up its leaf buffer, judged by the setup total and the
+       0.05 ns hold margin, and counts each kind of edit. A net that reaches a
+       clock gate or macro early is only sized.
+     - The ECO logs of the release 1.2 run, with the code loop and gain
+       outputs against release 1.1's slack; ``runs/22-clock-tree-rework.rst``.
+   * - 33
+     - The lanes' group gates were clocked by the lane gate's output, so
+       nothing in the tree was earlier than that output and their registers
+       trailed ``code_4``, ``fk_next`` and ``run`` by a gate stage. ``pk`` to
+       ``code_4[33]`` shares the adder of the worst endpoint.
+     - high
+     - One level of gates: each group gate takes the free clock and the
+       lane's condition in its enable, and the loop filter's slot and rate
+       gates take the free clock. The tree then aligns the mean arrival of
+       ``pk`` with ``code_4`` and of the dump registers with ``fk_next`` in
+       each lane.
+     - Bench, coverage and mutants on the new RTL; ``make clock-report`` at
+       the clock tree stage (arrival differences by bit at both corners) and
+       the code loop's setup at sign-off; ``runs/22-clock-tree-rework.rst``.
+   * - 34
+     - With two gate levels at 0.65 ns each, the farthest lane leaf could not
+       come under about 3.3 ns, and the SRAM branch had to stay 0.8 ns ahead
+       of it.
+     - medium
+     - The insertion target follows from one gate level (3.1 ns), and each
+       SRAM's clock pins move to the free tree net 0.8 ns ahead of the latest
+       free register.
+     - ``make clock-report`` at the clock tree stage: insertion delay by
+       branch kind, with the stages of the latest lane leaf and of each SRAM
+       branch.
+   * - 35
+     - A power target of 10% was more than the delay cells and dummy loads
+       draw (3.29 mW of the tracking run's 35.95 mW), and gate clones and the
+       wires that now reach the gates early switch on every free edge.
+     - medium
+     - The target is 8% of the tracking run's standard-cell power, set from
+       its power by cell class (``make power-classes``), with no gate clones.
+     - ``make power-classes`` on the release 1.2 database against run Z
+       (``runs/21-clock-tree-baseline.rst``).
+   * - 36
+     - A gate reached earlier than its registers leaves its enable less of
+       the period. The code state's gate takes ``advance`` in its enable.
+     - high
+     - ``advance`` is the registered top of ``code_4``, so every gate enable
+       comes from registers through a few gates. The enable slack of every
+       gate is reported at both corners.
+     - ``make clock-report`` (enable setup slack at the slow corner, hold at
+       the fast corner) at the clock tree stage, and sign-off's setup and hold.

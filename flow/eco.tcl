@@ -718,7 +718,7 @@ if {!$hold_pass} {
       # delay the whole subtree behind the gate.
       set early 0
       foreach pin $pins {
-        if {[regexp {^(sg13g2_slgcp|RM_)} [[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+        if {[regexp {^(sg13g2_slgcp|RM_)} [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
           set early 1
         }
       }
