@@ -281,7 +281,18 @@ proc trim_launch_delay {} {
         break
       }
       set input_net [$input getNet]
-      if {[string match clkdly_* [$cell getName]] && ![dict exists $tried [$cell getName]]
+      # The cell ahead of the free registers' own tree sets the time that every gate of the tree is
+      # reached against, so it is left alone (made faster in a trial, it moved all free registers
+      # 0.2 ns earlier and the total slack of all modes fell from -6.8 to -26 ns).
+      set tree_top 0
+      if {[string match clkdly_* [$cell getName]]} {
+        foreach load [[[$cell findITerm X] getNet] getITerms] {
+          if {[string match clkbuf_regs_* [[$load getInst] getName]]} {
+            set tree_top 1
+          }
+        }
+      }
+      if {[string match clkdly_* [$cell getName]] && ![dict exists $tried [$cell getName]] && !$tree_top
           && ([dict exists $faster_delay $master] || $master eq "sg13g2_buf_2")} {
         dict set tried [$cell getName] 1
         set output_net [[$cell findITerm X] getNet]
