@@ -201,9 +201,11 @@ def clock_gate(cell, pins, lines):
         fail(f"{cell.args[0]}: clock gate of kind {kind} not modelled")
     if (kind == "latch_posedge") != (len(enables) == 1):
         fail(f"{cell.args[0]}: {len(enables)} enable pins for a clock gate of kind {kind}")
+    # The latch is written with its sensitivity list, since Verilator 5.046 stops with an internal
+    # error (V3Localize) on always_latch here once the lanes' group gates take the free clock.
     lines.append("  reg enable;")
-    lines.append("  always_latch")
-    lines.append(f"    if (!{clocks[0]}) enable = {' | '.join(enables)};")
+    lines.append(f"  always @({' or '.join([clocks[0]] + enables)})")
+    lines.append(f"    if (!{clocks[0]}) enable <= {' | '.join(enables)};")
     lines.append(f"  assign {outputs[0]} = {clocks[0]} & enable;")
 
 

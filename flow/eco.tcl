@@ -359,12 +359,14 @@ proc trim_launch_delay {} {
   route_changes
 }
 
-# late launches moved to an earlier leaf
+# late launches moved to an earlier tree net
 # The tree has no balance delay ahead of its leaves, so the cell that trim_launch_delay makes faster
-# is rarely there. A register that launches a failing setup path moves instead to an earlier leaf
-# net below the same clock gate (or the same free tree), within 80 um and with room under the
-# fanout limit, or else its leaf buffer is sized up, in each case only where the setup total
-# improves and hold keeps its margin in every mode.
+# is rarely there. A register that launches a failing setup path moves instead to an earlier net
+# below the same clock gate (or the same free tree), a leaf or a net above the leaves, within
+# 120 um and with room under the fanout limit, or else its leaf buffer is sized up, in each case
+# only where the setup total improves and hold keeps its margin in every mode. In a lane, the run
+# register and the code_4 registers that it launches into hang on one leaf (run AF, third round:
+# -0.54 ns with no skew between them), and the nets above that leaf are 0.15 to 0.5 ns earlier.
 proc clock_domain {net} {
   # the clock gate or clock source above a tree net
   while 1 {
@@ -382,10 +384,10 @@ proc clock_domain {net} {
 proc advance_launch {} {
   set block [ord::get_db_block]
   set units_um [$block getDbUnitsPerMicron]
-  set reach [expr {80 * $units_um}]
+  set reach [expr {120 * $units_um}]
   set larger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 
-  # leaf nets by clock domain
+  # tree nets driven by buffers, by clock domain
   set leaves [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -395,16 +397,7 @@ proc advance_launch {} {
     if {$driver eq "NULL" || $driver eq "" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-          && ![regexp {^sg13g2_(slgcp|buf|dly|mux|inv)} [[[$iterm getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      dict lappend leaves [clock_domain $net] $net
-    }
+    dict lappend leaves [clock_domain $net] $net
   }
 
   set launching [dict create]
@@ -484,7 +477,7 @@ proc advance_launch {} {
       $home_driver swapMaster [[ord::get_db] findMaster $master]
     }
   }
-  puts "late launches moved to an earlier leaf: $moved, leaf buffers sized up: $sized"
+  puts "late launches moved to an earlier tree net: $moved, leaf buffers sized up: $sized"
   report_state "launch leaves"
   route_changes
 }
