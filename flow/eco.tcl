@@ -362,8 +362,8 @@ proc trim_launch_delay {} {
 # late launches moved to an earlier tree net
 # The tree has no balance delay ahead of its leaves, so the cell that trim_launch_delay makes faster
 # is rarely there. A register that launches a failing setup path moves instead to an earlier net
-# below the same clock gate (or the same free tree), a leaf or a net above the leaves, within
-# 120 um and with room under the fanout limit, or else its leaf buffer is sized up, in each case
+# below the same clock gate (or the same free tree), a leaf within 120 um or a net above the leaves
+# within 300 um, with room under the fanout limit, or else its leaf buffer is sized up, in each case
 # only where the setup total improves and hold keeps its margin in every mode. In a lane, the run
 # register and the code_4 registers that it launches into hang on one leaf (run AF, third round:
 # -0.54 ns with no skew between them), and the nets above that leaf are 0.15 to 0.5 ns earlier.
@@ -384,7 +384,8 @@ proc clock_domain {net} {
 proc advance_launch {} {
   set block [ord::get_db_block]
   set units_um [$block getDbUnitsPerMicron]
-  set reach [expr {120 * $units_um}]
+  set leaf_reach [expr {120 * $units_um}]
+  set upper_reach [expr {300 * $units_um}]
   set larger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 
   # tree nets driven by buffers, by clock domain
@@ -400,81 +401,90 @@ proc advance_launch {} {
     dict lappend leaves [clock_domain $net] $net
   }
 
-  set launching [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-    dict set launching [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName] 1
-  }
   set moved 0
   set sized 0
-  foreach name [dict keys $launching] {
-    set register [$block findInst $name]
-    set clock_pin [$register findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-      continue
+  # again on the paths that the moves leave failing, since a launch that is met exposes the next bit
+  for {set sweep 0} {$sweep < 3} {incr sweep} {
+    set launching [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+      dict set launching [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName] 1
     }
-    set home [$clock_pin getNet]
-    set home_driver [[$home getFirstOutput] getInst]
-    set domain [clock_domain $home]
-    if {![dict exists $leaves $domain]} {
-      continue
-    }
-    set launched {}
-    foreach output [$register getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set pin [get_pins -quiet $name/[[$output getMTerm] getName]]
-        if {$pin ne ""} {
-          lappend launched $pin
+    foreach name [dict keys $launching] {
+      set register [$block findInst $name]
+      set clock_pin [$register findITerm CLK]
+      if {$clock_pin eq "NULL"} {
+        continue
+      }
+      set home [$clock_pin getNet]
+      set home_driver [[$home getFirstOutput] getInst]
+      set domain [clock_domain $home]
+      if {![dict exists $leaves $domain]} {
+        continue
+      }
+      set launched {}
+      foreach output [$register getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set pin [get_pins -quiet $name/[[$output getMTerm] getName]]
+          if {$pin ne ""} {
+            lappend launched $pin
+          }
         }
       }
-    }
-    set clock_name [get_pins -quiet $name/CLK]
-    set arrival [get_property $clock_name arrival_max_rise]
-    lassign [$register getLocation] x y
-    set candidates {}
-    foreach net [dict get $leaves $domain] {
-      if {$net eq $home || [llength [$net getITerms]] > 8} {
+      set clock_name [get_pins -quiet $name/CLK]
+      set arrival [get_property $clock_name arrival_max_rise]
+      lassign [$register getLocation] x y
+      set candidates {}
+      foreach net [dict get $leaves $domain] {
+        if {$net eq $home || [llength [$net getITerms]] > 8} {
+          continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] leaf_x leaf_y
+        set upper 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set upper 0
+          }
+        }
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > ($upper ? $upper_reach : $leaf_reach)} {
+          continue
+        }
+        set leaf_arrival [get_property [get_pins -quiet [$driver getName]/X] arrival_max_rise]
+        if {$leaf_arrival < $arrival - 0.05} {
+          lappend candidates [list $leaf_arrival $net]
+        }
+      }
+      set setup_before [sta::total_negative_slack_cmd max]
+      set hold_before [worst_hold $launched]
+      set done 0
+      foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
+        set net [lindex $candidate 1]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        if {[sta::total_negative_slack_cmd max] > $setup_before
+            && [worst_hold $launched] >= min($hold_before, $::hold_margin)} {
+          puts "$name: clock from [$home getName] to [$net getName]"
+          dict set ::bypassed_nets [$home getName] 1
+          dict set ::bypassed_nets [$net getName] 1
+          incr moved
+          set done 1
+          break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $home
+      }
+      if {$done || ![dict exists $larger [[$home_driver getMaster] getName]]} {
         continue
       }
-      set driver [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] leaf_x leaf_y
-      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} {
-        continue
-      }
-      set leaf_arrival [get_property [get_pins -quiet [$driver getName]/X] arrival_max_rise]
-      if {$leaf_arrival < $arrival - 0.05} {
-        lappend candidates [list $leaf_arrival $net]
-      }
-    }
-    set setup_before [sta::total_negative_slack_cmd max]
-    set hold_before [worst_hold $launched]
-    set done 0
-    foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
-      set net [lindex $candidate 1]
-      $clock_pin disconnect
-      $clock_pin connect $net
+      set master [[$home_driver getMaster] getName]
+      $home_driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
       if {[sta::total_negative_slack_cmd max] > $setup_before
           && [worst_hold $launched] >= min($hold_before, $::hold_margin)} {
-        puts "$name: clock from [$home getName] to [$net getName]"
-        dict set ::bypassed_nets [$home getName] 1
-        dict set ::bypassed_nets [$net getName] 1
-        incr moved
-        set done 1
-        break
+        puts "[$home_driver getName]: $master to [dict get $larger $master] for $name"
+        incr sized
+      } else {
+        $home_driver swapMaster [[ord::get_db] findMaster $master]
       }
-      $clock_pin disconnect
-      $clock_pin connect $home
-    }
-    if {$done || ![dict exists $larger [[$home_driver getMaster] getName]]} {
-      continue
-    }
-    set master [[$home_driver getMaster] getName]
-    $home_driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-    if {[sta::total_negative_slack_cmd max] > $setup_before
-        && [worst_hold $launched] >= min($hold_before, $::hold_margin)} {
-      puts "[$home_driver getName]: $master to [dict get $larger $master] for $name"
-      incr sized
-    } else {
-      $home_driver swapMaster [[ord::get_db] findMaster $master]
     }
   }
   puts "late launches moved to an earlier tree net: $moved, leaf buffers sized up: $sized"
