@@ -150,7 +150,133 @@ The ECO's old skew edit made a balance delay cell faster ahead of a late
 launch. In run AD's first ECO round it found the one cell ahead of the free
 registers' tree and made it a buffer, which moved every free register 0.2 ns
 earlier against the gates: the total slack of all modes fell from -6.8 to
--26 ns. That cell is now left alone. The new edit moves a late launch to an
-earlier leaf below the same gate, or sizes up its leaf buffer; tried on run
-AD's global routes it took TNS from -19.3 to -15.8 ns with one move and 19
-sized leaves.
+-26 ns. That cell is now left alone (dc47e5e). The new edit moves a late launch
+to an earlier net below the same gate, or sizes up its leaf buffer, judged by
+the setup total and the 0.05 ns hold margin in every mode. A net that reaches
+a gate or macro early is only sized in the clock slew step, never given a
+repeater (31 such nets were left at the strongest driver in run AF's first
+round, beside 11 slew buffers and 5 sized tree buffers elsewhere).
+
+Run AF: the first release build
+===============================
+
+Run AF is ``make signoff`` of dc47e5e in a fresh clone with an empty
+``build/`` (184 min to the views). Before its power stage, the clone took the
+clock gate model of 29c9b5e: Verilator 5.046 stopped with an internal error
+(V3Localize) on the ``always_latch`` model of ``sg13g2_slgcp_1`` in the power
+simulation of the one-level netlist, and it builds with the latch written with
+its sensitivity list. No stage before the power stage reads that file. Its
+ECO still took launches to earlier leaves only: it moved one and sized ten leaf
+buffers over its five passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run Z)
+     - Run AF
+     - Target
+   * - gate levels in lanes and loop filters
+     - 2
+     - 1
+     - 1
+   * - ``core_clk`` insertion delay, slow corner, clock tree stage
+     - 3.89 ns
+     - 2.98 ns, SRAMs 1.89 to 2.04 ns
+     - at most 3.1 ns
+   * - delay cells in the clock tree
+     - 1,326
+     - 1
+     - at most 200
+   * - dummy loads
+     - 619
+     - 0
+     - 0
+   * - tracking-run standard-cell power, typical corner
+     - 35.95 mW
+     - 32.86 mW (-8.6%)
+     - at most 33.07 mW
+   * - setup, slow corner
+     - met (0.0095 ns, gain outputs 0.029 ns)
+     - -0.510 ns, 14 endpoints, TNS -3.67 ns
+     - met, code loop and gain outputs at least at release 1.1's slack
+   * - hold
+     - 0.055 ns
+     - 0.052 ns
+     - met
+   * - scan-shift port skew
+     - met
+     - ``spi_miso`` 1.685 ns against 1.5 ns
+     - met
+   * - DRC, LVS, IR, BIST, scan, equivalence, crossings
+     - met
+     - met
+     - met
+   * - virus against tracking power
+     - 1.103
+     - 1.104 (36.28 against 32.86 mW)
+     - 1.3 (listed since release 1.0)
+   * - static IR drop, virus x 1.25
+     - 2.55 and 2.47 mV
+     - 2.28 and 2.33 mV; 2.82 and 2.85 mV at 1.625 times the tracking power
+     - 24 mV
+
+The whole sign-off ends SIGNOFF FAIL with 25 checks passed::
+
+  FAIL  slack        58 of 60 items passed
+        fail setup/func/slow_1p08V_125C: -0.50988 ns (at least 0), u_core.u_band_l1.g_lane[0].u_lane.pk[3]$_DFF_PN0_/Q to u_core.u_band_l1.g_lane[0].u_lane.advance[1]$_DFF_PN0_/D; 14 of 19157 endpoints miss, by 3.669 ns in all
+  FAIL  clocks       26 of 27 items passed
+        fail port_skew/shift/slow_1p08V_125C/core_clk: 1.6854 ns (at most 1.5), spi_miso_core$_DFF_NN0_/CLK at 4.151, mean 2.465; 1 of 8959 port registers over
+
+By cell class, the tracking run loses the delay cells (2.39 mW) and dummy
+loads (0.90 mW), and the ECO's clock buffers fall from 0.79 to 0.34 mW. The
+clock gates rise from 0.16 to 0.23 mW and the tree and leaf buffers from
+11.31 to 11.85 mW, since the gates' clock pins and the nets that reach them
+early now switch on every edge.
+
+Every setup miss is a lane's code loop: ``run`` or ``pk[3]`` through the pk
+multiplexer and the 34-bit adder into ``advance`` and ``code_4[31:30]`` of L1
+lanes 0 and 1 and L5 lane 0. In L1 lane 1, ``run`` and ``advance[1]`` hang on
+one leaf of the lane gate, so the path has no skew, and its data path takes
+7.48 ns against 6.87 ns in run Z, where the same ripple of ``nand3`` cells met
+it. The port skew miss is the falling-edge ``spi_miso`` branch: in scan shift
+every register takes ``core_clk``, the ``core_clk`` registers came 1.1 ns
+earlier than in release 1.1, and the inverter of the branch still hangs below
+a leaf of the ``spi_sclk`` tree. The nearest earlier net of that tree is its
+root buffer next to the pad, 1.2 mm away, and moving the inverter there
+was judged too long a wire for the clock slew limit; it was not tried.
+
+Run AG: the launch edit on every net of the gate
+================================================
+
+Run AG took run AF's routed database (``5_route.odb``) through the ECO of
+a9e027c, with the launch edit extended: a launch may move to a leaf within
+120 um or to any net above the leaves within 300 um, and the edit is repeated
+three times a round on the paths left failing, since a launch that is met
+exposes the next bit. It moved 24 launches (``run`` and ``pk[3]`` of the
+lanes, gain settings) and sized 6 leaf buffers. ``signoff run --only
+slack,clocks`` on its final database::
+
+  fail setup/func/slow_1p08V_125C: -0.3897 ns (at least 0), u_core.u_band_l1.g_lane[1].u_lane.pk[3]$_DFF_PN0_/Q to u_core.u_band_l1.g_lane[1].u_lane.advance[1]$_DFF_PN0_/D; 8 of 19157 endpoints miss, by 1.552 ns in all
+  fail port_skew/shift/slow_1p08V_125C/core_clk: 1.6932 ns (at most 1.5), spi_miso_core$_DFF_NN0_/CLK at 4.16, mean 2.466
+
+Hold stays at 0.050 ns. The edit of run AG is the ECO on main.
+
+Not run or not checked
+======================
+
+``make signoff`` of the commit on main has not been run from a fresh clone:
+run AF took the power model of a later commit, and run AG is an ECO-only run
+on run AF's routes. Run AG's database went through neither DRC, LVS nor the
+power stage. The clock group's power at the clock tree stage was measured on
+run AD and on run Z's own clock tree stage with placement parasitics (31.65
+against 34.33 mW of standard cells in the tracking run), not on run AF.
+
+Next
+====
+
+The code loop needs about 0.4 ns more. Its data path in run AF is 0.6 ns
+longer than run Z's, with the same cells, so the placement of the lanes'
+adders and the repair of its fanout from ``run`` come first, ahead of any
+further skew. The ``spi_miso`` branch needs an earlier ``spi_sclk`` net near
+it, or its inverter driven from a net that the tree builder leaves earlier.

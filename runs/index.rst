@@ -545,6 +545,36 @@ where it is worst).
      - 0 router violations, DRC clean
      - 64,664
      - 69.04%
+   * - Run AD, one level of gates, gates reached early (:doc:`22-clock-tree-rework`)
+     - bd08918 on RTL 70c4c45
+     - global route
+     - -0.77
+     - -19.38
+     - 0.05
+     - 0
+     -
+     -
+     -
+   * - Run AF, ``make signoff`` from a fresh clone (:doc:`22-clock-tree-rework`)
+     - dc47e5e, power models of 29c9b5e
+     - whole sign-off
+     - -0.77 at global route, -0.510 signed off
+     - -19.38 at global route, -3.67 signed off
+     - 0.052 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - cell area 1.102 mm2 (run Z 1.131)
+     - 67.8%
+   * - Run AG, ECO with repeated launch edits on run AF's routes (:doc:`22-clock-tree-rework`)
+     - ECO of a9e027c on run AF's routes
+     - ECO, sign-off slack and clocks only
+     - -0.390 signed off
+     - -1.55 signed off
+     - 0.050 signed off
+     - 0
+     - not run
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

@@ -50,6 +50,23 @@ compared. The chip is **not signed off**, for these reasons:
   above Metal5, a fault of the check that is listed with its stand-in
   (`make check-routing-layers`).
 
+**Release 1.2**, a clock tree with one level of gates and no balance cells,
+is in progress on main and is not yet a release. Every register group of a
+lane or loop filter now has one gate clocked by the free clock (70c4c45), the
+tree reaches each gate and SRAM early instead of delaying the other leaves
+(bd08918), and the ECO moves late launches to earlier tree nets (a9e027c).
+Its first build, run AF (`make signoff` of dc47e5e, with the power models of
+29c9b5e), meets four of the rework's targets: `core_clk` insertion 2.98 ns at
+the clock tree stage (3.89 ns in release 1.1), one delay cell (1,326), no
+dummy loads (619), and 32.86 mW of standard cells in the tracking run
+(35.95 mW, 8.6% less). DRC, LVS, IR, BIST, scan and equivalence pass. It
+misses setup by 0.51 ns on 14 code-loop endpoints, 0.39 ns on 8 with the ECO
+now on main (run AG), and the scan-shift port skew of `spi_miso` by 0.19 ns,
+so `make signoff` on main fails on those two as well. Both stand in
+`signoff/pending`, and [runs/22-clock-tree-rework.rst](runs/22-clock-tree-rework.rst)
+holds the runs. Release 1.1 stays the release: `git checkout 28d6ea6` and
+`make signoff` in an empty `build/` rebuild it.
+
 Every miss stands in `signoff/pending` with its figure. The figures below are
 those of run Z, on commit 28d6ea6, unless another run is named.
 
