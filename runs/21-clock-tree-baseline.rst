@@ -262,8 +262,8 @@ Run Z, slow corner (ns, late minimum, mean and maximum, then early minimum):
 
 The figures quoted for the clock tree stage of release 1.1 are 3.9 ns for
 core_clk, 2.5 ns for the SRAM branch, 1.9 to 2.5 ns for fe_clk and 2.1 to
-2.5 ns for spi_sclk (the specification, Clock trees, gives about 4 ns and
-2.4 ns). They are those of ``report_clock_latency`` at the end of
+2.5 ns for spi_sclk (release 1.1's specification, Clock trees, gave about 4 ns
+and 2.4 ns). They are those of ``report_clock_latency`` at the end of
 ``flow/cts.tcl`` in run Z's ``cts.log``, on ``4_1_cts.odb``, and the figures
 above agree with them once the two ends are read alike. The upper ends are late arrivals of the
 latest pin (3.889, 2.545 and 2.517 ns). The lower ends are early arrivals of
