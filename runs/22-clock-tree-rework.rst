@@ -276,7 +276,10 @@ Next
 ====
 
 The code loop needs about 0.4 ns more. Its data path in run AF is 0.6 ns
-longer than run Z's, with the same cells, so the placement of the lanes'
-adders and the repair of its fanout from ``run`` come first, ahead of any
-further skew. The ``spi_miso`` branch needs an earlier ``spi_sclk`` net near
+longer than run Z's, with the same cells, and not by placement: the 72 points
+of L1 lane 1's ``run`` to ``advance[1]`` span 224 by 72 um and 595 um of
+Manhattan length in run AG against 232 by 102 um and 553 um in run Z. In run Z
+``run`` drove three loads, the path's through a ``buf_8``, and in run AG seven
+loads, the path's directly, since the ECO sizes and swaps but does not buffer. The repair of that fanout
+at global route comes first, ahead of any further skew. The ``spi_miso`` branch needs an earlier ``spi_sclk`` net near
 it, or its inverter driven from a net that the tree builder leaves earlier.
