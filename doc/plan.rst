@@ -711,8 +711,9 @@ the latest free register, and each SRAM's clock pins to the net 0.8 ns ahead
 of it, which gives each macro its planned advance. Only nets that drive no
 free register are taken, and nets above free registers only when they drive
 tree cells alone and lie within 120 um, so that the moves leave the free
-leaves where they were. A pass that leaves the gates further from their
-targets than before is undone. The lane gates need about 1.1 ns, more than
+leaves where they were. Four passes are made, and the passes after the one
+that left the gates nearest their targets are undone, since a move also loads
+the net that it goes to. The lane gates need about 1.1 ns, more than
 the nets near them give, so the free registers are first made later by one
 delay cell at the top of their own tree. In each lane the gates of ``pk`` and
 of the dump registers are then moved once more, so that the mean arrival of
@@ -726,10 +727,13 @@ front-end output register keep their own, earlier arrival. A net that the
 tree builder leaves with more than eight loads is split behind buffers. The
 root buffers of each tree are placed next to the clock pad or clock mux.
 
-Port registers are placed next to their pads. The gain code leaves the chip
-from its own copy of the gain register (``gain_copy`` in ``fe_agc``), which
-drives nothing but its pad, because the 10 pF pad takes about 4.7 ns of the
-7.78 ns that the output delay leaves.
+Port registers are placed next to their pads. The falling-edge ``spi_miso``
+register takes its clock inverter and its scan lockup latch along, so that its
+inverted branch starts there and not at the ``spi_sclk`` registers about
+600 um away. The gain code leaves the chip from its own copy of the gain
+register (``gain_copy`` in ``fe_agc``), which drives nothing but its pad,
+because the 10 pF pad takes about 4.7 ns of the 7.78 ns that the output delay
+leaves.
 
 A clock gate's own clock pin is reached earlier than the registers behind
 it, by as much as its subtree adds (up to 1.45 ns), so a gate enable has that

@@ -144,23 +144,31 @@ delay_register_tree u_pad_core_clk.u_cell 1 sg13g2_dlygate4sd1_1
 detailed_placement
 estimate_parasitics -placement
 
-# A pass that leaves the gates further from their targets than before is undone, since each move
-# also loads the net that it goes to.
-set total_error 1e9
-set last_moves {}
-foreach pass {1 2 3 4} {
-  lassign [reach_early u_pad_core_clk.u_cell $sram_clock_advance 600 1] error moves
-  if {$error > $total_error} {
-    undo_moves $moves
-    undo_moves $last_moves
-    puts "pass $pass undone with the one before it"
-    break
-  }
-  set total_error $error
-  set last_moves $moves
+# Each pass is judged by the total error that the next one measures, and the passes after the one
+# that left the gates nearest their targets are undone, since each move also loads the net that it
+# goes to. A pass that adds a little error can still let the next one take a better net.
+set errors {}
+set passes {}
+foreach pass {1 2 3 4 5} {
+  set extra [expr {$pass < 5 ? 1 : 0}]
+  lassign [reach_early u_pad_core_clk.u_cell $sram_clock_advance 600 $extra] error moves
+  lappend errors $error
+  lappend passes $moves
   detailed_placement
   estimate_parasitics -placement
 }
+set best 0
+foreach index {1 2 3 4} {
+  if {[lindex $errors $index] < [lindex $errors $best]} {
+    set best $index
+  }
+}
+for {set pass 4} {$pass > $best} {incr pass -1} {
+  undo_moves [lindex $passes [expr {$pass - 1}]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "total error before each pass and after the last: [join [lmap error $errors {format %.2f $error}]], passes 1 to $best kept"
 
 # pk against code_4 and dump_fk against fk_next in each lane, measured once more after the last
 # pass without moving

@@ -23,6 +23,7 @@ foreach pad [$block getInsts] {
   if {$pin eq "c2p"} {
     # the driver of the pad, and behind buffers and inverters the register itself
     set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+    set inst NULL
     while {$driver ne "NULL" && $driver ne ""} {
       set inst [$driver getInst]
       $inst setLocation $x $y
@@ -30,6 +31,19 @@ foreach pad [$block getInsts] {
         break
       }
       set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+
+    # A falling-edge register takes its clock inverter along, with the inverter's other loads (its
+    # scan lockup latch). The inverted branch then starts next to the register, not a long wire
+    # away at the spi_sclk registers.
+    set clock [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      set inverter [[$clock getNet] getFirstOutput]
+      if {$inverter ne "NULL" && $inverter ne "" && [string match sg13g2_inv* [[[$inverter getInst] getMaster] getName]]} {
+        foreach iterm [[$clock getNet] getITerms] {
+          [$iterm getInst] setLocation $x $y
+        }
+      }
     }
     continue
   }

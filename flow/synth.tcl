@@ -31,9 +31,49 @@ setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
 
 synth -flatten -top $design -run :fine
 
-# adders as Han-Carlson prefix trees; the default lowering gives ripple
-# carries that ABC keeps, which cost about 2 ns on the 32-bit sums
-synth -top $design -run fine:check -extra-map +/choices/han-carlson.v
+# The adders of the lanes' one-cycle loops (phase_4 into pc, next_4 into code_4 and advance) and
+# the loop filter's stage e sums (the bodies of sum3 and sum4) become modules of their own until
+# they are mapped. In the flat design the clock gate enables are ABC's critical path at about 18 ns,
+# and every adder off it is mapped as a ripple carry: 1.9 ns of slack on the code loop at synthesis
+# against 3.7 ns as a module, and 0.8 against 3.5 ns on the rate sums.
+proc source_cells {file start {end ""}} {
+  # cells made from the lines that match start, or from each match to the next line matching end
+  set channel [open $file]
+  set cells {}
+  set number 0
+  set inside 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    if {[regexp $start $line]} {
+      set inside [expr {$end ne ""}]
+      lappend cells a:src=*$file:$number.*
+    } elseif {$inside} {
+      lappend cells a:src=*$file:$number.*
+      set inside [expr {![regexp $end $line]}]
+    }
+  }
+  close $channel
+  return $cells
+}
+
+foreach {module file start end} {
+  lane_sums rtl/corr_lane.sv {^\s*assign (phase|next)_4} {}
+  filter_sums rtl/loop_filter.sv {^\s*function automatic logic \[31:0\] sum[34]\(} {^\s*endfunction}
+} {
+  select -set $module {*}[source_cells $file $start $end]
+  select -assert-min 1 @$module
+  tee -o $out/reports/$module.txt select -list @$module
+  submod -name $module @$module
+  setattr -mod -set keep_hierarchy 1 $module
+}
+
+# Adders are lowered as Han-Carlson prefix trees. The generic ABC pass of the fine step maps them
+# back to ripple carries, so it runs on the top alone and the modules above keep their trees.
+synth -top $design -run fine:check -noabc -extra-map +/choices/han-carlson.v
+select $design
+abc
+select -clear
+opt -fast
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*
@@ -62,6 +102,8 @@ close $constr
 abc -liberty $abc_liberty -constr $out/abc.constr {*}$dont_use_args \
   -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
+setattr -mod -unset keep_hierarchy lane_sums filter_sums
+flatten
 setundef -zero
 splitnets
 opt_clean -purge
