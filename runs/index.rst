@@ -575,6 +575,56 @@ where it is worst).
      - not run
      -
      -
+   * - Run AI, code sums mapped on their own (:doc:`23-loop-adders`)
+     - f2a4bb8 without its reach change, all code sums cut out, rate sums not
+     - global route
+     - -1.05, -1.22 on ``5_1_grt``
+     - -17.53
+     - -0.01
+     - 0
+     -
+     -
+     -
+   * - Run AJ, code and rate sums mapped on their own (:doc:`23-loop-adders`)
+     - as run AI, with the rate sums cut out too
+     - global route
+     - -0.52, -0.53 on ``5_1_grt``
+     - -2.37
+     - 0.05
+     - 0
+     -
+     -
+     -
+   * - Run AK, loop adders and rate sums mapped on their own (:doc:`23-loop-adders`)
+     - f2a4bb8 without its reach change
+     - global route
+     - -0.15, -0.60 on ``5_1_grt``
+     - -0.30
+     - 0.05
+     - 0
+     -
+     - cell area at synthesis 829,176 um2
+     -
+   * - Run AH, ``make signoff`` of main from a fresh clone (:doc:`23-loop-adders`)
+     - 547c47f
+     - whole sign-off
+     - -0.390 signed off
+     - -1.55 signed off
+     - 0.050 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - as run AF
+     - as run AF
+   * - Run AM, ``make signoff`` from a fresh clone (:doc:`23-loop-adders`)
+     - f2a4bb8
+     - whole sign-off
+     - -0.20 at global route, met signed off (worst register endpoint 0.078, gain outputs 0.032)
+     - -0.36 at global route, 0 signed off
+     - 0.050 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - cell area 1.112 mm2, 51,110 synthesized
+     - 68.2%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

@@ -52,20 +52,26 @@ compared. The chip is **not signed off**, for these reasons:
 
 **Release 1.2**, a clock tree with one level of gates and no balance cells,
 is in progress on main and is not yet a release. Every register group of a
-lane or loop filter now has one gate clocked by the free clock (70c4c45), the
+lane or loop filter has one gate clocked by the free clock (70c4c45), the
 tree reaches each gate and SRAM early instead of delaying the other leaves
 (bd08918), and the ECO moves late launches to earlier tree nets (a9e027c).
-Its first build, run AF (`make signoff` of dc47e5e, with the power models of
-29c9b5e), meets four of the rework's targets: `core_clk` insertion 2.98 ns at
-the clock tree stage (3.89 ns in release 1.1), one delay cell (1,326), no
-dummy loads (619), and 32.86 mW of standard cells in the tracking run
-(35.95 mW, 8.6% less). DRC, LVS, IR, BIST, scan and equivalence pass. It
-misses setup by 0.51 ns on 14 code-loop endpoints, 0.39 ns on 8 with the ECO
-now on main (run AG), and the scan-shift port skew of `spi_miso` by 0.19 ns,
-so `make signoff` on main fails on those two as well. Both stand in
-`signoff/pending`, and [runs/22-clock-tree-rework.rst](runs/22-clock-tree-rework.rst)
-holds the runs. Release 1.1 stays the release: `git checkout 28d6ea6` and
-`make signoff` in an empty `build/` rebuild it.
+Synthesis now maps the lanes' one-cycle loop adders and the loop filter's
+rate sums as prefix trees in modules of their own (f2a4bb8). Its latest
+build, run AM (`make signoff` of f2a4bb8 in a fresh clone), meets setup and
+hold in every mode at both corners, with the code loop at 1.313 ns (release
+1.1: 0.0095 ns), the gain outputs at 0.032 ns (0.029 ns) and hold at
+0.050 ns. It meets the rework's targets: `core_clk` insertion 2.96 ns at the
+clock tree stage (3.89 ns in release 1.1), one delay cell (1,326), no dummy
+loads (619), and 32.36 mW of standard cells in the tracking run (35.95 mW,
+10.0% less). DRC, LVS, IR, BIST, scan and equivalence pass. It misses the
+scan-shift port skew: the falling-edge `spi_miso` register comes 1.794 ns
+after the mean of the registers and 11 fe_clk port registers 1.52 to 1.64 ns
+after it, against at most 1.5 ns, so `make signoff` on main fails on that
+check as well. The row stands in `signoff/pending`, and
+[runs/23-loop-adders.rst](runs/23-loop-adders.rst) and
+[runs/22-clock-tree-rework.rst](runs/22-clock-tree-rework.rst) hold the runs.
+Release 1.1 stays the release: `git checkout 28d6ea6` and `make signoff` in
+an empty `build/` rebuild it.
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
 those of run Z, on commit 28d6ea6, unless another run is named.
