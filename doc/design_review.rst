@@ -348,7 +348,8 @@ release 1.2 against the release 1.1 implementation.
        0.05 ns hold margin, and counts each kind of edit. A net that reaches a
        clock gate or macro early is only sized.
      - The ECO logs of the release 1.2 run, with the code loop and gain
-       outputs against release 1.1's slack; ``runs/22-clock-tree-rework.rst``.
+       outputs against release 1.1's slack; ``runs/22-clock-tree-rework.rst``,
+       ``runs/23-loop-adders.rst``.
    * - 33
      - The lanes' group gates were clocked by the lane gate's output, so
        nothing in the tree was earlier than that output and their registers
@@ -362,7 +363,8 @@ release 1.2 against the release 1.1 implementation.
        each lane.
      - Bench, coverage and mutants on the new RTL; ``make clock-report`` at
        the clock tree stage (arrival differences by bit at both corners) and
-       the code loop's setup at sign-off; ``runs/22-clock-tree-rework.rst``.
+       the code loop's setup at sign-off; ``runs/22-clock-tree-rework.rst``,
+       ``runs/23-loop-adders.rst``.
    * - 34
      - With two gate levels at 0.65 ns each, the farthest lane leaf could not
        come under about 3.3 ns, and the SRAM branch had to stay 0.8 ns ahead

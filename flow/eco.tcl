@@ -487,7 +487,27 @@ proc advance_launch {} {
       }
     }
   }
-  puts "late launches moved to an earlier tree net: $moved, leaf buffers sized up: $sized"
+
+  # A leaf that a move leaves without loads goes, with any buffer above it that it leaves idle, and
+  # the net above is routed again. Run AM kept one such fe_clk leaf, whose net then had no wire.
+  set removed 0
+  foreach name [dict keys $::bypassed_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0
+           && [[lindex [$net getITerms] 0] isOutputSignal]} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      dict set ::bypassed_nets [$above getName] 1
+      incr removed
+      set net $above
+    }
+  }
+  puts "late launches moved to an earlier tree net: $moved, leaf buffers sized up: $sized, idle clock buffers removed: $removed"
   report_state "launch leaves"
   route_changes
 }
