@@ -228,7 +228,8 @@ The ECO's launch edit had moved ``u_pad_fe_l1_gain_0.c2p``, the only load of
 that fe_clk leaf, to an earlier net, and left the leaf buffer driving a net
 with no load and no wire. The ECO now removes a leaf that a move leaves
 without loads, with any buffer above it left idle, and routes the net above
-again.
+again (5dfc8c8). Its first round on run AM's routes removed that one buffer,
+routed to no violation and left no clock cell without a load.
 
 In L1 lane 0 no tree net with room within 600 um lets the gate of ``pk``
 meet ``code_4``, and ``pk`` arrives 0.35 ns after it at the clock tree
@@ -251,8 +252,11 @@ Next
 
 The muxes' core_clk inputs and the falling-edge inverter are moved to
 earlier tree nets at the clock tree stage (about 1.4 ns for the muxes from
-2.0, and the spi_sclk root for the inverter). A trial of that step on run
-AM's placement brought the latest shift-mode register from 1.97 to 0.63 ns
-after the mean at the clock tree stage (placement parasitics), and it needs
-a routed run with the ECO and sign-off's clocks check before it can be
-taken. Then a clean ``make signoff`` makes release 1.2.
+2.0, and the spi_sclk root for the inverter). Trial AN made that step on run
+AM's placement: the latest shift-mode register came 0.63 ns after the mean
+at the clock tree stage against 1.97 ns in run AM (placement parasitics), and
+global route gave WNS -0.28 ns and TNS -0.51 ns (run AM -0.20 and -0.36). It
+was stopped in detailed routing, so the step is not on main. It needs a
+routed run with the ECO and sign-off's clocks check, bist mode's timing
+across the moved fe_clk branch among it, before it is taken. Then a clean
+``make signoff`` makes release 1.2.

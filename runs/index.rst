@@ -625,6 +625,16 @@ where it is worst).
      - 0 router violations, DRC clean
      - cell area 1.112 mm2, 51,110 synthesized
      - 68.2%
+   * - Trial AN, clock mux inputs and the ``spi_miso`` inverter on earlier nets (:doc:`23-loop-adders`)
+     - f2a4bb8 with a step in ``cts.tcl``, not on main
+     - global route, stopped in detailed routing
+     - -0.28
+     - -0.51
+     - 0.05
+     - 0
+     -
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
