@@ -439,6 +439,33 @@ proc move_pins {pins net} {
   return [list $pins $from]
 }
 
+proc earliest_tap {root_pad pin reach} {
+  # moves one clock pin to the free tree net of root_pad with room that reaches it earliest, when
+  # that gains at least 0.1 ns; returns the arrivals before and after (estimated)
+  set units_um [[ord::get_db_block] getDbUnitsPerMicron]
+  set before [pin_arrival $pin]
+  lassign [pin_point $pin] x y
+  set best ""
+  set best_arrival [expr {$before - 0.1}]
+  foreach tap [lindex [free_taps $root_pad] 0] {
+    lassign $tap net arrival tap_x tap_y loads
+    set distance [expr {double(abs($x - $tap_x) + abs($y - $tap_y)) / $units_um}]
+    if {$loads >= 8 || $distance > $reach || $net eq [$pin getNet]} {
+      continue
+    }
+    set estimate [expr {$arrival + $::wire_delay * $distance}]
+    if {$estimate < $best_arrival} {
+      set best $net
+      set best_arrival $estimate
+    }
+  }
+  if {$best eq ""} {
+    return [list $before $before]
+  }
+  move_pins [list $pin] $best
+  return [list $before $best_arrival]
+}
+
 proc reach_early {root_pad advance reach extra} {
   # Each clock gate of a clock moves to the free tree net whose arrival, with its own subtree
   # added, comes nearest the latest free register, and each macro clock group to the net nearest

@@ -170,6 +170,27 @@ detailed_placement
 estimate_parasitics -placement
 puts "total error before each pass and after the last: [join [lmap error $errors {format %.2f $error}]], passes 1 to $best kept"
 
+# In scan shift the fe_clk and spi_sclk trees hang from the core_clk inputs of their muxes, which
+# the tree builder puts on late leaves far from the muxes, so their port registers came 1.5 to 1.8 ns
+# after the mean core_clk register. Those inputs, and the falling-edge spi_miso inverter, go to the
+# earliest tree net within reach instead.
+foreach mux {u_core.u_fe_clk_mux.u_cell u_core.u_spi_clk_mux.u_cell} {
+  set pin [[[ord::get_db_block] findInst $mux] findITerm A1]
+  puts [format "%s/A1 at %.3f ns, moved to %.3f ns" $mux {*}[earliest_tap u_pad_core_clk.u_cell $pin 600]]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_inv* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm A]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && $driver ne "" && [string match clkbuf_*spi_clk_root* [[$driver getInst] getName]]} {
+    puts [format "%s/A at %.3f ns, moved to %.3f ns" [$inst getName] {*}[earliest_tap u_pad_spi_sclk.u_cell $pin 600]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # pk against code_4 and dump_fk against fk_next in each lane, measured once more after the last
 # pass without moving
 foreach reach {600 600 0} {
