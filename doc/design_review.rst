@@ -343,13 +343,16 @@ release 1.2 against the release 1.1 implementation.
        that reach the gates early, delaying a whole subtree.
      - high
      - The ECO moves a register that launches a failing setup path to an
-       earlier leaf below the same gate (within 80 um, under the fanout
-       limit), or sizes up its leaf buffer, judged by the setup total and the
+       earlier tree net below the same gate (a leaf within 120 um or a net
+       above the leaves within 300 um, under the fanout limit), or sizes up
+       its leaf buffer, judged by the setup total and the
        0.05 ns hold margin, and counts each kind of edit. A net that reaches a
        clock gate or macro early is only sized.
-     - The ECO logs of the release 1.2 run, with the code loop and gain
-       outputs against release 1.1's slack; ``runs/22-clock-tree-rework.rst``,
-       ``runs/23-loop-adders.rst``.
+     - The ECO logs of run AO, release 1.2: 11 late launches moved, 2 leaf
+       buffers sized, 1 idle leaf removed, no stage on an early net; the code
+       loop at 1.423 ns and the gain outputs at 0.090 ns, against release
+       1.1's 0.0095 and 0.029 ns (``runs/release-1.2.rst``,
+       ``runs/22-clock-tree-rework.rst``, ``runs/23-loop-adders.rst``).
    * - 33
      - The lanes' group gates were clocked by the lane gate's output, so
        nothing in the tree was earlier than that output and their registers
@@ -364,7 +367,10 @@ release 1.2 against the release 1.1 implementation.
      - Bench, coverage and mutants on the new RTL; ``make clock-report`` at
        the clock tree stage (arrival differences by bit at both corners) and
        the code loop's setup at sign-off; ``runs/22-clock-tree-rework.rst``,
-       ``runs/23-loop-adders.rst``.
+       ``runs/23-loop-adders.rst``. In run AO 2 of the 8 pairs are within
+       50 ps, and ``pk`` trails ``code_4`` by up to 0.354 ns in L1 lane 0, an
+       open row (``lane_pair_skew``), while the code loop keeps 1.423 ns and
+       hold is met (``runs/release-1.2.rst``).
    * - 34
      - With two gate levels at 0.65 ns each, the farthest lane leaf could not
        come under about 3.3 ns, and the SRAM branch had to stay 0.8 ns ahead
@@ -375,7 +381,8 @@ release 1.2 against the release 1.1 implementation.
        free register.
      - ``make clock-report`` at the clock tree stage: insertion delay by
        branch kind, with the stages of the latest lane leaf and of each SRAM
-       branch.
+       branch. Run AO: 2.966 ns, the SRAMs at 1.973 to 2.124 ns, 0.58 to
+       0.73 ns ahead of the mean register (``runs/release-1.2.rst``).
    * - 35
      - A power target of 10% was more than the delay cells and dummy loads
        draw (3.29 mW of the tracking run's 35.95 mW), and gate clones and the
@@ -384,7 +391,8 @@ release 1.2 against the release 1.1 implementation.
      - The target is 8% of the tracking run's standard-cell power, set from
        its power by cell class (``make power-classes``), with no gate clones.
      - ``make power-classes`` on the release 1.2 database against run Z
-       (``runs/21-clock-tree-baseline.rst``).
+       (``runs/21-clock-tree-baseline.rst``): 32.34 mW in run AO against
+       35.95 mW, 10.0% less (``runs/release-1.2.rst``).
    * - 36
      - A gate reached earlier than its registers leaves its enable less of
        the period. The code state's gate takes ``advance`` in its enable.
@@ -394,3 +402,4 @@ release 1.2 against the release 1.1 implementation.
        gate is reported at both corners.
      - ``make clock-report`` (enable setup slack at the slow corner, hold at
        the fast corner) at the clock tree stage, and sign-off's setup and hold.
+       Run AO: 1.125 ns and 0.127 ns at worst (``runs/release-1.2.rst``).

@@ -715,10 +715,10 @@ bench gives the same.
 Results
 =======
 
-The figures below are those of release 1.1, run Z: ``make signoff`` of commit
-28d6ea6 from a fresh clone with an empty ``build/`` (``runs/release-1.1.rst``).
+The figures below are those of release 1.2, run AO: ``make signoff`` of commit
+f0b099a from a fresh clone with an empty ``build/`` (``runs/release-1.2.rst``).
 The test procedures above were checked on run K5 (``runs/16-test-handoff.rst``),
-whose chains, BIST and reset behaviour run Z repeats.
+whose chains, BIST and reset behaviour run AO repeats.
 
 .. list-table::
    :header-rows: 1
@@ -727,29 +727,33 @@ whose chains, BIST and reset behaviour run Z repeats.
      - Value
      - Made by
    * - Power of the virus workload
-     - 44.26 mW: cells 39.66 mW, macros 4.46 mW, pads 0.14 mW
+     - 40.27 mW: cells 35.67 mW, macros 4.46 mW, pads 0.14 mW
      - ``make power``, gate-level activity, typical corner
    * - Power of the tracking workload
-     - 39.61 mW: cells 35.95 mW, macros 3.46 mW, pads 0.21 mW
+     - 36.01 mW: cells 32.34 mW, macros 3.46 mW, pads 0.21 mW
      - ``make power``
    * - Virus against tracking, standard cells
      - 1.103 (at least 1.3, not met)
      - ``make power``
    * - Static IR drop at 1.25 times the virus power
-     - 2.55 mV VDD, 2.47 mV VSS (at most 24 mV)
+     - 2.30 mV VDD, 2.35 mV VSS (at most 24 mV)
      - ``make ir``
    * - Static IR drop at the tracking power
-     - 1.90 mV VDD, 1.84 mV VSS
+     - 1.69 mV VDD, 1.77 mV VSS
+     - ``make ir``
+   * - Static IR drop at 1.625 times the tracking power (1.25 times the
+       virus power that the specification assumes)
+     - 2.74 mV VDD, 2.87 mV VSS, an estimate
      - ``make ir``
    * - Sign-off's power and IR checks
-     - 20.61 mW, 2.93 mV VDD and 2.74 mV VSS, both pass
+     - 18.39 mW, 2.66 mV VDD and 2.62 mV VSS, both pass
      - sign-off, bench run ``test=virus``, typical corner
    * - Setup, every mode, slow corner
-     - met, worst register endpoint 0.0095 ns, gain output budgets
-       0.029 ns
+     - met, worst register endpoint 0.109 ns, gain output budgets
+       0.090 ns
      - sign-off
    * - Hold, every mode and corner
-     - met, worst 0.055 ns
+     - met, worst 0.050 ns
      - sign-off
    * - Clock slew and port skew
      - met
@@ -779,16 +783,21 @@ Open items
      - Figure
      - Standing
    * - Power ratio (``power_ratio``)
-     - 1.103, run Z
+     - 1.103, run AO
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles. Ideal clock gating would give at most
-       1.161 (``make power-gating``).
+       1.144 (``make power-gating``).
    * - Routing check (``ibague_corr:routing``)
      - 36 port nets counted above Metal5
      - The check counts the ports' terminals on the bond pads' TopMetal2,
        where the bond wires land, as signal wiring. ``make
        check-routing-layers`` finds no signal or clock wire or via above
        Metal5.
+   * - Lane register pairs (``lane_pair_skew``)
+     - ``pk`` up to 0.354 ns after ``code_4`` at the clock tree stage,
+       against 50 ps
+     - In L1 lane 0 no tree net with room is near enough to the gate of
+       ``pk``. Setup and hold of these bits are met at sign-off.
    * - Mutant of the L5 gain copy (``mutant_gain_copy``)
      - 29 of 30 mutants caught
      - The survivor takes ``GAINS`` one cycle later into the copy that only
@@ -862,7 +871,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-In run Z the views come to the following sizes.
+In run AO the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -871,17 +880,17 @@ In run Z the views come to the following sizes.
      - Size
      - Read back
    * - Abstract
-     - 293 kB
+     - 287 kB
      - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
    * - Netlists
-     - 9.4 MB, 16.6 MB
+     - 9.4 MB, 16.8 MB
      - linked in OpenROAD and OpenSTA
    * - Timing model, each corner
      - 26 kB
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
      - 75 MB
-     - 64,228 nets, none unannotated
+     - 64,224 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift

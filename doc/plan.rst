@@ -727,6 +727,14 @@ front-end output register keep their own, earlier arrival. A net that the
 tree builder leaves with more than eight loads is split behind buffers. The
 root buffers of each tree are placed next to the clock pad or clock mux.
 
+In scan shift the ``fe_clk`` and ``spi_sclk`` trees hang from the ``core_clk``
+inputs of their clock muxes, and add 1.8 to 2.4 ns behind them. The tree
+builder puts those inputs on late ``core_clk`` leaves far from the muxes,
+which left the port registers of these trees up to 1.8 ns after the mean
+register, against the 1.5 ns that shift allows. Each mux input, and the
+falling-edge ``spi_miso`` inverter on the ``spi_sclk`` tree, is therefore moved
+to the tree net with room that reaches it earliest within 600 um.
+
 Port registers are placed next to their pads. The falling-edge ``spi_miso``
 register takes its clock inverter and its scan lockup latch along, so that its
 inverted branch starts there and not at the ``spi_sclk`` registers about

@@ -260,3 +260,7 @@ was stopped in detailed routing, so the step is not on main. It needs a
 routed run with the ECO and sign-off's clocks check, bist mode's timing
 across the moved fe_clk branch among it, before it is taken. Then a clean
 ``make signoff`` makes release 1.2.
+
+f0b099a puts the step in ``cts.tcl``. In run AO, its clean ``make signoff``,
+the scan-shift port skew is 0.866 ns and bist timing is met
+(``release-1.2.rst``).

@@ -635,6 +635,16 @@ where it is worst).
      -
      -
      -
+   * - Run AO, release 1.2, ``make signoff`` from a fresh clone (:doc:`release-1.2`)
+     - f0b099a
+     - whole sign-off
+     - -0.28 at global route, met signed off (worst register endpoint 0.109, code loop 1.423, gain outputs 0.090)
+     - -0.51 at global route, 0 signed off
+     - 0.050 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 51,110 synthesized, 64,002 placed
+     - 68.39%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run Z, release 1.1 (commit 28d6ea6, `make picture`):
+The picture is the routed chip of run AO, release 1.2 (commit f0b099a, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -27,73 +27,67 @@ the host settings, their copies, the block counter and the context macro ports
 on gated clocks, because the power report of run H gave a virus ratio of 1.259
 against 1.3 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)).
 
-**Release 1.1** is built by run Z: `make signoff` of commit 28d6ea6 in a
-fresh clone with an empty `build/`, from synthesis to the views in 3 h 15 min
-([runs/release-1.1.rst](runs/release-1.1.rst)). It differs from release 1.0
-(2143bd0, [runs/release-1.0.rst](runs/release-1.0.rst)) in the ECO alone,
-which now meets setup and hold in every mode at both corners
-([runs/19-last-setup-misses.rst](runs/19-last-setup-misses.rst)). Its whole
-sign-off ends SIGNOFF OPEN: 27 checks pass, DRC, LVS, timing and IR among
-them, and one row is open. `signoff run signoff/ibague_corr.toml --release`
-on its build fails on that row alone, with 29 checks passing and the lock
-compared. The chip is **not signed off**, for these reasons:
+**Release 1.2** is built by run AO: `make signoff` of commit f0b099a in a
+fresh clone with an empty `build/`, from synthesis to the views in 3 h 00 min
+([runs/release-1.2.rst](runs/release-1.2.rst)). It differs from release 1.1 in
+its clock tree. Every register group of a lane or loop filter has one gate
+clocked by the free clock (70c4c45). The tree reaches each gate and SRAM early
+instead of delaying the other leaves, with no dummy loads (bd08918, f0b099a),
+and the ECO moves late launches to earlier tree nets (a9e027c, 5dfc8c8).
+Synthesis maps the lanes' one-cycle loop adders and the loop filter's rate
+sums as prefix trees in modules of their own (f2a4bb8). Against release 1.1,
+the `core_clk` insertion at the clock tree stage fell from 3.9 to 2.97 ns, the
+delay cells from 1,326 to 1, the dummy loads from 619 to 0, and the tracking
+run's standard-cell power from 35.95 to 32.34 mW (10.0% less). Setup and hold
+are met in every mode at both corners, the code loop with 1.423 ns (release
+1.1: 0.0095 ns) and the gain outputs with 0.090 ns (0.029 ns). `signoff run
+signoff/ibague_corr.toml --release` on its build, from a checkout of 609c7c2
+with the lock and the record compared, fails on one row alone, with 29
+checks passing, DRC, LVS, timing, port skew and IR among them.
+The chip is **not signed off**, for these reasons:
 
 * The power-virus workload draws 1.103 times the standard-cell power of the
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
   is most of both, and three virus patterns within its definition did not
-  reach 1.3. Even ideal clock gating would give at most 1.161, because the
-  two workloads' data activity differs by only 10%
-  ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
+  reach 1.3. Even ideal clock gating would give at most 1.144 on release
+  1.2's activity, because the two workloads' data activity differs by only
+  8% ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
   signoff` fails on this check.
 * The routing check counts the bond pads' terminals on TopMetal2 as wiring
   above Metal5, a fault of the check that is listed with its stand-in
   (`make check-routing-layers`).
 
-**Release 1.2**, a clock tree with one level of gates and no balance cells,
-is in progress on main and is not yet a release. Every register group of a
-lane or loop filter has one gate clocked by the free clock (70c4c45), the
-tree reaches each gate and SRAM early instead of delaying the other leaves
-(bd08918), and the ECO moves late launches to earlier tree nets (a9e027c).
-Synthesis now maps the lanes' one-cycle loop adders and the loop filter's
-rate sums as prefix trees in modules of their own (f2a4bb8). Its latest
-build, run AM (`make signoff` of f2a4bb8 in a fresh clone), meets setup and
-hold in every mode at both corners, with the code loop at 1.313 ns (release
-1.1: 0.0095 ns), the gain outputs at 0.032 ns (0.029 ns) and hold at
-0.050 ns. It meets the rework's targets: `core_clk` insertion 2.96 ns at the
-clock tree stage (3.89 ns in release 1.1), one delay cell (1,326), no dummy
-loads (619), and 32.36 mW of standard cells in the tracking run (35.95 mW,
-10.0% less). DRC, LVS, IR, BIST, scan and equivalence pass. It misses the
-scan-shift port skew: the falling-edge `spi_miso` register comes 1.794 ns
-after the mean of the registers and 11 fe_clk port registers 1.52 to 1.64 ns
-after it, against at most 1.5 ns, so `make signoff` on main fails on that
-check as well. The row stands in `signoff/pending`, and
-[runs/23-loop-adders.rst](runs/23-loop-adders.rst) and
-[runs/22-clock-tree-rework.rst](runs/22-clock-tree-rework.rst) hold the runs.
-Release 1.1 stays the release: `git checkout 28d6ea6` and `make signoff` in
-an empty `build/` rebuild it.
+The clock tree stage leaves `pk` up to 0.354 ns after `code_4` in one lane,
+against the 50 ps that the design review asks for. Sign-off meets setup and
+hold on those bits, and the row stands in `signoff/pending`.
+
+**Release 1.1** (run Z, commit 28d6ea6,
+[runs/release-1.1.rst](runs/release-1.1.rst)) stays buildable: `git checkout
+28d6ea6` and `make signoff` in an empty `build/` rebuild it.
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
-those of run Z, on commit 28d6ea6, unless another run is named.
+those of run AO, on commit f0b099a, unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run Z |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run Z |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run Z |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run Z |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run Z |
-| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.0095 ns, gain output budgets 0.029 ns | sign-off, run Z |
-| Setup at placement | within 5% of the period (-0.38 ns) | -0.41 ns, TNS -4.53 ns and no overflow at global route | `route.log`, run Z |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.055 ns | sign-off, run Z |
-| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, slew 139.9 ps, `fe_clk` port skew 0.383 of 0.732 ns | sign-off, run Z |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.55 mV VDD, 2.47 mV VSS at 1.25 times the gate-level virus power; tracking 1.90 and 1.84 mV (estimates: SRAM abstracts) | `make ir`, run Z |
-| Virus against tracking power | at least 1.3 | 1.103 (39.66 against 35.95 mW of cells, gate-level activity); at most 1.161 with ideal clock gating | `make power`, `make power-gating`, run Z |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run Z |
-| DRC, LVS | clean | both clean | sign-off, run Z |
-| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run Z |
-| Cells | 32,000 planned | 49,113 synthesized, 64,664 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run Z |
-| Die | square, 54% utilization at the start | 2,247 um, 54.7% synthesized, 69.04% routed | sign-off, run Z |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AO |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run AO |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run AO |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run AO |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AO |
+| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.109 ns, code loop 1.423 ns, gain output budgets 0.090 ns | sign-off, run AO |
+| Setup at placement | within 5% of the period (-0.38 ns) | -0.28 ns, TNS -0.51 ns and no overflow at global route | `route.log`, run AO |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AO |
+| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, slew 133.1 ps, `fe_clk` port skew 0.123 of 0.732 ns, scan-shift port skew 0.866 of 1.5 ns | sign-off, run AO |
+| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.97 ns, 1 delay cell, no dummy loads, 32.34 mW | `make clock-report`, `make power-classes`, run AO |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.30 mV VDD, 2.35 mV VSS at 1.25 times the gate-level virus power; 2.74 and 2.87 mV at 1.625 times tracking; tracking 1.69 and 1.77 mV (estimates: SRAM abstracts) | `make ir`, run AO |
+| Virus against tracking power | at least 1.3 | 1.103 (35.67 against 32.34 mW of cells, gate-level activity); at most 1.144 with ideal clock gating | `make power`, `make power-gating`, run AO |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AO |
+| DRC, LVS | clean | both clean | sign-off, run AO |
+| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AO |
+| Cells | 32,000 planned | 51,110 synthesized, 64,002 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AO |
+| Die | square, 54% utilization at the start | 2,247 um, 55.6% synthesized, 68.39% routed | sign-off, run AO |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
