@@ -645,6 +645,16 @@ where it is worst).
      - 0 router violations, DRC clean
      - 51,110 synthesized, 64,002 placed
      - 68.39%
+   * - Run AP, ``make signoff`` of the release 1.2 sign-off configuration from a fresh clone (:doc:`release-1.2`)
+     - 319b8c9
+     - whole sign-off, SIGNOFF OPEN on the routing row alone
+     - as run AO (same final DEF and netlist)
+     - as run AO
+     - as run AO
+     - 0
+     - 0 router violations, DRC clean
+     - as run AO
+     - as run AO
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

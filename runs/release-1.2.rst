@@ -58,6 +58,19 @@ at most 1.5 ns. 319b8c9 removes the row. DRC (with the kit's extra rules and
 density) and LVS are clean, and the bench passes on RTL, on the synthesized
 netlist and on the final netlist, BIST included.
 
+Run AP, ``make signoff`` of 319b8c9 in another fresh clone, started at 10:21
+while run AO was in sign-off. Its final DEF and netlist are byte for byte
+those of run AO, its recorded figures equal run AO's, and its whole sign-off
+ends::
+
+  PASS  slack        60 of 60 items passed, 119 s
+  PASS  clocks       27 of 27 items passed, 183 s
+  OPEN  routing      5 of 6 items passed, 526 s
+  PASS  ir           2 of 2 items passed, 622 s
+  PASS  lvs          27 of 27 items passed, 1085 s
+  PASS  drc          3 of 3 items passed, 3147 s
+  SIGNOFF OPEN ibague_corr (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 Open rows
 =========
 

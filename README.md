@@ -43,7 +43,10 @@ are met in every mode at both corners, the code loop with 1.423 ns (release
 1.1: 0.0095 ns) and the gain outputs with 0.090 ns (0.029 ns). `signoff run
 signoff/ibague_corr.toml --release` on its build, from a checkout of 609c7c2
 with the lock and the record compared, fails on one row alone, with 29
-checks passing, DRC, LVS, timing, port skew and IR among them.
+checks passing, DRC, LVS, timing, port skew and IR among them. Run AP, `make
+signoff` of 319b8c9 in another fresh clone, gave the same final layout, and
+its whole sign-off ends SIGNOFF OPEN on that row alone, with 27 checks
+passing.
 The chip is **not signed off**, for these reasons:
 
 * The power-virus workload draws 1.103 times the standard-cell power of the
