@@ -787,7 +787,7 @@ Open items
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles. Ideal clock gating would give at most
        1.144 (``make power-gating``).
-   * - Routing check (``ibague_corr:routing``)
+   * - Routing check, wires above Metal5 (``ibague_corr:routing:top_layer``)
      - 36 port nets counted above Metal5
      - The check counts the ports' terminals on the bond pads' TopMetal2,
        where the bond wires land, as signal wiring. ``make

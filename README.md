@@ -57,9 +57,10 @@ The chip is **not signed off**, for these reasons:
   1.2's activity, because the two workloads' data activity differs by only
   8% ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
   signoff` fails on this check.
-* The routing check counts the bond pads' terminals on TopMetal2 as wiring
-  above Metal5, a fault of the check that is listed with its stand-in
-  (`make check-routing-layers`).
+* The routing check's `top_layer` item counts the bond pads' terminals on
+  TopMetal2 as wiring above Metal5, a fault of the check that is listed as
+  `ibague_corr:routing:top_layer` with its stand-in (`make
+  check-routing-layers`).
 
 The clock tree stage leaves `pk` up to 0.354 ns after `code_4` in one lane,
 against the 50 ps that the design review asks for. Sign-off meets setup and
