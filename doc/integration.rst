@@ -433,6 +433,12 @@ Clocks and reset
      - 1.5 ns
      - func, bist
 
+``core_clk`` must run at 98.8 MHz or more, since a block and the cycle between
+blocks take 1,235 cycles of the 12.5 us in which a block arrives, and below
+that the sequencer falls behind and blocks overrun. ``spi_sclk`` may be at most
+``core_clk`` / 6.65 (20 MHz at 133 MHz), so that a read's wait for the filter
+RAM fits the eight dummy cycles.
+
 The three clocks are asynchronous to each other and need no phase relation.
 Every crossing goes through a two-register synchronizer or is held stable and
 qualified by one (:doc:`plan`, Clocks). The constraints take a 50% duty cycle
@@ -450,7 +456,7 @@ reset comes straight from the pin.
 
 The host has three soft resets besides the chip reset: the capture reset of a
 band (``CAP_RST``), the tracking reset of a band (``TRK_RST``), and the SPI
-frame reset while ``spi_cs_n`` is high. None of them moves the block counter
+frame reset while ``spi_cs_n`` is high. None of them moves the capture's block counter
 or clears the SRAM contents (:doc:`plan`, Resets). In test mode all three are
 blocked, so that neither a bit shifting through a chain nor an idle
 ``spi_cs_n`` can clear registers.
@@ -538,7 +544,9 @@ Bring-up
 1. Hold ``core_rst_n`` low for at least 100 ns with both clocks running, and
    release it.
 2. Read ``ID`` (0x49424331) to check the SPI link.
-3. Write the code, gain and AGC registers of each band.
+3. Set ``CAP_RST`` of both bands and wait 13 us, so that capture stops at the
+   block end. Write the code, gain and AGC registers of each band, then clear
+   ``CAP_RST``.
 4. For each channel, write its five context words and its two filter state
    words while it is disabled, then set its ``ENABLE`` bit. The channel takes
    part from the next block start, which ``EN_EFF`` shows.

@@ -105,7 +105,7 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises. Bits go most
 significant first. The first 16 bits are the header: bit 15 is 1 for a read,
 and bits 14:0 are the word address. A write frame then carries 32-bit words,
 each written when its last bit is sampled, with the address incremented after
-each word. A read frame has 8 dummy cycles after the header, then returns 32-bit
+each word, from 0x7FFF to 0x0000. A read frame has 8 dummy cycles after the header, then returns 32-bit
 words from successive addresses. The first data bit is driven at the falling
 edge after the last dummy bit. A frame that ends inside a word drops that word.
 
@@ -178,12 +178,12 @@ Global registers
      - ``PPS_PERIOD``
      - RW
      - 0270FFFF
-     - PPS period in ``fe_clk`` cycles, minus one
+     - 31:0 PPS period in ``fe_clk`` cycles, minus one
    * - 0x0005
      - ``PPS_WIDTH``
      - RW
      - 00001000
-     - PPS pulse width in ``fe_clk`` cycles, 1 or more
+     - 31:0 PPS pulse width in ``fe_clk`` cycles, 1 or more
    * - 0x0006
      - ``BIST_STATUS``
      - R
@@ -192,6 +192,9 @@ Global registers
 
 The macro order in ``BIST_STATUS`` is: 0 L1 sample buffer, 1 and 2 L1 context
 macros, 3 L1 filter RAM, then 4 to 7 the same for L5.
+
+``PPS_PERIOD`` and ``PPS_WIDTH`` are static. They are written while ``PPS_EN``
+is clear, and their effect at any other time is undefined.
 
 Band registers
 --------------
@@ -230,12 +233,13 @@ The L1 band's registers start at 0x0100 and the L5 band's at 0x0200.
      - ``BLOCK_CYCLES``
      - R
      - 0
-     - 15:0 longest block since reset, in ``core_clk`` cycles
+     - 15:0 longest block since the last chip or tracking reset, in
+       ``core_clk`` cycles
    * - 0x05
      - ``BLOCK_COUNT``
      - R
      - 0
-     - Blocks processed since reset
+     - Blocks processed since the last chip or tracking reset
    * - 0x06
      - ``CODE_T1``
      - RW
@@ -340,7 +344,8 @@ Access rules
        returns R0. The snapshot never overlaps the loop filter's record write,
        so the six words are from one epoch
    * - Read of filter words 3 to 7
-     - Returns the snapshot taken by the last read of word 2, of any channel
+     - Returns the snapshot taken by the last read of word 2, of any channel,
+       or 0 when no word 2 has been read since the chip reset
    * - Read of filter words 0 and 1, or of a context word, of an enabled channel
      - Returns the word at the time of the read. Whether a concurrent update is
        seen is free
@@ -376,8 +381,10 @@ register by two to three ``fe_clk`` cycles.
 goes high at the third rising edge of ``fe_clk`` after the ``core_clk`` edge
 that sets the bit (the fourth when the two edges are closer than the
 synchronizer's setup time), stays high for ``PPS_WIDTH`` cycles, and repeats
-every ``PPS_PERIOD + 1`` cycles. Clearing ``PPS_EN`` ends the output at once
-and restarts the count at the next enable. With ``fe_clk`` at 40.96 MHz the
+every ``PPS_PERIOD + 1`` cycles. Clearing ``PPS_EN`` ends the output, within
+a pulse too, at the third rising edge of ``fe_clk`` after the ``core_clk`` edge
+that clears the bit (the fourth when the two edges are closer than the
+synchronizer's setup time), and restarts the count at the next enable. With ``fe_clk`` at 40.96 MHz the
 reset period is 1 s and the width 100 us.
 
 Memory BIST

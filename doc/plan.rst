@@ -157,7 +157,12 @@ counter. Once the bit is seen high, capture stops at the next block end: no
 word is written and the counter holds. While stopped, the packer and the AGC
 are cleared (gain code 4). When the bit is seen low again, capture restarts
 with sample 0 of a new block at the next ``fe_clk`` edge, in the half given by
-the counter. The bit reaches ``fe_clk`` through a ``sync_2ff``. A pulse shorter
+the counter. The bit reaches ``fe_clk`` through a ``sync_2ff``. The bit is seen
+at the second rising edge of ``fe_clk`` after the ``core_clk`` edge that writes
+it, and the release of a chip reset at the second after the release of
+``core_rst_n`` (the third in either case when the two edges are closer than
+the synchronizer's setup time). After a chip reset, capture starts as it
+restarts after ``CAP_RST``. A pulse shorter
 than three ``fe_clk`` cycles may be missed, and the host keeps the bit high for
 at least one SPI frame, which is far longer.
 
@@ -179,7 +184,7 @@ registers next to their pads, so that the RF chip never sees two bits change at
 once. After reset ``G`` is 4 (Gray 110). The window counter starts at the first
 captured sample after reset or after a capture restart. The thresholds and the
 window are static registers in the ``core_clk`` domain, written only while the
-band's capture is stopped or at start-up.
+band's capture is stopped.
 
 Block, round and swap schedule
 ==============================
@@ -574,6 +579,7 @@ Each channel owns eight words at addresses ``8c`` to ``8c + 7``. At
      -
 
 ``E`` counts the channel's epochs modulo 2^16 and is written back incremented.
+R4 holds the incremented count, as F1 does.
 R5 holds the whole 32-bit new carrier rate.
 
 Filter RAM access
@@ -790,8 +796,9 @@ both reset synchronizers and the pad registers see it.
    * - Tracking reset of a band
      - ``TRK_RST`` bit
      - Sequencer, lanes, loop filter pipeline and queues, ``ENABLE``,
-       ``EN_EFF``, ``LOCK`` and ``VALID`` of the band
-     - Contexts and filter RAM contents, block counter, capture
+       ``EN_EFF``, ``LOCK``, ``VALID``, ``BLOCK_COUNT`` and ``BLOCK_CYCLES``
+       of the band
+     - Contexts and filter RAM contents, the capture's block counter, capture
    * - SPI frame reset
      - ``spi_cs_n`` high, or chip reset until ``spi_cs_n`` has been high
      - Bit counter and shift register of the frame

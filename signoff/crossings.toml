@@ -33,7 +33,7 @@ reason = "PPS enable, a level written by the host"
 scheme = "static"
 from = ["u_core.agc_window", "u_core.agc_low", "u_core.agc_high"]
 modes = ["func", "bist"]
-reason = "AGC window and thresholds, written only at start-up or while the band's capture is stopped, when the AGC is held cleared"
+reason = "written only while the band's capture is stopped, when the AGC is held cleared"
 
 [[crossing]]
 scheme = "static"
