@@ -105,9 +105,16 @@ A frame starts when ``spi_cs_n`` falls and ends when it rises. Bits go most
 significant first. The first 16 bits are the header: bit 15 is 1 for a read,
 and bits 14:0 are the word address. A write frame then carries 32-bit words,
 each written when its last bit is sampled, with the address incremented after
-each word. A read frame has 8 dummy cycles after the header, then returns 32-bit
-words from successive addresses. The first data bit is driven at the falling
-edge after the last dummy bit. A frame that ends inside a word drops that word.
+each word. A frame that ends inside a written word drops that word. A read
+frame has 8 dummy cycles after the header, then returns 32-bit words from
+successive addresses for as long as the host clocks them. The first data bit is
+driven at the falling edge after the last dummy bit.
+
+A word of a read frame is read when the rising edge of ``spi_sclk`` that
+samples its first bit comes, so a word cut inside it by the end of the frame
+is read too. A word whose first bit is never sampled is not read, which holds
+for the word after the last one of a frame and for the first word of a frame
+that ends in its dummy cycles.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +139,11 @@ A written word crosses to ``core_clk`` through a two-register synchronizer and
 is decoded in two more cycles. Its register takes the word at the fifth rising
 edge of ``core_clk`` after the rising edge of ``spi_sclk`` that samples its
 last bit, or at the sixth when the two edges are closer than the
-synchronizer's setup time. Registers change only at rising edges of
-``core_clk``.
+synchronizer's setup time. The snapshot and ``REFUSED`` of a read word take
+effect at the fourth rising edge of ``core_clk`` after the rising edge of
+``spi_sclk`` that samples its first bit, or at the fifth when the two edges are
+closer than the synchronizer's setup time. Registers change only at rising
+edges of ``core_clk``.
 
 Register map
 ============
@@ -329,6 +339,8 @@ Access rules
 
    * - Case
      - Outcome
+   * - Word of a read frame that is not read (SPI frame)
+     - No effect: no snapshot is taken and ``REFUSED`` is not set
    * - Write to the context or filter words of a channel whose ``ENABLE`` or
        ``EN_EFF`` bit is set
      - Refused: nothing is written, ``REFUSED`` is set

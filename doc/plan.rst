@@ -610,6 +610,14 @@ A read of R0 takes a snapshot of R0 to R5 and returns R0, and reads of R1 to R5
 return the snapshot. The SPI frame's eight dummy cycles cover the wait for the
 filter RAM.
 
+``spi_slave`` fetches the first word of a read frame in the dummy cycles and
+each further word while the one before it shifts out, so the fetch of a word
+goes out before the host is known to clock it. The request for the next word
+therefore also commits the current one. ``reg_file`` holds the snapshot of a
+fetched R0 in five registers of its own, and the refusal of a fetched read in
+a flag, and copies them to the snapshot and to ``REFUSED`` only at the commit.
+Holding them adds no cycle to a fetch.
+
 Clocks
 ======
 
@@ -680,7 +688,7 @@ the SDC by ``set_max_delay -ignore_clock_latency`` with its hold check cut.
    * - SPI request toggle
      - spi_sclk
      - core_clk
-     - ``sync_2ff``, with address and data held until acknowledged
+     - ``sync_2ff``, with address, data and commit flag held until acknowledged
    * - AGC gain code, per band
      - fe_clk
      - core_clk

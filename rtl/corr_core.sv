@@ -42,6 +42,7 @@ module corr_core #(
 
   logic                       req_toggle;
   logic                       req_read;
+  logic                       req_commit;
   logic [14:0]                req_addr;
   logic [31:0]                req_wdata;
   logic                       ack_toggle;
@@ -159,6 +160,7 @@ module corr_core #(
     .frame_armed (frame_armed),
     .req_toggle  (req_toggle),
     .req_read    (req_read),
+    .req_commit  (req_commit),
     .req_addr    (req_addr),
     .req_wdata   (req_wdata),
     .ack_toggle  (ack_toggle),
@@ -174,6 +176,7 @@ module corr_core #(
     .test_se      (scan_enable),
     .req_toggle   (req_toggle),
     .req_read     (req_read),
+    .req_commit   (req_commit),
     .req_addr     (req_addr),
     .req_wdata    (req_wdata),
     .ack_toggle   (ack_toggle),

@@ -8,6 +8,7 @@ module reg_file #(
 
   input  logic                          req_toggle,
   input  logic                          req_read,
+  input  logic                          req_commit,
   input  logic [14:0]                   req_addr,
   input  logic [31:0]                   req_wdata,
   output logic                          ack_toggle,
@@ -80,6 +81,7 @@ module reg_file #(
   state_t       state;
   logic         req_sync;
   logic         cmd_read;
+  logic         cmd_commit;
   logic [14:0]  cmd_addr;
   logic [31:0]  cmd_wdata;
 
@@ -102,6 +104,9 @@ module reg_file #(
   logic [31:0]  snap_word;
   logic [31:0]  read_word;
   logic [4:0][31:0] snap;
+  logic [4:0][31:0] held_snap;
+  logic         held_snap_valid;
+  logic         held_refusal;
   logic [2:0]   snap_count;
   logic         first_word;
   logic         write_global;
@@ -211,6 +216,7 @@ module reg_file #(
     if (!core_rst_n) begin
       state <= IDLE;
       cmd_read <= 1'b0;
+      cmd_commit <= 1'b0;
       cmd_addr <= '0;
       cmd_wdata <= '0;
       target <= UNMAPPED;
@@ -219,6 +225,9 @@ module reg_file #(
       first_word <= 1'b0;
       snap_count <= '0;
       snap <= '0;
+      held_snap <= '0;
+      held_snap_valid <= 1'b0;
+      held_refusal <= 1'b0;
       ack_toggle <= 1'b0;
       ack_rdata <= '0;
     end else begin
@@ -228,6 +237,7 @@ module reg_file #(
         IDLE: begin
           if (req_sync != ack_toggle) begin
             cmd_read <= req_read;
+            cmd_commit <= req_commit;
             cmd_addr <= req_addr;
             cmd_wdata <= req_wdata;
             state <= DECODE;
@@ -237,6 +247,11 @@ module reg_file #(
         DECODE: begin
           band <= cmd_addr[9];
           state <= EXECUTE;
+
+          // the host has started to clock in the word fetched before this one
+          if (cmd_commit && held_snap_valid) begin
+            snap <= held_snap;
+          end
 
           if (addr_global) begin
             target <= GLOBAL;
@@ -257,6 +272,13 @@ module reg_file #(
         end
 
         EXECUTE: begin
+          // A read is fetched ahead of the host, so its snapshot and refusal are
+          // held until the next request of its frame commits it.
+          if (cmd_read) begin
+            held_snap_valid <= hb_snap && (target == MEMORY);
+            held_refusal <= (target == REFUSE);
+          end
+
           if (target == MEMORY) begin
             hb_req[band] <= 1'b1;
             first_word <= 1'b1;
@@ -277,7 +299,7 @@ module reg_file #(
             if (first_word) begin
               ack_rdata <= hb_rdata[band];
             end else begin
-              snap[snap_count] <= hb_rdata[band];
+              held_snap[snap_count] <= hb_rdata[band];
               snap_count <= snap_count + 3'd1;
             end
           end
@@ -302,7 +324,8 @@ module reg_file #(
   assign status_clear = write_global && (cmd_addr[2:0] == 3'd2);
   assign irq_en_write = write_global && (cmd_addr[2:0] == 3'd3);
   assign irq_wdata = cmd_wdata[5:0];
-  assign refused = (state == EXECUTE) && (target == REFUSE);
+  assign refused = ((state == EXECUTE) && (target == REFUSE) && !cmd_read) ||
+                   ((state == DECODE) && cmd_commit && held_refusal);
 
   // The settings hold between host writes, so their registers are clocked only by a write. The
   // gates are open in reset too, so that a simulation that starts in reset, with no reset edge,

@@ -12,6 +12,7 @@ module spi_slave (
 
   output logic        req_toggle,
   output logic        req_read,
+  output logic        req_commit,
   output logic [14:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack_toggle,
@@ -127,24 +128,30 @@ module spi_slave (
 
   // requests to core_clk, kept through the end of the frame
   // The read request for the next word goes out with the first bit of the
-  // current one, so that the word is fetched while this one shifts out.
+  // current one, so that the word is fetched while this one shifts out. The
+  // same request commits the current word, since the register file holds a
+  // fetched word's snapshot and refusal until the host clocks its first bit.
   always_ff @(posedge spi_sclk or negedge spi_rst_n) begin
     if (!spi_rst_n) begin
       req_toggle <= 1'b0;
       req_read <= 1'b0;
+      req_commit <= 1'b0;
       req_addr <= '0;
       req_wdata <= '0;
     end else if (header_end && rx_word[15]) begin
       req_toggle <= ~req_toggle;
       req_read <= 1'b1;
+      req_commit <= 1'b0;
       req_addr <= rx_word[14:0];
     end else if (frame_read && word_start) begin
       req_toggle <= ~req_toggle;
       req_read <= 1'b1;
+      req_commit <= 1'b1;
       req_addr <= frame_addr;
     end else if (!frame_read && word_end) begin
       req_toggle <= ~req_toggle;
       req_read <= 1'b0;
+      req_commit <= 1'b0;
       req_addr <= frame_addr;
       req_wdata <= rx_word;
     end

@@ -50,9 +50,9 @@ reason = "request toggle of the SPI slave, one change per host access"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.req_read", "u_core.req_addr", "u_core.req_wdata"]
+from = ["u_core.req_read", "u_core.req_commit", "u_core.req_addr", "u_core.req_wdata"]
 modes = ["func", "bist"]
-reason = "direction, address and write data of a host access, held by the SPI slave until acknowledged and taken by the register file when the synchronized request toggle differs from its acknowledge toggle"
+reason = "direction, commit flag, address and write data of a host access, held by the SPI slave until acknowledged and taken by the register file when the synchronized request toggle differs from its acknowledge toggle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,7 +85,7 @@ reason = "frame_armed only rises while spi_cs_n is high, which holds the frame c
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-to = ["u_core.req_toggle", "u_core.req_read", "u_core.req_addr", "u_core.req_wdata", "u_core.u_spi.u_ack_sync.meta", "u_core.u_spi.ack_sync"]
+to = ["u_core.req_toggle", "u_core.req_read", "u_core.req_commit", "u_core.req_addr", "u_core.req_wdata", "u_core.u_spi.u_ack_sync.meta", "u_core.u_spi.ack_sync"]
 modes = ["func", "bist"]
 reason = "request and acknowledge registers of spi_sclk, which the chip reset clears alone. The frame logic stays clear until frame_armed rises and the acknowledge toggle is held at 0 by the core_clk reset, so each register's data equals its reset value when core_rst_n is released"
 

@@ -422,6 +422,57 @@
     note($sformatf("%0d snapshots checked, %0d aimed at closes", snapshots_checked, aimed_reads));
   endtask
 
+  // words that a read frame fetches ahead of its end
+  task automatic fetch_ahead_check();
+    int chans [2];
+    bit [31:0] words [2][8];
+    chans[0] = 3;
+    chans[1] = 9;
+    reg_expect(band_reg(0, EN_EFF), 0, "fetch ahead: L1 EN_EFF");
+    for (int i = 0; i < 2; i++) begin
+      for (int w = 0; w < 8; w++) begin
+        words[i][w] = random32();
+        spi_data[w] = words[i][w];
+      end
+      spi_frame(1'b0, filter_addr(0, chans[i], 0), 8);
+    end
+
+    // F1 of channel 3 in a frame that ends before its R0
+    reg_expect(filter_addr(0, 9, 2), words[1][2], "fetch ahead: R0 of channel 9");
+    reg_expect(filter_addr(0, 3, 1), words[0][1], "fetch ahead: F1 of channel 3");
+    reg_expect(filter_addr(0, 9, 4), words[1][4], "fetch ahead: R2 after F1 of channel 3");
+
+    // R0 of channel 3 in frames cut before and after the first bit of its word
+    spi_frame(1'b1, filter_addr(0, 3, 2), 1, 20);
+    reg_expect(filter_addr(0, 3, 4), words[1][4], "fetch ahead: R2 after R0 cut in its dummy cycles");
+    spi_frame(1'b1, filter_addr(0, 3, 2), 1, 24);
+    reg_expect(filter_addr(0, 3, 4), words[1][4], "fetch ahead: R2 after R0 cut before its first bit");
+    spi_frame(1'b1, filter_addr(0, 3, 2), 1, 25);
+    reg_expect(filter_addr(0, 3, 5), words[0][5], "fetch ahead: R3 after R0 cut after its first bit");
+    reg_expect(filter_addr(0, 9, 2), words[1][2], "fetch ahead: R0 of channel 9 again");
+    spi_frame(1'b1, filter_addr(0, 3, 2), 1, 24 + 16);
+    check_equal(64'(spi_data[0][31:16]), 64'(words[0][2][31:16]), "fetch ahead: half of R0");
+    spi_frame(1'b1, filter_addr(0, 3, 3), 5);
+    for (int w = 3; w < 8; w++)
+      check_equal(64'(spi_data[w - 3]), 64'(words[0][w]),
+                  $sformatf("fetch ahead: R%0d after R0 cut inside its word", w - 2));
+
+    // the word after 0x0FFF is a context word of L1, which is refused in tracking reset
+    ctrl_write(ctrl_shadow | TRK_RST_L1);
+    status_clear(32'h3F);
+    reg_expect(15'h0FFF, 0, "fetch ahead: address 0x0FFF");
+    wait_edge(fe_edges + 5);
+    check(host_irq === 1'b0, "fetch ahead: host_irq high after a read of 0x0FFF");
+    check_status(REFUSED, 0, "fetch ahead: read of 0x0FFF in tracking reset");
+    status_clear(REFUSED);
+    spi_frame(1'b1, context_addr(0, 0, 0, 0), 1, 20);
+    check_status(REFUSED, 0, "fetch ahead: refused read cut in its dummy cycles");
+    spi_frame(1'b1, context_addr(0, 0, 0, 0), 1, 24 + 8);
+    check_status(REFUSED, REFUSED, "fetch ahead: refused read cut inside its word");
+    status_clear(REFUSED);
+    ctrl_write(ctrl_shadow & ~TRK_RST_L1);
+  endtask
+
   function automatic bit host_action(input int block, input int live, input int stopping);
     if (block == live)
       return 1'b1;
@@ -562,6 +613,7 @@
     run = last_on_channel(0, 0);
     reg_expect(context_addr(0, 0, 1, 0), run_word(run, 34), "first access after a tracking reset");
     check_status(REFUSED, 0, "first access after a tracking reset");
+    fetch_ahead_check();
     note($sformatf("%0d snapshots checked, %0d aimed at closes", snapshots_checked, aimed_reads));
   endtask
 
