@@ -396,7 +396,10 @@ chip carry ``C_k = U_k div 2^32`` (0 to 2) and its half-chip bit
 
 With BOC off every BOC factor is +1. With BOC on ``b_k`` is +1 for
 ``H_k = 0`` and -1 for ``H_k = 1``, so early and late sit half a chip from the
-prompt in both the code and the subcarrier.
+prompt in both the code and the subcarrier. The BOC(1,1) correlation is
+``1 - 3|x|`` within half a chip of its peak and ``|x| - 1`` from there to one
+chip, so these two replicas lie on its negative side peaks, and the DLL of a
+BOC channel takes their difference the other way round (Loop filter).
 
 At the end of the cycle ``U_4 = PK + 4 FK`` gives the advance
 ``A = U_4 div 2^32`` (0, 1 or 2 chips), ``PK`` becomes ``U_4 mod 2^32``,
@@ -507,7 +510,8 @@ The discriminators, with ``sat16`` saturating to -32,768 .. 32,767 and
    * - PLL (Costas)
      - ``DP = sat16(IP >= 0 ? QP : -QP)``
    * - DLL (non-coherent)
-     - ``DD = sat16(env(IE, QE) - env(IL, QL))``, with
+     - ``DD = sat16(env(IE, QE) - env(IL, QL))`` with BOC off and
+       ``DD = sat16(env(IL, QL) - env(IE, QE))`` with BOC on, where
        ``env(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)``
    * - FLL (cross product)
      - ``ip = IP >> 12``, ``qp = QP >> 12`` (8-bit),
@@ -526,6 +530,17 @@ the integrator. With the shift gains ``KC1``, ``KC0``, ``KF``, ``KK1`` and
 A gain of 15 on a 16-bit value can reach bit 30, and sums wrap. The lock flag
 of the channel is set at each close when ``|IP| > 2 |QP|`` and cleared
 otherwise.
+
+With the signal's code ahead of the prompt replica by ``e`` chips, and the
+envelopes taken relative to the prompt peak, the BPSK discriminator is ``2e``
+for ``|e|`` up to half a chip and keeps its sign out to 1.5 chips. The BOC
+discriminator is ``2e`` for ``|e|`` up to 1/6 chip, then
+``sign(e) (1 - 4|e|)`` up to half a chip, and from a quarter chip out to 1.5
+chips it never pulls toward the peak. Both have the slope 2 at lock, so the
+code gains mean the same with BOC on and off. The pull-in range of a BOC
+channel is therefore ``|e| < 1/4`` chip, and the host must start it within a
+quarter chip of the signal. Beyond that the loop drives the replica away from
+the main peak.
 
 Filter RAM
 ----------

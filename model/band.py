@@ -46,7 +46,8 @@ def run_band(regs, gains, channels, blocks, lanes=3):
             ch = state[c]
 
             def filter_dump(dump, ch=ch):
-                result = loop_filter(dump.sums, dump.fc, dump.fk, ch.f0, ch.f1, gains)
+                result = loop_filter(dump.sums, dump.fc, dump.fk, ch.f0, ch.f1, gains,
+                                     dump.boc)
                 ch.f0, ch.f1 = result.f0, result.f1
                 ch.records.append(result.record)
                 ch.rates.append(result.rate_word)

@@ -24,8 +24,10 @@ def encode(value, threshold):
 
 
 def signal_words(rng, rounds, regs, seed2, n, pk, fk, pc, fc, boc=0,
-                 amplitude=0.6, offset=0.0, noise=1.0):
+                 amplitude=0.6, offset=0.0, noise=1.0, threshold=None):
     """Words that carry the code and carrier of the channel, plus noise."""
+    if threshold is None:
+        threshold = noise
     chips = code_chips(regs, seed2)
     length = regs.length
     words = []
@@ -40,7 +42,7 @@ def signal_words(rng, rounds, regs, seed2, n, pk, fk, pc, fc, boc=0,
             theta = 2 * math.pi * ((pc + s * fc) / 2**32)
             i_val = amplitude * chip * math.cos(theta) + rng.gauss(0.0, noise)
             q_val = amplitude * chip * math.sin(theta) + rng.gauss(0.0, noise)
-            word |= (encode(i_val, noise) << 2 | encode(q_val, noise)) << (4 * k)
+            word |= (encode(i_val, threshold) << 2 | encode(q_val, threshold)) << (4 * k)
         words.append(word)
     return words
 

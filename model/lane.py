@@ -33,6 +33,7 @@ class Dump:
     fc: int
     fk: int
     split: int
+    boc: int = 0
     rate_fc: int = None
     rate_fk: int = None
     applied: bool = False
@@ -167,7 +168,7 @@ def run_round(regs, words, context, rate_return=None, round_index=0, events=None
 
         if closes:
             dump = Dump(round_index, t, ie & M20, qe & M20, ip & M20, qp & M20,
-                        il & M20, ql & M20, fc, fk, split)
+                        il & M20, ql & M20, fc, fk, split, st.boc)
             if rate_return is not None:
                 rates = rate_return(dump)
                 if rates is not None:

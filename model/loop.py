@@ -49,14 +49,19 @@ class LoopResult:
         return self.fc | self.fk << 32
 
 
-def loop_filter(sums, fc, fk, f0, f1, gains):
+def loop_filter(sums, fc, fk, f0, f1, gains, boc=0):
     """One epoch dump: 20-bit sums IE, QE, IP, QP, IL, QL and the rates in use."""
     ie, qe, ip, qp, il, ql = (sext(v, 20) for v in sums)
     kc1, kc0, kf, kk1, kk0 = split_gains(gains)
 
     # discriminators
     dp = sat16(qp if ip >= 0 else -qp)
-    dd = sat16(env(ie, qe) - env(il, ql))
+    # early and late sit on the side peaks of a BOC(1,1) correlation, where
+    # their difference has the opposite slope
+    if boc:
+        dd = sat16(env(il, ql) - env(ie, qe))
+    else:
+        dd = sat16(env(ie, qe) - env(il, ql))
     ip8, qp8 = ip >> 12, qp >> 12
     ip0, qp0 = sext(f1 >> 24, 8), sext(f1 >> 16, 8)
     cross = ip0 * qp8 - qp0 * ip8

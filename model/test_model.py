@@ -452,6 +452,71 @@ def test_band_tracks_signal():
     assert abs((result.context[0] & M32) - fc) < 0x10000
 
 
+# boc(1,1) code loop
+
+BOC_REGS = CodeRegs(0x8E, 0x80, 0xFF, 0x2D, 0x80, 256, 0)
+BOC_GAINS = pack_gains(kc1=7, kc0=7, kf=0, kk1=7, kk0=6)
+
+
+def test_loop_filter_boc_sign():
+    sums = [v & M20 for v in (3000, -1000, 70000, -5000, 1000, 2000)]
+    plain = loop_filter(sums, 0, 0, 0, 0, 0)
+    boc = loop_filter(sums, 0, 0, 0, 0, 0, boc=1)
+    assert (plain.dd, boc.dd) == (1000, -1000)
+    assert boc.dp == plain.dp and boc.df == plain.df
+
+
+def first_dd(boc, offset):
+    """DD of the first epoch of a clean signal whose code leads the channel by offset chips."""
+    fk = int(0.4213 * 2**32)
+    fc = int(0.0031 * 2**32)
+    words = cases.signal_words(random.Random(1), 2, BOC_REGS, 0x5A, 0, 0, fk, 0, fc, boc=boc,
+                               amplitude=1.0, offset=offset, noise=0.0, threshold=0.9)
+    start = {3: ([fc | fk << 32, 0, make_w2(BOC_REGS, 0x5A, 0, boc), 0, 0], 0, 0)}
+    result = run_band(BOC_REGS, 0, start, [words[:128], words[128:]])[3]
+    return sext(result.records[0][0], 16)
+
+
+@pytest.mark.parametrize("offset", [0.05, 0.1, 0.2, -0.05, -0.1, -0.2])
+def test_boc_dll_restores_within_a_quarter_chip(offset):
+    assert first_dd(1, offset) * offset > 0
+    assert first_dd(0, offset) * offset > 0
+
+
+@pytest.mark.parametrize("offset", [0.3, 0.4, -0.3, -0.4])
+def test_boc_dll_pushes_away_beyond_a_quarter_chip(offset):
+    assert first_dd(1, offset) * offset < 0
+
+
+def track_from(rng, boc, offset, blocks=45):
+    """Code error in chips after a run started offset chips behind the signal, and the locks."""
+    fk = int(rng.uniform(0.40, 0.45) * 2**32)
+    fc = int(rng.uniform(0.001, 0.005) * 2**32)
+    n = rng.randrange(256)
+    pk = rng.getrandbits(32)
+    pc = rng.getrandbits(32)
+    words = cases.signal_words(rng, blocks, BOC_REGS, 0x5A, n, pk, fk, pc, fc, boc=boc,
+                               amplitude=1.0, offset=offset, noise=0.5, threshold=0.9)
+    blocks_in = [words[i:i + 128] for i in range(0, len(words), 128)]
+    start = {3: ([(fc + rng.randrange(40000, 100000)) | fk << 32, pc | pk << 32,
+                  make_w2(BOC_REGS, 0x5A, n, boc), 0, 0], 0, 0)}
+    result = run_band(BOC_REGS, BOC_GAINS, start, blocks_in)[3]
+    end = unpack_w2(result.context[2])["n"] + (result.context[1] >> 32) / 2**32
+    error = end - (n + (pk + 512 * blocks * fk) / 2**32 + offset)
+    return (error + 128) % 256 - 128, result.locks
+
+
+# the same start statistics as the chip-level BOC tracking case, over 20 starts
+@pytest.mark.parametrize("boc, low, high, bound", [(1, 0.025, 0.05, 0.1), (0, 0.1, 0.3, 0.25)])
+def test_dll_tracks_from_20_starts(boc, low, high, bound):
+    rng = random.Random(40 + boc)
+    for _ in range(20):
+        offset = rng.uniform(low, high) * rng.choice((-1, 1))
+        error, locks = track_from(rng, boc, offset)
+        assert abs(error) < bound, (offset, error)
+        assert all(locks[-12:]), (offset, locks)
+
+
 # gain control
 
 def test_agc_steps():

@@ -225,6 +225,7 @@ module corr_band #(
   logic [LANES-1:0][19:0] dump_ql;
   logic [LANES-1:0][31:0] dump_fc;
   logic [LANES-1:0][31:0] dump_fk;
+  logic [LANES-1:0]       dump_boc;
 
   logic [LANES-1:0]       rate_valid;
   logic [LANES-1:0][31:0] rate_fc;
@@ -263,6 +264,7 @@ module corr_band #(
       .dump_ql      (dump_ql[i]),
       .dump_fc      (dump_fc[i]),
       .dump_fk      (dump_fk[i]),
+      .dump_boc     (dump_boc[i]),
       .rate_valid   (rate_valid[i]),
       .rate_fc      (rate_fc[i]),
       .rate_fk      (rate_fk[i])
@@ -345,6 +347,7 @@ module corr_band #(
     .dump_ql    (dump_ql),
     .dump_fc    (dump_fc),
     .dump_fk    (dump_fk),
+    .dump_boc   (dump_boc),
     .rate_valid (rate_valid),
     .rate_fc    (rate_fc),
     .rate_fk    (rate_fk),

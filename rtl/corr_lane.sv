@@ -32,6 +32,7 @@ module corr_lane (
   output logic [19:0] dump_ql,
   output logic [31:0] dump_fc,
   output logic [31:0] dump_fk,
+  output logic        dump_boc,
 
   input  logic        rate_valid,
   input  logic [31:0] rate_fc,
@@ -684,6 +685,7 @@ module corr_lane (
       dump_ql <= '0;
       dump_fc <= '0;
       dump_fk <= '0;
+      dump_boc <= 1'b0;
     end else begin
       dump_chan <= chan;
       dump_ie <= total[0];
@@ -696,6 +698,7 @@ module corr_lane (
       // a rate load never falls two cycles after a close, so the next rate
       // is the current one here
       dump_fk <= fk_next;
+      dump_boc <= boc;
     end
   end
 

@@ -17,6 +17,7 @@ module loop_filter #(
   input  logic [LANES-1:0][19:0]   dump_ql,
   input  logic [LANES-1:0][31:0]   dump_fc,
   input  logic [LANES-1:0][31:0]   dump_fk,
+  input  logic [LANES-1:0]         dump_boc,
 
   output logic [LANES-1:0]         rate_valid,
   output logic [LANES-1:0][31:0]   rate_fc,
@@ -161,6 +162,7 @@ module loop_filter #(
   logic [15:0]      c_dp;
   logic [31:0]      c_dp_term;
   logic [31:0]      c_fc;
+  logic             c_boc;
   logic             c_lock;
   logic [7:0]       c_ip;
   logic [7:0]       c_qp;
@@ -433,6 +435,7 @@ module loop_filter #(
       c_dp <= '0;
       c_dp_term <= '0;
       c_fc <= '0;
+      c_boc <= 1'b0;
       c_lock <= 1'b0;
       c_ip <= '0;
       c_qp <= '0;
@@ -482,6 +485,7 @@ module loop_filter #(
       // the lane's rate is taken a stage early, so that the carrier sum
       // starts from a register of this unit and not from the lane
       c_fc <= dump_fc[b_lane];
+      c_boc <= dump_boc[b_lane];
       c_lock <= b_lock;
       c_ip <= b_ip;
       c_qp <= b_qp;
@@ -491,7 +495,9 @@ module loop_filter #(
       d_slot <= c_slot;
       d_acc_c <= c_acc_c;
       // the DLL difference is saturated in stage d, where it has time
-      d_dd_wide <= {1'b0, c_env_e} - {1'b0, c_env_l};
+      // A BOC channel takes late minus early, because its early and late replicas sit on the
+      // side peaks of the BOC(1,1) correlation, where the difference has the opposite slope.
+      d_dd_wide <= {1'b0, c_boc ? c_env_l : c_env_e} - {1'b0, c_boc ? c_env_e : c_env_l};
       d_cross <= c_cross;
       d_dot_neg <= c_dot_neg;
 

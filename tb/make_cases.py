@@ -11,7 +11,8 @@ sys.path.insert(0, str(ROOT))
 
 from model.agc import agc_gains  # noqa: E402
 from model.band import run_band  # noqa: E402
-from model.codes import CodeRegs, L5_REGS, code_chips, gps_ca, lfsr_step, make_w2  # noqa: E402
+from model.codes import (CodeRegs, L5_REGS, code_chips, gps_ca, lfsr_step, make_w2,  # noqa: E402
+                         unpack_w2)
 from model.lane import M32  # noqa: E402
 from model.loop import pack_gains  # noqa: E402
 
@@ -279,6 +280,54 @@ def tracking_case():
         if len(run.records) < 2:
             raise RuntimeError(f"tracking: band {run.band} channel {run.chan} closes "
                                f"{len(run.records)} epochs")
+    return case
+
+
+# boc(1,1): one channel of each band set up a little off the code, which must
+# end on it and in lock
+
+BOC_REGS = CodeRegs(t1=0x8E, o1=0x80, seed1=0xFF, t2=0x2D, o2=0x80, length=256, reload1=0)
+
+
+def code_error(run, satellite):
+    """Chips by which a run's final code phase leads the satellite's."""
+    context = run.final[0]
+    n, pk = unpack_w2(context[2])["n"], context[1] >> 32
+    true_n, true_pk = satellite.code_at(run.stop * BLOCK_SAMPLES)
+    length = satellite.regs.length
+    error = (((n - true_n) << 32) + pk - true_pk) / 2**32
+    return (error + length / 2) % length - length / 2
+
+
+def boc_case():
+    rng = np.random.default_rng(20)
+    blocks = 45
+    gains = pack_gains(7, 7, 0, 7, 6)
+    words = []
+    runs = []
+    satellites = []
+    for band, chan in ((0, 3), (1, 12)):
+        fk = round(rng.uniform(0.40, 0.45) * 2**32)
+        fc = round(rng.uniform(0.001, 0.005) * 2**32)
+        satellite = Satellite(BOC_REGS, 0x5A, int(rng.integers(0, 256)),
+                              int(rng.integers(0, 2**32)), fk, fc, int(rng.integers(0, 2**32)),
+                              1.0, boc=1)
+        satellites.append(satellite)
+        words.append(synthesize(rng, blocks * BLOCK_SAMPLES, [satellite], noise=0.5,
+                                threshold=0.9))
+        offset = rng.uniform(0.025, 0.05) * rng.choice((-1, 1))
+        runs.append(tracked_run(band, chan, 0, blocks, satellite, 0, 0,
+                                code_error=round(offset * 2**32),
+                                carrier_error=int(rng.integers(40000, 100000))))
+    case = Case("boc", [BOC_REGS, BOC_REGS], [gains, gains], words, runs, events=[blocks - 1])
+    case.simulate()
+    for run, satellite in zip(case.runs, satellites):
+        error = code_error(run, satellite)
+        locks = [record[5] for record in run.records[-12:]]
+        if abs(error) > 0.1 or not all(locks):
+            raise RuntimeError(f"boc: band {run.band} ends {error:+.3f} chip off, in lock in "
+                               f"{sum(locks)} of the last 12 epochs")
+        print(f"boc: band {run.band} ends {error:+.3f} chip off")
     return case
 
 
@@ -705,6 +754,7 @@ def agc_case():
 
 CASES = {
     "tracking": tracking_case,
+    "boc": boc_case,
     "virus": virus_case,
     "spi": lockstep_case,
     "host": host_case,

@@ -151,6 +151,31 @@
     finish_runs("tracking end", 4);
     note($sformatf("%0d snapshots checked, %0d aimed at closes", snapshots_checked, aimed_reads));
     report_block_cycles();
+    tracking_boc();
+  endtask
+
+  // BOC(1,1) channels started a little off the code, which the model ends on the code and in lock
+  task automatic tracking_boc();
+    int last;
+    int first_snapshot;
+    bring_up("boc");
+    last = case_event(0);
+    first_snapshot = snapshots_checked;
+    wait_block(0, 0, 0.05);
+    write_enable(0, enables_at(0, 0));
+    write_enable(1, enables_at(1, 0));
+    traffic_until(2'b11, 0, last, 0.1);
+    stop_capture(last);
+    check_status(OVERRUN_L1 | OVERRUN_L5 | REFUSED, 0, "BOC tracking");
+    for (int band = 0; band < 2; band++)
+      check_band_flags(band, enables_at(band, last), "BOC tracking");
+    for (int run = 0; run < case_runs; run++) begin
+      check(run_word(run, 44) != 0, $sformatf("BOC tracking: band %0d model ends out of lock",
+                                             run_band(run)));
+      check_final_context(run, "BOC tracking end");
+      check_final_record(run, "BOC tracking end");
+    end
+    note($sformatf("%0d BOC snapshots checked", snapshots_checked - first_snapshot));
   endtask
 
   // power workload

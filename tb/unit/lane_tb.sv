@@ -25,6 +25,7 @@ module lane_tb;
   logic [19:0] dump_sum [6];
   logic [31:0] dump_fc;
   logic [31:0] dump_fk;
+  logic        dump_boc;
   logic        rate_valid = 1'b0;
   logic [31:0] rate_fc = '0;
   logic [31:0] rate_fk = '0;
@@ -59,6 +60,7 @@ module lane_tb;
     .dump_ql      (dump_sum[5]),
     .dump_fc      (dump_fc),
     .dump_fk      (dump_fk),
+    .dump_boc     (dump_boc),
     .rate_valid   (rate_valid),
     .rate_fc      (rate_fc),
     .rate_fk      (rate_fk)
@@ -212,6 +214,9 @@ module lane_tb;
         end
         if (dump_chan != CHANNEL) begin
           fail($sformatf("dump channel %0d", dump_chan));
+        end
+        if (dump_boc != context_init[2][47]) begin
+          fail($sformatf("dump boc %0d", dump_boc));
         end
         for (int s = 0; s < 6; s++) begin
           if (dump_sum[s] != line_value[next_line][s][19:0]) begin
