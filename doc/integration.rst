@@ -451,9 +451,9 @@ reset comes straight from the pin.
 The host has three soft resets besides the chip reset: the capture reset of a
 band (``CAP_RST``), the tracking reset of a band (``TRK_RST``), and the SPI
 frame reset while ``spi_cs_n`` is high. None of them moves the block counter
-or clears the SRAM contents (:doc:`plan`, Resets). In test mode all three are
-blocked, so that neither a bit shifting through a chain nor an idle
-``spi_cs_n`` can clear registers.
+or the gain code, or clears the SRAM contents (:doc:`plan`, Resets). In test
+mode all three are blocked, so that neither a bit shifting through a chain nor
+an idle ``spi_cs_n`` can clear registers.
 
 Port timing
 ===========

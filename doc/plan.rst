@@ -155,7 +155,7 @@ can see the new count.
 The capture reset (register bit ``CAP_RST`` of the band) never moves the block
 counter. Once the bit is seen high, capture stops at the next block end: no
 word is written and the counter holds. While stopped, the packer and the AGC
-are cleared (gain code 4). When the bit is seen low again, capture restarts
+window count are cleared. When the bit is seen low again, capture restarts
 with sample 0 of a new block at the next ``fe_clk`` edge, in the half given by
 the counter. The bit reaches ``fe_clk`` through a ``sync_2ff``. A pulse shorter
 than three ``fe_clk`` cycles may be missed, and the host keeps the bit high for
@@ -176,10 +176,12 @@ cleared:
 The target for a 2-bit quantizer is about one third full-scale values. ``G``
 leaves the chip Gray-coded on ``fe_l1_gain`` and ``fe_l5_gain`` from
 registers next to their pads, so that the RF chip never sees two bits change at
-once. After reset ``G`` is 4 (Gray 110). The window counter starts at the first
-captured sample after reset or after a capture restart. The thresholds and the
-window are static registers in the ``core_clk`` domain, written only while the
-band's capture is stopped or at start-up.
+once. After reset ``G`` is 4 (Gray 110). ``G`` changes only at a window end,
+so it holds through a capture stop and capture restarts with the code that the
+stop left. The window counter starts at the first captured sample after reset
+or after a capture restart. The thresholds and the window are static registers
+in the ``core_clk`` domain, written only while the band's capture is stopped or
+at start-up.
 
 Block, round and swap schedule
 ==============================
@@ -785,8 +787,8 @@ both reset synchronizers and the pad registers see it.
      - SRAM contents
    * - Capture reset of a band
      - ``CAP_RST`` bit
-     - Packer and AGC, from the next block end until release
-     - Block counter, sample buffer, core_clk logic
+     - Packer and AGC window count, from the next block end until release
+     - Block counter, gain code, sample buffer, core_clk logic
    * - Tracking reset of a band
      - ``TRK_RST`` bit
      - Sequencer, lanes, loop filter pipeline and queues, ``ENABLE``,

@@ -13,7 +13,9 @@ def gray(code):
 def agc_gains(words, window, low, high, gain=GAIN_RESET):
     """Gain code after each window end, as (index of the closing word, code).
 
-    words start at the first sample after reset or a capture restart.
+    words start at the first sample after reset or a capture restart, and gain
+    is the code at that point. A capture stop holds the code, so after a
+    restart gain is the code that the stop left.
     """
     if window % 4 or not 64 <= window <= 65532:
         raise ValueError("window must be a multiple of 4 from 64 to 65532")

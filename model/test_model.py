@@ -465,6 +465,10 @@ def test_agc_steps():
     steps = agc_gains([0x0011] * 64 * 3, 256, 100, 200)
     assert [g for _, g in steps] == [4, 4, 4]
 
+    # restart from the code that a capture stop held
+    assert [g for _, g in agc_gains(loud + quiet * 2, 256, 100, 200, 0)] == [0, 1, 2]
+    assert [g for _, g in agc_gains(quiet + loud * 2, 256, 100, 200, 7)] == [7, 6, 5]
+
 
 def test_agc_thresholds():
     # 64 words of two full-scale values count 128, and one word more counts 129

@@ -70,7 +70,6 @@ module fe_agc (
     end else if (clear) begin
       count <= '0;
       words <= '0;
-      gain_code <= GAIN_RESET;
     end else if (word_valid) begin
       if (window_end) begin
         count <= '0;
@@ -89,9 +88,7 @@ module fe_agc (
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
       gain_copy <= GAIN_RESET;
-    end else if (clear) begin
-      gain_copy <= GAIN_RESET;
-    end else if (word_valid && window_end) begin
+    end else if (!clear && word_valid && window_end) begin
       gain_copy <= gain_next ^ (gain_next >> 1);
     end
   end

@@ -10,7 +10,7 @@ reason = "block counter of the sample buffer, Gray coded, so one bit changes at 
 scheme = "synchroniser"
 from = ["u_core.u_band_l1.u_agc.gain_code", "u_core.u_band_l5.u_agc.gain_code"]
 to = ["u_core.u_band_l1.u_gain_sync.meta", "u_core.u_band_l5.u_gain_sync.meta"]
-reason = "AGC gain code, Gray coded and stepped by one at most once per AGC window, read back in AGC_GAIN"
+reason = "AGC gain code, Gray coded and stepped by one at most once per AGC window, held while capture is stopped, read back in AGC_GAIN"
 
 # core_clk to fe_clk
 
@@ -33,7 +33,7 @@ reason = "PPS enable, a level written by the host"
 scheme = "static"
 from = ["u_core.agc_window", "u_core.agc_low", "u_core.agc_high"]
 modes = ["func", "bist"]
-reason = "AGC window and thresholds, written only at start-up or while the band's capture is stopped, when the AGC is held cleared"
+reason = "AGC window and thresholds, written only at start-up or while the band's capture is stopped, when the AGC window count is held cleared and the gain code holds"
 
 [[crossing]]
 scheme = "static"

@@ -132,8 +132,6 @@
     ctrl_shadow = 32'h0;
     enable_shadow[0] = '0;
     enable_shadow[1] = '0;
-    cap_held[0] = 1'b0;
-    cap_held[1] = 1'b0;
     fork
       begin
         repeat (6) @(posedge fe_clk);
@@ -150,12 +148,11 @@
       fail("spi_miso is not low between frames");
   end
 
-  // gain codes step by one and change one pin at a time, except for the jump
-  // to code 4 while a reset is held
+  // gain codes step by one and change one pin at a time
   bit       gain_free = 1'b1;
-  bit       cap_held [2] = '{1'b0, 1'b0};
   bit [2:0] gain_pins [2] = '{3'b110, 3'b110};
   bit       cal_watch [2] = '{1'b0, 1'b0};
+  bit [2:0] cal_gain [2] = '{3'd4, 3'd4};
   int       cal_dips [2] = '{0, 0};
   int       cal_strays [2] = '{0, 0};
   longint   gain_log_edge [2][0:1023];
@@ -170,17 +167,15 @@
     later_code = gray_to_binary(pins);
     if (reset_seen && !gain_free && core_rst_n) begin
       checks++;
-      if (!(cap_held[band] && later_code == 3'd4)) begin
-        if (popcount3(pins ^ gain_pins[band]) != 1)
-          fail($sformatf("band %0d gain pins step from %b to %b", band, gain_pins[band], pins));
-        else if (later_code != earlier_code + 3'd1 && later_code != earlier_code - 3'd1)
-          fail($sformatf("band %0d gain steps from %0d to %0d", band, earlier_code, later_code));
-      end
+      if (popcount3(pins ^ gain_pins[band]) != 1)
+        fail($sformatf("band %0d gain pins step from %b to %b", band, gain_pins[band], pins));
+      else if (later_code != earlier_code + 3'd1 && later_code != earlier_code - 3'd1)
+        fail($sformatf("band %0d gain steps from %0d to %0d", band, earlier_code, later_code));
     end
     if (cal_watch[band]) begin
-      if (later_code == 3'd3 && earlier_code == 3'd4)
+      if (later_code == cal_gain[band] - 3'd1 && earlier_code == cal_gain[band])
         cal_dips[band]++;
-      else if (later_code != 3'd4)
+      else if (later_code != cal_gain[band])
         cal_strays[band]++;
     end
     if (gain_logging[band] && gain_log_count[band] < 1024) begin

@@ -10,6 +10,7 @@
 
   localparam int SOURCE_NOISE = 0;
   localparam int SOURCE_CASE = 1;
+  localparam int SOURCE_STEER = 2;
 
   longint  fe_edges = 0;
   realtime fe_edge_time = 0;
@@ -20,6 +21,8 @@
   longint  data_origin [2] = '{NEVER, NEVER};
   bit      data_ready [2] = '{1'b0, 1'b0};
   int      cal_offset [2] = '{0, 0};
+  bit [2:0] steer_target [2] = '{3'd4, 3'd4};
+  bit       steer_down [2] = '{1'b0, 1'b0};
 
   bit [15:0] words_l1 [0:32767];
   bit [15:0] words_l5 [0:32767];
@@ -37,9 +40,9 @@
 
   // sixteen window pairs follow the guessed restart. Pair q has a run of
   // doubles across its middle, placed so that its first window drops the gain
-  // to 3 and its second raises it back only when the restart is q - 7 or more
-  // samples late, so the count of dips gives the offset. The filler after it
-  // holds the gain whatever the offset.
+  // by one and its second raises it back only when the restart is q - 7 or
+  // more samples late, so the count of dips gives the offset. The filler after
+  // it holds the gain whatever the offset.
   function automatic bit [3:0] cal_sample(input longint j);
     int pair;
     int offset;
@@ -69,9 +72,23 @@
     return value[4 * (s % 4) +: 4];
   endfunction
 
+  // full-scale samples while the gain must fall, none while it must rise,
+  // switched over as the pins reach the target
+  function automatic bit [3:0] steer_sample(input int band);
+    bit [2:0] gain;
+    bit loud;
+    bit [31:0] bits;
+    gain = gray_to_binary(gain_pins[band]);
+    loud = steer_down[band] ? gain > steer_target[band] : gain >= steer_target[band];
+    bits = random32();
+    return {bits[0], loud, bits[1], loud};
+  endfunction
+
   function automatic bit [3:0] sample_for(input int band, input longint capture_edge);
     if (source[band] == SOURCE_NOISE)
       return 4'(random32());
+    if (source[band] == SOURCE_STEER)
+      return steer_sample(band);
     if (data_ready[band] && capture_edge >= data_origin[band])
       return data_sample(band, capture_edge - data_origin[band]);
     return cal_sample(cal_origin[band] == NEVER ? -1 : capture_edge - cal_origin[band]);
@@ -145,15 +162,16 @@
         cal_origin[band] = NEVER;
         cal_dips[band] = 0;
         cal_strays[band] = 0;
+        cal_gain[band] = gray_to_binary(gain_pins[band]);
         cal_watch[band] = 1'b1;
+        if (cal_gain[band] == 3'd0)
+          fail($sformatf("calibration: band %0d restarts at gain 0, which can't dip", band));
       end
     ctrl_write(ctrl_shadow & ~((bands[0] ? CAP_RST_L1 : 0) | (bands[1] ? CAP_RST_L5 : 0)));
     guess = fe_edges + 4;
     for (int band = 0; band < 2; band++)
-      if (bands[band]) begin
+      if (bands[band])
         cal_origin[band] = guess;
-        cap_held[band] = 1'b0;
-      end
     wait_edge(guess + CAL_END + 16 + 96);
     for (int band = 0; band < 2; band++)
       if (bands[band]) begin
@@ -161,8 +179,8 @@
         checks++;
         offset = cal_dips[band] - 8;
         if (cal_strays[band] != 0)
-          fail($sformatf("calibration: band %0d gain left codes 3 and 4 (%0d changes)", band,
-                         cal_strays[band]));
+          fail($sformatf("calibration: band %0d gain left codes %0d and %0d (%0d changes)",
+                         band, cal_gain[band] - 3'd1, cal_gain[band], cal_strays[band]));
         if (cal_dips[band] == 0 || cal_dips[band] >= 16) begin
           fail($sformatf("calibration: band %0d restart out of range (%0d dips)", band,
                          cal_dips[band]));
@@ -172,7 +190,7 @@
         block_origin[band] = guess + offset;
         data_origin[band] = block_origin[band] + longint'(BLOCK) * (CAL_BLOCKS - resume);
         data_ready[band] = 1'b1;
-        check_gain_pins(band, 3'd4, "after calibration");
+        check_gain_pins(band, cal_gain[band], "after calibration");
       end
     note($sformatf("capture restart at %0d, %0d (bands %b)", cal_offset[0], cal_offset[1],
                    bands));

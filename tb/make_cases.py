@@ -616,10 +616,12 @@ def bist_case():
     return case
 
 
-# gain control: windows of set full-scale counts, then a second setting
+# gain control: windows of set full-scale counts, capture stops at the gains
+# of AGC_STOPS, then a second setting
 
 AGC_FIRST = (64, 80, 100)
 AGC_SECOND = (256, 300, 400)
+AGC_STOPS = (0, 7, 1, 6)
 
 
 def window_words(rng, counts, window, margin):
@@ -687,10 +689,10 @@ def agc_case():
                                               // (window2 // 4)), window2, 16)
         words[band] = part1 + part2
         expected.append((agc_gains(part1, window, low, high),
-                         agc_gains(part2, window2, low2, high2)))
+                         agc_gains(part2, window2, low2, high2, AGC_STOPS[-1])))
     blocks = split + length
     case = Case("agc", [SHORT_REGS, SHORT_REGS], [0, 0], words, [],
-                events=[split, blocks] + list(AGC_FIRST) + list(AGC_SECOND))
+                events=[split, blocks] + list(AGC_FIRST) + list(AGC_SECOND) + list(AGC_STOPS))
     # expected gain after each window: index of the closing word, gain
     gains = []
     for band in (0, 1):

@@ -49,10 +49,6 @@
     return 15'(32'h2000 + 32'h0100 * band + 8 * chan + word);
   endfunction
 
-  function automatic bit [31:0] cap_bit(input int band);
-    return band == 0 ? CAP_RST_L1 : CAP_RST_L5;
-  endfunction
-
   function automatic bit [31:0] trk_bit(input int band);
     return band == 0 ? TRK_RST_L1 : TRK_RST_L5;
   endfunction
@@ -192,9 +188,6 @@
 
   task automatic ctrl_write(input bit [31:0] value);
     ctrl_shadow = value;
-    for (int band = 0; band < 2; band++)
-      if (value & cap_bit(band))
-        cap_held[band] = 1'b1;
     reg_write(REG_CTRL, value);
   endtask
 

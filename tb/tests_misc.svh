@@ -185,8 +185,9 @@
   endtask
 
   // gain steps seen at the pins against the model
-  task automatic check_gain_steps(input int band, input int part, input longint origin,
-                                  input int early, input int late, input longint limit);
+  task automatic check_gain_steps(input int band, input int part, input bit [2:0] start,
+                                  input longint origin, input int early, input int late,
+                                  input longint limit);
     bit [2:0] gain;
     longint window_end;
     int seen;
@@ -196,7 +197,7 @@
     for (int i = 0; i < gain_log_count[band]; i++)
       if (gain_log_edge[band][i] < limit)
         logged++;
-    gain = 3'd4;
+    gain = start;
     seen = 0;
     expected = 0;
     for (int i = 0; i < 8192 && case_extra[i] != 32'hFFFF_FFFF; i++)
@@ -223,14 +224,62 @@
     note($sformatf("band %0d part %0d: %0d gain steps", band, part, expected));
   endtask
 
-  function automatic bit [2:0] last_gain(input int band, input int part);
+  function automatic bit [2:0] last_gain(input int band, input int part, input bit [2:0] start);
     bit [2:0] gain;
-    gain = 3'd4;
+    gain = start;
     for (int i = 0; i < 8192 && case_extra[i] != 32'hFFFF_FFFF; i++)
       if (case_extra[i][31:28] == band && case_extra[i][27:24] == part)
         gain = case_extra[i][2:0];
     return gain;
   endfunction
+
+  // restart, steer both bands to the target gain and stop at the next block
+  // end. Nothing may move the pins from the target until the stop is over.
+  task automatic stop_at_gain(input bit [2:0] target);
+    longint deadline;
+    bit [31:0] value;
+    int reads;
+    for (int band = 0; band < 2; band++) begin
+      steer_target[band] = target;
+      steer_down[band] = target < gray_to_binary(gain_pins[band]);
+      spi_data[0] = 32'd64;
+      spi_data[1] = steer_down[band] ? 32'd0 : 32'd112;
+      spi_data[2] = steer_down[band] ? 32'd16 : 32'hFFFF;
+      spi_frame(1'b0, band_reg(band, AGC_WINDOW), 3);
+      source[band] = SOURCE_STEER;
+    end
+    ctrl_write(32'h0);
+
+    // seven steps of 64 samples at most
+    deadline = fe_edges + 9 * 64;
+    while (fe_edges < deadline
+           && (gray_to_binary(gain_pins[0]) != target || gray_to_binary(gain_pins[1]) != target))
+      @(posedge fe_clk);
+    for (int band = 0; band < 2; band++) begin
+      check_gain_pins(band, target, "steered");
+      gain_log_count[band] = 0;
+      gain_logging[band] = 1'b1;
+    end
+
+    // stop, reading AGC_GAIN until well after the block end
+    ctrl_write(CAP_RST_L1 | CAP_RST_L5);
+    deadline = fe_edges + BLOCK + 64;
+    reads = 0;
+    while (fe_edges < deadline)
+      for (int band = 0; band < 2; band++) begin
+        reg_read(band_reg(band, AGC_GAIN), value);
+        reads++;
+        check_equal(64'(value), 64'(target),
+                    $sformatf("band %0d AGC_GAIN at a stop at gain %0d", band, target));
+      end
+    note($sformatf("stop at gain %0d: %0d AGC_GAIN reads", target, reads));
+    for (int band = 0; band < 2; band++) begin
+      gain_logging[band] = 1'b0;
+      check_equal(64'(gain_log_count[band]), 0,
+                  $sformatf("band %0d gain pin changes at a stop at gain %0d", band, target));
+      check_gain_pins(band, target, "stopped");
+    end
+  endtask
 
   task automatic pps_enable_check(input string where);
     int rises;
@@ -273,18 +322,25 @@
     // first setting, aligned by the calibration
     wait_block(0, split - 1, 0.1);
     for (int band = 0; band < 2; band++)
-      reg_expect(band_reg(band, AGC_GAIN), 32'(last_gain(band, 0)), "AGC_GAIN after the steps");
+      reg_expect(band_reg(band, AGC_GAIN), 32'(last_gain(band, 0, 3'd4)),
+                 "AGC_GAIN after the steps");
     ctrl_write(CAP_RST_L1 | CAP_RST_L5);
     wait_block(0, split, 0.5);
     for (int band = 0; band < 2; band++) begin
       gain_logging[band] = 1'b0;
-      check_gain_steps(band, 0, data_origin[band], 0, 16, block_edge(band, split));
-      reg_expect(band_reg(band, AGC_GAIN), 4, "AGC_GAIN with capture stopped");
-      check_gain_pins(band, 3'd4, "capture stopped");
+      check_gain_steps(band, 0, 3'd4, data_origin[band], 0, 16, block_edge(band, split));
+      reg_expect(band_reg(band, AGC_GAIN), 32'(last_gain(band, 0, 3'd4)),
+                 "AGC_GAIN with capture stopped");
+      check_gain_pins(band, last_gain(band, 0, 3'd4), "capture stopped");
     end
+
+    // stops at both ends of the code range and next to them
+    for (int i = 0; i < 4; i++)
+      stop_at_gain(3'(case_event(8 + i)));
 
     // second setting, counts kept clear of the window edges
     for (int band = 0; band < 2; band++) begin
+      source[band] = SOURCE_CASE;
       spi_data[0] = 32'(case_event(5));
       spi_data[1] = 32'(case_event(6));
       spi_data[2] = 32'(case_event(7));
@@ -295,16 +351,14 @@
     first_origin = data_origin[0];
     ctrl_write(32'h0);
     guess = fe_edges + 4;
-    for (int band = 0; band < 2; band++) begin
+    for (int band = 0; band < 2; band++)
       data_origin[band] = guess - longint'(BLOCK) * split;
-      cap_held[band] = 1'b0;
-    end
     wait_block(0, blocks - 1, 0.5);
     for (int band = 0; band < 2; band++) begin
-      reg_expect(band_reg(band, AGC_GAIN), 32'(last_gain(band, 1)),
+      reg_expect(band_reg(band, AGC_GAIN), 32'(last_gain(band, 1, 3'(case_event(11)))),
                  "AGC_GAIN after the second steps");
       gain_logging[band] = 1'b0;
-      check_gain_steps(band, 1, data_origin[band], 12, 28, fe_edges);
+      check_gain_steps(band, 1, 3'(case_event(11)), data_origin[band], 12, 28, fe_edges);
     end
     check(first_origin != data_origin[0], "bench: no capture restart");
 

@@ -245,6 +245,7 @@
     bit [31:0] count;
     bit [31:0] count5;
     bit [31:0] value;
+    bit [2:0] held [2];
     bit [CHANNELS-1:0] mask;
     realtime moment;
     watchdog_ns = 9.0e6;
@@ -276,8 +277,8 @@
     quiet_block_count(1, count5, block5);
     expect_block_count(1, block5 + 1, count5 + 1, "capture reset: L5 BLOCK_COUNT goes on");
     reg_expect(band_reg(0, BLOCK_COUNT), count, "capture reset: L1 BLOCK_COUNT holds");
-    reg_expect(band_reg(0, AGC_GAIN), 4, "capture reset: L1 AGC_GAIN");
-    check_gain_pins(0, 3'd4, "capture reset");
+    reg_expect(band_reg(0, AGC_GAIN), 32'(gray_to_binary(gain_pins[0])),
+               "capture reset: L1 AGC_GAIN");
     read_flags(0, flags);
     for (int i = 0; i < 4; i++)
       check_equal(64'(flags[i]), 64'(flags_before[i]),
@@ -401,9 +402,11 @@
     wait_edge(fe_edges + 2 * BLOCK);
     read_block_count(0, count);
     read_block_count(1, count5);
-    check_gain_pins(0, 3'd4, "soft resets together");
-    check_gain_pins(1, 3'd4, "soft resets together");
+    held[0] = gray_to_binary(gain_pins[0]);
+    held[1] = gray_to_binary(gain_pins[1]);
     wait_edge(fe_edges + BLOCK);
+    check_gain_pins(0, held[0], "soft resets together");
+    check_gain_pins(1, held[1], "soft resets together");
     reg_expect(band_reg(0, BLOCK_COUNT), count, "soft resets together: L1 BLOCK_COUNT");
     reg_expect(band_reg(1, BLOCK_COUNT), count5, "soft resets together: L5 BLOCK_COUNT");
     ctrl_write(CAP_RST_L1 | CAP_RST_L5);
