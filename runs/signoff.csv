@@ -2,17 +2,17 @@ name,figure,value
 ibague_corr,bench_block_cycles,1234
 ibague_corr,bench_power_from_ns,842446
 ibague_corr,bench_power_to_ns,992445
-ibague_corr,cell_area_um2,1.11619e+06
+ibague_corr,cell_area_um2,1.1381e+06
 ibague_corr,core_area_um2,2.24029e+06
 ibague_corr,die_area_um2,5.04901e+06
-ibague_corr,excepted_endpoints,19728
+ibague_corr,excepted_endpoints,20098
 ibague_corr,exceptions,23
-ibague_corr,hold_slack_ns,0.050034
+ibague_corr,hold_slack_ns,0.050462
 ibague_corr,max_delays_ns,75.036
 ibague_corr,multicycles,7
 ibague_corr,period_ns,7.518
-ibague_corr,power_mw,18.3897
+ibague_corr,power_mw,20.1009
 ibague_corr,setup_slack_ns,0
-ibague_corr,synth_cells,51110
-ibague_corr,timed_endpoints,93422
-ibague_corr,wire_length_um,3.93672e+06
+ibague_corr,synth_cells,52070
+ibague_corr,timed_endpoints,95127
+ibague_corr,wire_length_um,3.91281e+06
