@@ -723,10 +723,10 @@ bench gives the same.
 Results
 =======
 
-The figures below are those of release 1.2, run AO: ``make signoff`` of commit
-f0b099a from a fresh clone with an empty ``build/`` (``runs/release-1.2.rst``).
+The figures below are those of release 1.3, run AQ: ``make signoff`` of commit
+ad1373a from a fresh clone with an empty ``build/`` (``runs/release-1.3.rst``).
 The test procedures above were checked on run K5 (``runs/16-test-handoff.rst``),
-whose chains, BIST and reset behaviour run AO repeats.
+whose chains, BIST and reset behaviour run AQ repeats.
 
 .. list-table::
    :header-rows: 1
@@ -735,30 +735,29 @@ whose chains, BIST and reset behaviour run AO repeats.
      - Value
      - Made by
    * - Power of the virus workload
-     - 40.27 mW: cells 35.67 mW, macros 4.46 mW, pads 0.14 mW
+     - 42.02 mW: cells 37.42 mW, macros 4.46 mW, pads 0.14 mW
      - ``make power``, gate-level activity, typical corner
    * - Power of the tracking workload
-     - 36.01 mW: cells 32.34 mW, macros 3.46 mW, pads 0.21 mW
+     - 37.76 mW: cells 34.09 mW, macros 3.46 mW, pads 0.21 mW
      - ``make power``
    * - Virus against tracking, standard cells
-     - 1.103 (at least 1.3, not met)
+     - 1.098 (at least 1.3, not met)
      - ``make power``
    * - Static IR drop at 1.25 times the virus power
-     - 2.30 mV VDD, 2.35 mV VSS (at most 24 mV)
+     - 2.61 mV VDD, 2.69 mV VSS (at most 24 mV)
      - ``make ir``
    * - Static IR drop at the tracking power
-     - 1.69 mV VDD, 1.77 mV VSS
+     - 1.98 mV VDD, 1.99 mV VSS
      - ``make ir``
    * - Static IR drop at 1.625 times the tracking power (1.25 times the
        virus power that the specification assumes)
-     - 2.74 mV VDD, 2.87 mV VSS, an estimate
+     - 3.22 mV VDD, 3.24 mV VSS, an estimate
      - ``make ir``
    * - Sign-off's power and IR checks
-     - 18.39 mW, 2.66 mV VDD and 2.62 mV VSS, both pass
+     - 20.10 mW, 3.06 mV VDD and 2.78 mV VSS, both pass
      - sign-off, bench run ``test=virus``, typical corner
    * - Setup, every mode, slow corner
-     - met, worst register endpoint 0.109 ns, gain output budgets
-       0.090 ns
+     - met, worst register endpoint 0.075 ns, gain outputs 0.522 ns
      - sign-off
    * - Hold, every mode and corner
      - met, worst 0.050 ns
@@ -791,10 +790,10 @@ Open items
      - Figure
      - Standing
    * - Power ratio (``power_ratio``)
-     - 1.103, run AO
+     - 1.098, run AQ
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles. Ideal clock gating would give at most
-       1.144 (``make power-gating``).
+       1.143 (``make power-gating``).
    * - Routing check, wires above Metal5 (``ibague_corr:routing:top_layer``)
      - 36 port nets counted above Metal5
      - The check counts the ports' terminals on the bond pads' TopMetal2,
@@ -802,14 +801,22 @@ Open items
        check-routing-layers`` finds no signal or clock wire or via above
        Metal5.
    * - Lane register pairs (``lane_pair_skew``)
-     - ``pk`` up to 0.354 ns after ``code_4`` at the clock tree stage,
-       against 50 ps
-     - In L1 lane 0 no tree net with room is near enough to the gate of
-       ``pk``. Setup and hold of these bits are met at sign-off.
-   * - Mutant of the L5 gain copy (``mutant_gain_copy``)
-     - 29 of 30 mutants caught
-     - The survivor takes ``GAINS`` one cycle later into the copy that only
-       the loop filter reads, and no port can show it.
+     - ``pk`` up to 0.279 ns after ``code_4`` and ``dump_fk`` up to
+       0.458 ns after ``fk_next`` at the clock tree stage, against 50 ps
+     - In seven of the eight pairs no tree net with room is near enough to
+       the later register group's gate. Setup and hold of these bits are met
+       at sign-off.
+   * - Synthesized utilization (``synthesized_utilization``)
+     - 56.2% of the core, against 54% within 2 points
+     - The outline is fixed at RTL freeze, and the held snapshot of a
+       fetched R0 adds 164 flip-flops. ``make check-floorplan`` fails on
+       this line.
+   * - Mutants (``mutant_gain_copy``, ``mutant_bist_element``)
+     - 28 of 30 mutants caught
+     - One survivor takes ``GAINS`` one cycle later into the copy that only
+       the loop filter reads. The other changes the element register of the
+       L5 filter RAM's BIST collar after the collar is done. No port can show
+       either.
 
 The test hand-off leaves these open as well:
 
@@ -879,7 +886,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-In run AO the views come to the following sizes.
+In run AQ the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -888,17 +895,17 @@ In run AO the views come to the following sizes.
      - Size
      - Read back
    * - Abstract
-     - 287 kB
+     - 288 kB
      - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
    * - Netlists
-     - 9.4 MB, 16.8 MB
+     - 9.6 MB, 16.7 MB
      - linked in OpenROAD and OpenSTA
    * - Timing model, each corner
      - 26 kB
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
-     - 75 MB
-     - 64,224 nets, none unannotated
+     - 76 MB
+     - 65,622 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift

@@ -655,6 +655,16 @@ where it is worst).
      - 0 router violations, DRC clean
      - as run AO
      - as run AO
+   * - Run AQ, release 1.3, ``make signoff`` from a fresh clone (:doc:`release-1.3`)
+     - ad1373a
+     - whole sign-off, SIGNOFF OPEN on the routing check's ``top_layer`` alone
+     - -0.30 at global route, met signed off (worst register endpoint 0.075, code loop 1.400)
+     - -3.12 at global route, 0 signed off
+     - 0.050 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 52,098 synthesized, 65,356 placed
+     - 69.37%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

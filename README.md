@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run AO, release 1.2 (commit f0b099a, `make picture`):
+The picture is the routed chip of run AQ, release 1.3 (commit ad1373a, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -22,76 +22,90 @@ macros and the outer context macros are kept free of cells.
 The RTL was **frozen** at commit 9d9618a, and with it the outline: a square
 die of 2,247 um with a core of 1,496.88 um ([doc/plan.rst](doc/plan.rst),
 Outline). Since then an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. One such change has been made: 5b9d3ea puts
-the host settings, their copies, the block counter and the context macro ports
-on gated clocks, because the power report of run H gave a virus ratio of 1.259
-against 1.3 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)).
+failing test, named in its commit. 5b9d3ea puts the host settings, their
+copies, the block counter and the context macro ports on gated clocks, because
+the power report of run H gave a virus ratio of 1.259 against 1.3
+([runs/11-gated-settings.rst](runs/11-gated-settings.rst)). 70c4c45 gives the
+lanes and loop filters one level of clock gates (release 1.2), and c12c758,
+ba2ecc4 and dc5f2ff are the mends of release 1.3.
 
-**Release 1.2** is built by run AO: `make signoff` of commit f0b099a in a
-fresh clone with an empty `build/`, from synthesis to the views in 3 h 00 min
-([runs/release-1.2.rst](runs/release-1.2.rst)). It differs from release 1.1 in
-its clock tree. Every register group of a lane or loop filter has one gate
-clocked by the free clock (70c4c45). The tree reaches each gate and SRAM early
-instead of delaying the other leaves, with no dummy loads (bd08918, f0b099a),
-and the ECO moves late launches to earlier tree nets (a9e027c, 5dfc8c8).
-Synthesis maps the lanes' one-cycle loop adders and the loop filter's rate
-sums as prefix trees in modules of their own (f2a4bb8). Against release 1.1,
-the `core_clk` insertion at the clock tree stage fell from 3.9 to 2.97 ns, the
-delay cells from 1,326 to 1, the dummy loads from 619 to 0, and the tracking
-run's standard-cell power from 35.95 to 32.34 mW (10.0% less). Setup and hold
-are met in every mode at both corners, the code loop with 1.423 ns (release
-1.1: 0.0095 ns) and the gain outputs with 0.090 ns (0.029 ns). `signoff run
-signoff/ibague_corr.toml --release` on its build, from a checkout of 609c7c2
-with the lock and the record compared, fails on one row alone, with 29
-checks passing, DRC, LVS, timing, port skew and IR among them. Run AP, `make
-signoff` of 319b8c9 in another fresh clone, gave the same final layout, and
-its whole sign-off ends SIGNOFF OPEN on that row alone, with 27 checks
-passing.
+**Release 1.3** is built by run AQ: `make signoff` of commit ad1373a in a
+fresh clone with an empty `build/`, from synthesis to the views in 5 h 53 min
+([runs/release-1.3.rst](runs/release-1.3.rst)). It mends three RTL faults of
+release 1.2, each with a test in its bench run that fails on the release 1.2
+RTL: a BOC channel's DLL takes late minus early, so that BOC(1,1) channels
+track the main peak (c12c758); the AGC holds its gain code through a capture
+stop, so the gain pins never change two bits at once (ba2ecc4); and a read
+word that the SPI slave fetches ahead takes its snapshot and `REFUSED` only
+when the host clocks its first bit (dc5f2ff). The new layout is a run of its
+own from synthesis on, with the flow of release 1.2, so no ECO script or
+patch of an earlier release applies to it. Setup and hold are met in every
+mode at both corners, the code loop with 1.400 ns and the worst register
+endpoint with 0.075 ns, and its whole sign-off ends SIGNOFF OPEN on one item,
+the routing check's `top_layer`, with 27 checks passing, DRC, LVS,
+timing, port skew and IR among them.
+
+**Release 1.2** (run AO, commit f0b099a,
+[runs/release-1.2.rst](runs/release-1.2.rst)) shortened the clock tree to one
+level of gates, with no dummy loads and one delay cell, and took the tracking
+run's standard-cell power from 35.95 to 32.34 mW.
+
 The chip is **not signed off**, for these reasons:
 
-* The power-virus workload draws 1.103 times the standard-cell power of the
+* The power-virus workload draws 1.098 times the standard-cell power of the
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
   is most of both, and three virus patterns within its definition did not
-  reach 1.3. Even ideal clock gating would give at most 1.144 on release
-  1.2's activity, because the two workloads' data activity differs by only
+  reach 1.3. Even ideal clock gating would give at most 1.143 on release
+  1.3's activity, because the two workloads' data activity differs by only
   8% ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
   signoff` fails on this check.
 * The routing check's `top_layer` item counts the bond pads' terminals on
   TopMetal2 as wiring above Metal5, a fault of the check that is listed as
   `ibague_corr:routing:top_layer` with its stand-in (`make
   check-routing-layers`).
+* The synthesized cells and macros fill 56.2% of the core, against 54%
+  within 2 points (`make check-floorplan`, row `synthesized_utilization`).
+  Release 1.2 filled 55.6%, and the five words that hold a fetched R0's
+  snapshot until the host clocks it add 0.46 points. The outline is fixed at
+  RTL freeze, and `make check-floorplan`, so `.ci/run` and `make signoff`
+  with it, fails on this line.
 
-The clock tree stage leaves `pk` up to 0.354 ns after `code_4` in one lane,
-against the 50 ps that the design review asks for. Sign-off meets setup and
-hold on those bits, and the row stands in `signoff/pending`.
+The clock tree stage leaves `pk` up to 0.279 ns after `code_4` and `dump_fk`
+up to 0.458 ns after `fk_next` in the lanes, against the 50 ps that the design
+review asks for. Sign-off meets setup and hold on those bits, and the row
+stands in `signoff/pending`. The tracking run's standard cells draw 34.09 mW,
+over the 33.07 mW that the clock tree rework set and release 1.2 met (32.34
+mW), because the 160 flip-flops of the held snapshot clock on every edge of
+the free `core_clk` (row `tracking_power`).
 
-**Release 1.1** (run Z, commit 28d6ea6,
-[runs/release-1.1.rst](runs/release-1.1.rst)) stays buildable: `git checkout
-28d6ea6` and `make signoff` in an empty `build/` rebuild it.
+Earlier releases stay buildable: `git checkout f0b099a` (release 1.2) or
+`git checkout 28d6ea6` (release 1.1, run Z,
+[runs/release-1.1.rst](runs/release-1.1.rst)) and `make signoff` in an empty
+`build/` rebuild them.
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
-those of run AO, on commit f0b099a, unless another run is named.
+those of run AQ, on commit ad1373a, unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AO |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass | sign-off, run AO |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run AO |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port | sign-off, run AO |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AO |
-| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.109 ns, code loop 1.423 ns, gain output budgets 0.090 ns | sign-off, run AO |
-| Setup at placement | within 5% of the period (-0.38 ns) | -0.28 ns, TNS -0.51 ns and no overflow at global route | `route.log`, run AO |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AO |
-| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, slew 133.1 ps, `fe_clk` port skew 0.123 of 0.732 ns, scan-shift port skew 0.866 of 1.5 ns | sign-off, run AO |
-| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.97 ns, 1 delay cell, no dummy loads, 32.34 mW | `make clock-report`, `make power-classes`, run AO |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.30 mV VDD, 2.35 mV VSS at 1.25 times the gate-level virus power; 2.74 and 2.87 mV at 1.625 times tracking; tracking 1.69 and 1.77 mV (estimates: SRAM abstracts) | `make ir`, run AO |
-| Virus against tracking power | at least 1.3 | 1.103 (35.67 against 32.34 mW of cells, gate-level activity); at most 1.144 with ideal clock gating | `make power`, `make power-gating`, run AO |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AO |
-| DRC, LVS | clean | both clean | sign-off, run AO |
-| Scan | four chains within one flop | 2,239 or 2,240 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AO |
-| Cells | 32,000 planned | 51,110 synthesized, 64,002 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AO |
-| Die | square, 54% utilization at the start | 2,247 um, 55.6% synthesized, 68.39% routed | sign-off, run AO |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AQ |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 34.6 s together | sign-off, run AQ |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run AQ |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor, a one-cycle delay of the L5 gain copy and a change of a BIST collar's element register after it is done, changes a port | sign-off, run AQ |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AQ |
+| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.075 ns, code loop 1.400 ns, gain outputs 0.522 ns | sign-off, run AQ |
+| Setup at placement | within 5% of the period (-0.38 ns) | -0.30 ns, TNS -3.12 ns and no overflow at global route | `route.log`, run AQ |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AQ |
+| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, slew 134.5 ps, `fe_clk` port skew 0.133 of 0.732 ns, scan-shift port skew 0.592 of 1.5 ns | sign-off, run AQ |
+| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 3.01 ns, 1 delay cell, no dummy loads; 34.09 mW, not met (release 1.2: 32.34 mW) | `make clock-report`, `make power-classes`, run AQ |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.61 mV VDD, 2.69 mV VSS at 1.25 times the gate-level virus power; 3.22 and 3.24 mV at 1.625 times tracking; tracking 1.98 and 1.99 mV (estimates: SRAM abstracts) | `make ir`, run AQ |
+| Virus against tracking power | at least 1.3 | 1.098 (37.42 against 34.09 mW of cells, gate-level activity); at most 1.143 with ideal clock gating | `make power`, `make power-gating`, run AQ |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AQ |
+| DRC, LVS | clean | both clean | sign-off, run AQ |
+| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AQ |
+| Cells | 32,000 planned | 52,070 synthesized, 65,356 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AQ |
+| Die | square, 54% utilization at the start | 2,247 um, 56.2% synthesized (at most 56% in `make check-floorplan`, not met), 69.37% routed | sign-off, run AQ |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
