@@ -387,9 +387,25 @@ The run was made on another machine than run AO, and each stage took longer.
      - 29 min
      - 15 min
 
-Not run
-=======
+Release sign-off
+================
 
-The release sign-off (``signoff run signoff/ibague_corr.toml --release``,
-with the lock compared) was not run on this build. The IR maps of release
-1.2 were not made again. ``runs/routed.png`` is the picture of run AQ.
+``signoff run signoff/ibague_corr.toml --release`` was run on run AQ's build
+from a checkout of 157d4d1 beside the project, where the lock can be
+compared. Under the release bars an open row counts as failed::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        60 of 60 items passed, 340 s
+  PASS  clocks       27 of 27 items passed, 610 s
+  FAIL  routing      5 of 6 items passed, 903 s
+        fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 80.000 1495.000 um, ...
+  PASS  ir           2 of 2 items passed, 965 s
+  PASS  lvs          27 of 27 items passed, 1590 s
+  PASS  drc          3 of 3 items passed, 1751 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL ibague_corr (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.3 therefore fails the release bars on the routing check's
+``top_layer`` item alone, as releases 1.1 and 1.2 did. The IR maps of
+release 1.2 were not made again. ``runs/routed.png`` is the picture of run AQ.

@@ -43,7 +43,9 @@ patch of an earlier release applies to it. Setup and hold are met in every
 mode at both corners, the code loop with 1.400 ns and the worst register
 endpoint with 0.075 ns, and its whole sign-off ends SIGNOFF OPEN on one item,
 the routing check's `top_layer`, with 27 checks passing, DRC, LVS,
-timing, port skew and IR among them.
+timing, port skew and IR among them. `signoff run signoff/ibague_corr.toml
+--release` on its build, from a checkout of 157d4d1 with the lock and the
+record compared, fails on that item alone, with 29 checks passing.
 
 **Release 1.2** (run AO, commit f0b099a,
 [runs/release-1.2.rst](runs/release-1.2.rst)) shortened the clock tree to one
