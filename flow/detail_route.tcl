@@ -1,6 +1,6 @@
 source flow/open.tcl
 read_db $out/5_1_grt.odb
-set_thread_count 8
+set_thread_count 12
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # the violations are also written every fourth round, so that a run that does not converge can be

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count 8
+set_thread_count 12
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
 set hold_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) in {hold last}}]

@@ -1,5 +1,5 @@
 source flow/open.tcl
-set_thread_count 8
+set_thread_count 12
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
 read_db $out/${eco_out}_droute.odb
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

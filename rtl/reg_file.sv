@@ -224,8 +224,6 @@ module reg_file #(
       hb_req <= '0;
       first_word <= 1'b0;
       snap_count <= '0;
-      snap <= '0;
-      held_snap <= '0;
       held_snap_valid <= 1'b0;
       held_refusal <= 1'b0;
       ack_toggle <= 1'b0;
@@ -247,11 +245,6 @@ module reg_file #(
         DECODE: begin
           band <= cmd_addr[9];
           state <= EXECUTE;
-
-          // the host has started to clock in the word fetched before this one
-          if (cmd_commit && held_snap_valid) begin
-            snap <= held_snap;
-          end
 
           if (addr_global) begin
             target <= GLOBAL;
@@ -299,7 +292,6 @@ module reg_file #(
             if (first_word) begin
               ack_rdata <= hb_rdata[band];
             end else begin
-              held_snap[snap_count] <= hb_rdata[band];
               snap_count <= snap_count + 3'd1;
             end
           end
@@ -314,6 +306,48 @@ module reg_file #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // snapshot registers
+  // The snapshot words change only in a read burst and at a commit, so each group has a gate of
+  // its own. The committed snapshot is taken in DECODE once the host clocks in the word fetched
+  // before this request.
+  logic snap_commit;
+  logic held_load;
+  logic snap_clk;
+  logic held_clk;
+
+  assign snap_commit = (state == DECODE) && cmd_commit && held_snap_valid;
+  assign held_load = (state == WAIT_BAND) && !first_word;
+
+  clock_gate u_gate_snap (
+    .clk     (core_clk),
+    .en      (snap_commit || !core_rst_n),
+    .test_en (test_se),
+    .gclk    (snap_clk)
+  );
+
+  clock_gate u_gate_held (
+    .clk     (core_clk),
+    .en      (held_load || !core_rst_n),
+    .test_en (test_se),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge snap_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      snap <= '0;
+    end else begin
+      snap <= held_snap;
+    end
+  end
+
+  always_ff @(posedge held_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_snap <= '0;
+    end else if (hb_rvalid[band]) begin
+      held_snap[snap_count] <= hb_rdata[band];
     end
   end
 
