@@ -786,6 +786,8 @@ Registers that hold their value for long stretches have gated clocks of their
 own, because in both workloads they would otherwise take about 6 mW of clock
 power for no change. These are the host settings in ``reg_file`` (one gate for
 the global registers and one for each band, opened by a write to the group),
+the five snapshot words and the five held words of a fetched R0 (opened at a
+commit, and in a read burst after its first word),
 the band's and each lane's copies of the settings (opened in the cycle after a
 write of the band's registers, and in a lane's first cycle after its reset),
 the sequencer's block counter (opened in the two cycles after a block ends)
