@@ -133,6 +133,14 @@ $(B)/reports/3_place.png: $(B)/report.key
 check-floorplan: $(B)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
 
+# The test gives the check a pending list whose utilization row holds a figure that no layout gives,
+# so that line must fail whether the utilization is met or not.
+.PHONY: check-floorplan-test
+check-floorplan-test: $(B)/3_place.odb
+	@mkdir -p $(B)/logs
+	! CHECK_PENDING=tests/cases/floorplan/pending $(OPENROAD) flow/check_floorplan.tcl > $(B)/logs/check_floorplan_test.log 2>&1
+	grep '^FAIL  utilization of the synthesized cells .* synthesized_utilization' $(B)/logs/check_floorplan_test.log
+
 # Clock insertion delay by branch, the clock cells of the tree, the enable slack of the clock gates
 # and the arrival differences of registers in the lanes, with placement parasitics, one corner a
 # session: slow, then fast.

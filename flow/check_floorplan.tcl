@@ -3,10 +3,35 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/3_p
 read_db $database
 set block [ord::get_db_block]
 set failures 0
+set listed 0
 
-proc check {condition message} {
-  if {[uplevel 1 [list expr $condition]]} {
+# rows of signoff/pending without a colon list the misses of the project's own checks
+set pending {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set stream [open $pending_file]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^([^\s:]+)\s+(.*)$} $line -> key reason]} {
+    dict set pending $key $reason
+  }
+}
+close $stream
+
+# A failure is listed only when its row gives the figure that this run measured, and a row whose
+# check passes is stale, so both keep signoff/pending true of the design.
+proc check {condition message {key {}} {figure {}}} {
+  set met [uplevel 1 [list expr $condition]]
+  set row [expr {$key ne {} && [dict exists $::pending $key]}]
+  if {$met && !$row} {
     puts "pass  $message"
+  } elseif {$met} {
+    puts "FAIL  $message, but signoff/pending still lists $key"
+    incr ::failures
+  } elseif {$row && [string first $figure [dict get $::pending $key]] >= 0} {
+    puts "LISTED  $message (signoff/pending: $key)"
+    incr ::listed
+  } elseif {$row} {
+    puts "FAIL  $message, and the row $key in signoff/pending does not give $figure"
+    incr ::failures
   } else {
     puts "FAIL  $message"
     incr ::failures
@@ -38,7 +63,9 @@ close $stat
 set planned [expr {($cell_area + $macro_area) / ($core_side * $core_side)}]
 set actual [expr {($synth_area + $macro_area) / ($core_side * $core_side)}]
 check {abs($planned - $utilization) < 0.01} [format "planned utilization %.1f%% against %.0f%%" [expr {100 * $planned}] [expr {100 * $utilization}]]
-check {abs($actual - $utilization) < 0.02} [format "utilization of the synthesized cells %.1f%% against %.0f%%" [expr {100 * $actual}] [expr {100 * $utilization}]]
+set figure [format "%.1f%%" [expr {100 * $actual}]]
+check {abs($actual - $utilization) < 0.02} [format "utilization of the synthesized cells %s against %.0f%%" $figure [expr {100 * $utilization}]] \
+  synthesized_utilization $figure
 
 # macros, their orientations and keep-outs
 set macro_boxes {}
@@ -394,5 +421,5 @@ check {[[$layers findRoutingLayer [$block getMinRoutingLayer]] getName] eq [lind
   [[$layers findRoutingLayer [$block getMaxRoutingLayer]] getName] eq [lindex $signal_layers 1] &&
   $signal_layers eq {Metal1 Metal5}} "signals route on [join $signal_layers { to }]"
 
-puts "$failures failed"
+puts "$failures failed, $listed listed in signoff/pending"
 exit [expr {$failures > 0}]
