@@ -806,11 +806,6 @@ Open items
      - In seven of the eight pairs no tree net with room is near enough to
        the later register group's gate. Setup and hold of these bits are met
        at sign-off.
-   * - Synthesized utilization (``synthesized_utilization``)
-     - 56.2% of the core, against 54% within 2 points
-     - The outline is fixed at RTL freeze, and the held snapshot of a
-       fetched R0 adds 164 flip-flops. ``make check-floorplan`` reports
-       the line as listed while the row gives the measured figure.
    * - Mutants (``mutant_gain_copy``, ``mutant_bist_element``)
      - 28 of 30 mutants caught
      - One survivor takes ``GAINS`` one cycle later into the copy that only

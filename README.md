@@ -66,13 +66,6 @@ The chip is **not signed off**, for these reasons:
   TopMetal2 as wiring above Metal5, a fault of the check that is listed as
   `ibague_corr:routing:top_layer` with its stand-in (`make
   check-routing-layers`).
-* The synthesized cells and macros fill 56.2% of the core, against 54%
-  within 2 points (`make check-floorplan`, row `synthesized_utilization`).
-  Release 1.2 filled 55.6%, and the five words that hold a fetched R0's
-  snapshot until the host clocks it add 0.46 points. The outline is fixed at
-  RTL freeze. `make check-floorplan` prints this line as `LISTED` while the
-  row gives the measured figure, and fails on it once the figure changes or
-  the line passes with the row still in place.
 
 The clock tree stage leaves `pk` up to 0.279 ns after `code_4` and `dump_fk`
 up to 0.458 ns after `fk_next` in the lanes, against the 50 ps that the design
@@ -108,7 +101,7 @@ those of run AQ, on commit ad1373a, unless another run is named.
 | DRC, LVS | clean | both clean | sign-off, run AQ |
 | Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AQ |
 | Cells | 32,000 planned | 52,070 synthesized, 65,356 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AQ |
-| Die | square, 54% utilization at the start | 2,247 um, 56.2% synthesized (at most 56% in `make check-floorplan`, not met), 69.37% routed | sign-off, run AQ |
+| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.37% routed (run AQ) | synthesis of 839624c, run AR |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
