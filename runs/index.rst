@@ -665,6 +665,16 @@ where it is worst).
      - 0 router violations, DRC clean
      - 52,098 synthesized, 65,356 placed
      - 69.37%
+   * - Trial AS, the lane gates on taps of their own (:doc:`24-lane-gate-taps`)
+     - 839624c with steps in ``cts.tcl``, not on main
+     - clock tree stage, both versions not taken
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.
