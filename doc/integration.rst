@@ -723,10 +723,10 @@ bench gives the same.
 Results
 =======
 
-The figures below are those of release 1.3, run AQ: ``make signoff`` of commit
-ad1373a from a fresh clone with an empty ``build/`` (``runs/release-1.3.rst``).
+The figures below are those of release 1.3, run AR: ``make signoff`` of commit
+839624c from a fresh clone with an empty ``build/`` (``runs/release-1.3.rst``).
 The test procedures above were checked on run K5 (``runs/16-test-handoff.rst``),
-whose chains, BIST and reset behaviour run AQ repeats.
+whose chains, BIST and reset behaviour run AR repeats.
 
 .. list-table::
    :header-rows: 1
@@ -735,23 +735,23 @@ whose chains, BIST and reset behaviour run AQ repeats.
      - Value
      - Made by
    * - Power of the virus workload
-     - 42.02 mW: cells 37.42 mW, macros 4.46 mW, pads 0.14 mW
+     - 39.34 mW: cells 34.74 mW, macros 4.46 mW, pads 0.14 mW
      - ``make power``, gate-level activity, typical corner
    * - Power of the tracking workload
-     - 37.76 mW: cells 34.09 mW, macros 3.46 mW, pads 0.21 mW
+     - 35.20 mW: cells 31.54 mW, macros 3.46 mW, pads 0.21 mW
      - ``make power``
    * - Virus against tracking, standard cells
-     - 1.098 (at least 1.3, not met)
+     - 1.102 (at least 1.3, not met)
      - ``make power``
    * - Static IR drop at 1.25 times the virus power
-     - 2.61 mV VDD, 2.69 mV VSS (at most 24 mV)
+     - 2.25 mV VDD, 2.33 mV VSS (at most 24 mV)
      - ``make ir``
    * - Static IR drop at the tracking power
-     - 1.98 mV VDD, 1.99 mV VSS
+     - 1.67 mV VDD, 1.76 mV VSS
      - ``make ir``
    * - Static IR drop at 1.625 times the tracking power (1.25 times the
        virus power that the specification assumes)
-     - 3.22 mV VDD, 3.24 mV VSS, an estimate
+     - 2.70 mV VDD, 2.85 mV VSS, an estimate
      - ``make ir``
    * - Sign-off's power and IR checks
      - 20.10 mW, 3.06 mV VDD and 2.78 mV VSS, both pass
@@ -790,10 +790,10 @@ Open items
      - Figure
      - Standing
    * - Power ratio (``power_ratio``)
-     - 1.098, run AQ
+     - 1.102, run AR
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles. Ideal clock gating would give at most
-       1.143 (``make power-gating``).
+       1.136 (``make power-gating``).
    * - Routing check, wires above Metal5 (``ibague_corr:routing:top_layer``)
      - 36 port nets counted above Metal5
      - The check counts the ports' terminals on the bond pads' TopMetal2,
@@ -801,11 +801,12 @@ Open items
        check-routing-layers`` finds no signal or clock wire or via above
        Metal5.
    * - Lane register pairs (``lane_pair_skew``)
-     - ``pk`` up to 0.279 ns after ``code_4`` and ``dump_fk`` up to
-       0.458 ns after ``fk_next`` at the clock tree stage, against 50 ps
-     - In seven of the eight pairs no tree net with room is near enough to
-       the later register group's gate. Setup and hold of these bits are met
-       at sign-off.
+     - ``pk`` up to 0.273 ns after ``code_4`` and ``dump_fk`` up to
+       0.483 ns after ``fk_next`` at the clock tree stage, against 50 ps,
+       with one pair of eight within it at both corners
+     - In L1 lane 0 no tree net with room is near enough to either gate,
+       and one ``code_4`` bit of L5 lane 1 hangs on a branch buffer. Setup
+       and hold of these bits are met at sign-off.
    * - Mutants (``mutant_gain_copy``, ``mutant_bist_element``)
      - 28 of 30 mutants caught
      - One survivor takes ``GAINS`` one cycle later into the copy that only
@@ -881,7 +882,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-In run AQ the views come to the following sizes.
+In run AR the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -890,17 +891,17 @@ In run AQ the views come to the following sizes.
      - Size
      - Read back
    * - Abstract
-     - 288 kB
+     - 287 kB
      - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
    * - Netlists
-     - 9.6 MB, 16.7 MB
+     - 9.5 MB, 16.6 MB
      - linked in OpenROAD and OpenSTA
    * - Timing model, each corner
      - 26 kB
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
      - 76 MB
-     - 65,622 nets, none unannotated
+     - 64,934 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift
