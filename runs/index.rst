@@ -665,6 +665,16 @@ where it is worst).
      - 0 router violations, DRC clean
      - 52,098 synthesized, 65,356 placed
      - 69.37%
+   * - Run AR, release 1.3 with the snapshot gates, ``make signoff`` from a fresh clone (:doc:`release-1.3`)
+     - 839624c
+     - whole sign-off, SIGNOFF FAIL on the ``core_clk`` port skew of one scan chain head, routing ``top_layer`` open
+     - -0.26 at global route, met signed off (worst register endpoint 0.161, code loop 1.101)
+     - -0.31 at global route, 0 signed off
+     - 0.050 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 51,297 synthesized, 64,710 placed
+     - 69.33%
    * - Trial AS, the lane gates on taps of their own (:doc:`24-lane-gate-taps`)
      - 839624c with steps in ``cts.tcl``, not on main
      - clock tree stage, both versions not taken

@@ -2,12 +2,18 @@
 Release 1.3
 ===========
 
-Release 1.3 is built by run AQ: ``make signoff`` in a fresh clone of commit
-ad1373a, with ``build/`` a link to an empty folder, on this machine's 15
-cores (four threads a stage, eight for detailed routing and the ECO). It
-started at 21:46 and ended at 03:39, 5 h 53 min. Nothing was reused from an
-earlier build, and no ECO script or patch of an earlier release was applied:
-the new RTL was laid out from synthesis on, with the flow of release 1.2.
+Release 1.3 has two builds, each a ``make signoff`` in a fresh clone with
+``build/`` a link to an empty folder, on this machine's 15 cores:
+
+* Run AQ, of commit ad1373a, started at 21:46 and ended at 03:39 (5 h 53 min),
+  with four threads a stage and eight for detailed routing and the ECO.
+* Run AR, of commit 839624c, started at 05:10 and reached the GDS at 08:58
+  and the end of its sign-off at 10:31 (5 h 21 min), with twelve threads for detailed
+  routing and the ECO. 839624c adds the snapshot gates below to ad1373a.
+
+Nothing was reused from an earlier build, and no ECO script or patch of an
+earlier release was applied: each RTL was laid out from synthesis on, with
+the flow of release 1.2.
 
 Release 1.3 differs from release 1.2 (f0b099a) in three RTL mends, each with
 a test in its bench run that fails on the release 1.2 RTL:
@@ -45,56 +51,111 @@ chains, clock tree scripts, constraints and limits are those of release 1.2.
 Only the bench and the model follow the mends, and the sample of mutants,
 which follows the netlist, differs.
 
-Setup and hold are met in every mode at both corners, and so are the port
-skew, clock slew, IR drop, DRC and LVS. The chip is still **not signed
-off**: the whole sign-off ends SIGNOFF OPEN on the routing check's
-``top_layer`` item alone, now keyed ``ibague_corr:routing:top_layer``, and
-``make signoff`` fails on the power ratio and on the floorplan check's
-synthesized utilization, two of its own checks.
+Snapshot gates
+==============
+
+Run AQ met every sign-off limit but two of the project's own targets. Its
+tracking run drew 34.09 mW of standard cells, over the 33.07 mW that the
+clock tree rework set and release 1.2 met with 32.34 mW, and its synthesized
+cells filled 56.2% of the core, over the 56% of ``make check-floorplan``.
+``make power-classes`` put 1.45 mW of the rise on the 320 flip-flops of the
+register file's snapshot (``snap``) and held snapshot of a fetched R0
+(``held_snap``)::
+
+  u_core.u_regs.held_snap                   160   0.7274 mW
+  u_core.u_regs.snap                        160   0.7269 mW
+
+Both sat on the free ``core_clk``, although their words change only in a
+read burst and at a commit. 839624c puts each group behind a clock gate of
+its own. ``u_gate_held`` opens in ``WAIT_BAND`` after the burst's first word,
+and ``u_gate_snap`` at a commit in ``DECODE``. Both enables come from
+registers alone, and the committed snapshot no longer needs its load
+multiplexers, which took 3,823 um2 off the synthesized area. The function is
+unchanged. The bench, coverage and mutants on 839624c gave the results of
+ad1373a, with the same two survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AQ, ad1373a
+     - Run AR, 839624c
+   * - Tracking run, standard cells
+     - 34.09 mW
+     - 31.54 mW (at most 33.07 mW)
+   * - Flip-flops, tracking run
+     - 16.17 mW
+     - 14.70 mW
+   * - Root, tree and leaf buffers, tracking run
+     - 12.05 mW
+     - 10.84 mW
+   * - Synthesized cell area
+     - 842,307 um2, 56.2% of the core
+     - 838,484 um2, 55.99% (at most 56%)
+   * - Clock gates, worst enable setup slack
+     - 79, 0.150 ns
+     - 81, 1.312 ns (``u_gate_held``)
 
 Verdict
 =======
 
-Whole sign-off of run AQ (``make signoff`` of ad1373a, with ``--record``)::
+Whole sign-off of run AR (``make signoff`` of 839624c, with ``--record``)::
 
   PASS  design       14 of 14 items passed, 2 s
-  PASS  size         2 of 2 items passed, 16 s
-  PASS  placement    3 of 3 items passed, 42 s
-  PASS  bench        15 of 15 items passed, 57 s
-  PASS  structure    7 of 7 items passed, 71 s
+  PASS  size         2 of 2 items passed, 17 s
+  PASS  placement    3 of 3 items passed, 38 s
+  PASS  structure    7 of 7 items passed, 65 s
+  PASS  bench        15 of 15 items passed, 66 s
   PASS  antenna      1 of 1 items passed, 110 s
-  PASS  grid         11 of 11 items passed, 138 s
+  PASS  grid         11 of 11 items passed, 115 s
   PASS  parasitics   3 of 3 items passed, 175 s
-  PASS  electrical   28 of 28 items passed, 178 s
-  PASS  corners      15 of 15 items passed, 193 s
-  PASS  slack        60 of 60 items passed, 199 s
-  PASS  crossings    27 of 27 items passed, 208 s
-  PASS  equiv        6 of 6 items passed, 220 s
-  PASS  macros       15 of 15 items passed, 235 s
-  PASS  coverage     3 of 3 items passed, 250 s
-  PASS  exceptions   3 of 3 items passed, 313 s
-  PASS  clocks       27 of 27 items passed, 314 s
-  PASS  constrained  26 of 26 items passed, 316 s
-  PASS  sdc          31 of 31 items passed, 316 s
-  PASS  mutants      2 of 2 items passed, 368 s
-  PASS  gatesim      20 of 20 items passed, 454 s
-  PASS  power        5 of 5 items passed, 680 s
-  PASS  ir           2 of 2 items passed, 796 s
-  OPEN  routing      5 of 6 items passed, 816 s
-          fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 80.000 1495.000 um, ...
-  PASS  rtl          6 of 6 items passed, 999 s
-  PASS  lvs          27 of 27 items passed, 1651 s
-  PASS  drc          3 of 3 items passed, 5371 s
+  PASS  electrical   28 of 28 items passed, 182 s
+  PASS  corners      15 of 15 items passed, 199 s
+  PASS  slack        60 of 60 items passed, 215 s
+  PASS  crossings    27 of 27 items passed, 232 s
+  PASS  equiv        6 of 6 items passed, 243 s
+  PASS  macros       15 of 15 items passed, 269 s
+  PASS  coverage     3 of 3 items passed, 288 s
+  PASS  exceptions   3 of 3 items passed, 357 s
+  FAIL  clocks       25 of 27 items passed, 364 s
+          fail port_skew/func/slow_1p08V_125C/core_clk: 0.57072 ns (at most 0.5), u_core.u_band_l1.dump_fc[44]$_DFF_PN0_ ...
+          fail port_skew/bist/slow_1p08V_125C/core_clk: 0.57103 ns (at most 0.5), u_core.u_band_l1.dump_fc[44]$_DFF_PN0_ ...
+  PASS  constrained  26 of 26 items passed, 364 s
+  PASS  sdc          31 of 31 items passed, 366 s
+  PASS  mutants      2 of 2 items passed, 434 s
+  PASS  gatesim      20 of 20 items passed, 526 s
+  PASS  power        5 of 5 items passed, 639 s
+  PASS  ir           2 of 2 items passed, 884 s
+  OPEN  routing      5 of 6 items passed, 886 s
+          fail top_layer: 36 nets above Metal5: core_clk on TopMetal2 at 80.000 1495.000 um, core_rst_n on TopMetal2 at  ...
+  PASS  rtl          6 of 6 items passed, 1208 s
+  PASS  lvs          27 of 27 items passed, 1825 s
+  PASS  drc          3 of 3 items passed, 5564 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        2 of 2 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       17 figures were written to runs/signoff.csv, not compared
-  SIGNOFF OPEN ibague_corr (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF FAIL ibague_corr (not signed off): 26 passed; failed: clocks; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The routing check passes five of its six items, and its one failing item
-is the ``tool:`` row's, tried again with signoff 1.6d: the ports' terminals
-on the bond pads' TopMetal2. ``make check-routing-layers`` finds no signal
-or clock wire or via above Metal5 in the routed DEF.
+The run ended SIGNOFF FAIL because the clocks check fails on one port
+register, which no row listed then. The scan stitch, which orders
+the chains by location before the clock tree exists, made
+``u_core.u_band_l1.dump_fc[44]`` the head of chain 1, so its scan input is
+the port ``test_si[1]`` and it counts as a ``core_clk`` port register in the
+func and bist modes. It sits behind the dump gate of L1 lane 0, which the
+clock tree step left 0.44 ns late (see Clock tree). In run AQ the chain heads
+lay elsewhere, and the worst ``core_clk`` port register was 0.222 ns from the
+mean. Both items are listed in ``signoff/pending``, so ``signoff run --only
+clocks`` on run AR's build ends OPEN. A scripted ECO on the routed database
+that moves an on-time register of chain 1 to its head is the next step.
+
+The routing check passes five of its six items, and its one failing item is
+the ``tool:`` row's, tried again with signoff 1.6d: the ports' terminals on
+the bond pads' TopMetal2. ``make check-routing-layers`` finds no signal or
+clock wire or via above Metal5 in the 64,888 routed nets of the DEF.
+
+Run AQ's whole sign-off ended SIGNOFF OPEN with 27 checks passing and only
+the routing check's ``top_layer`` item open.
 
 Open rows
 =========
@@ -105,32 +166,28 @@ Open rows
    * - Row
      - Figure
      - Cause and status
+   * - ``ibague_corr:clocks:port_skew/func/slow_1p08V_125C/core_clk`` and
+       the bist one
+     - 0.571 ns against at most 0.5 ns, run AR
+     - The head of scan chain 1 is behind the late dump gate of L1 lane 0.
    * - ``ibague_corr:routing:top_layer``
      - 36 port terminals on the bond pads' TopMetal2
-     - A fault of the check (``tool:`` row), tried again on run AQ with
-       signoff 1.6d. The row now covers the one item, so an open, a short, a
-       rule marker or a wire above Metal5 would fail the check.
+     - A fault of the check (``tool:`` row), tried again on runs AQ and AR
+       with signoff 1.6d.
    * - ``power_ratio``
-     - 1.098 (37.42 against 34.09 mW of standard cells), against at least
+     - 1.102 (34.74 against 31.54 mW of standard cells), against at least
        1.3
      - Clock power is most of both workloads, which clock all channels for
        the same share of each block (``make power-gating``).
-   * - ``synthesized_utilization``
-     - 56.2% of the core (842,307 um2 of cells), against 54% within 2 points
-     - The outline is fixed at RTL freeze. Release 1.2 synthesized to 55.6%,
-       and the held snapshot of a fetched R0 adds 164 flip-flops. ``make
-       check-floorplan`` fails on this line alone, in ``.ci/run`` and in
-       ``make signoff``.
    * - ``lane_pair_skew``
-     - at the clock tree stage, ``pk`` up to 0.279 ns after ``code_4`` and
-       ``dump_fk`` up to 0.458 ns after ``fk_next``, against 50 ps; no pair
-       within it at the slow corner
-     - See Clock tree. Setup and hold of these bits are met at sign-off.
+     - at the clock tree stage, ``dump_fk`` up to 0.483 ns after ``fk_next``
+       and ``pk`` up to 0.273 ns after ``code_4``, against 50 ps; one pair
+       of eight within it at both corners
+     - See Clock tree and :doc:`24-lane-gate-taps`. Setup and hold of these
+       bits are met at sign-off.
    * - ``mutant_gain_copy``, ``mutant_bist_element``
      - 28 of 30 mutants caught, 20 of 20 in control logic
-     - Neither survivor changes a port. The second follows from the new
-       sample: it changes the element register of the L5 filter RAM collar
-       only after the collar is done.
+     - Neither survivor changes a port.
 
 Figures
 =======
@@ -139,123 +196,132 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Run AQ, release 1.3
+     - Run AR, 839624c
+     - Run AQ, ad1373a
      - Run AO, release 1.2
      - Source
    * - Setup, slow corner
-     - met in every mode; worst register endpoint 0.075 ns (``fk_next[7]``
-       of L5 lane 0, from ``index[1]``), code loop 1.400 ns, gain outputs
-       0.522 ns
+     - met in every mode; worst register endpoint 0.161 ns (``b_dp[0]`` of
+       the L5 loop filter), code loop 1.101 ns, gain outputs 0.268 ns
+     - met; 0.075 ns, 1.400 ns, 0.522 ns
      - met; 0.109 ns, 1.423 ns, 0.090 ns
      - sign-off
    * - Hold
      - 0.050 ns
      - 0.050 ns
+     - 0.050 ns
      - sign-off
    * - Clock slew at typical, port skew
-     - met in every mode and corner; slew 134.5 of 150 ps, ``fe_clk`` port
-       skew 0.133 of 0.732 ns, scan-shift port skew 0.592 of 1.5 ns
+     - slew 133.6 of 150 ps, ``fe_clk`` port skew 0.153 of 0.732 ns,
+       scan-shift port skew 0.924 of 1.5 ns, ``core_clk`` port skew in func
+       and bist 0.571 of 0.5 ns (not met)
+     - met; 134.5 ps, 0.133 ns, 0.592 ns, 0.222 ns
      - met; 133.1 ps, 0.123 ns, 0.866 ns
      - sign-off
    * - Power of ``test=virus``, sign-off's window
+     - 17.37 mW, of which 7.08 mW clock
      - 20.10 mW, of which 8.19 mW clock
      - 18.39 mW, of which 7.32 mW clock
      - sign-off
    * - Standard-cell power, gate-level activity
+     - virus 34.74 mW, tracking 31.54 mW, ratio 1.102
      - virus 37.42 mW, tracking 34.09 mW, ratio 1.098
      - virus 35.67 mW, tracking 32.34 mW, ratio 1.103
      - ``make power``
    * - Static IR drop, virus at 1.25 times
-     - VDD 2.61 mV, VSS 2.69 mV (24 mV allowed)
+     - VDD 2.25 mV, VSS 2.33 mV (24 mV allowed)
+     - VDD 2.61 mV, VSS 2.69 mV
      - VDD 2.30 mV, VSS 2.35 mV
      - ``make ir``
    * - Static IR drop, tracking at 1.625 times
+     - VDD 2.70 mV, VSS 2.85 mV
      - VDD 3.22 mV, VSS 3.24 mV
      - VDD 2.74 mV, VSS 2.87 mV
      - ``make ir``
    * - Static IR drop, tracking
+     - VDD 1.67 mV, VSS 1.76 mV
      - VDD 1.98 mV, VSS 1.99 mV
      - VDD 1.69 mV, VSS 1.77 mV
      - ``make ir``
    * - Static IR drop, sign-off's own analysis
-     - VDD 3.06 mV, VSS 2.78 mV (1.6% allowed)
+     - VDD 2.60 mV, VSS 2.47 mV (1.6% allowed)
+     - 3.06, 2.78 mV
      - 2.66, 2.62 mV
      - sign-off
    * - Cells
+     - 51,297 synthesized (51,269 in sign-off's count), 64,710 placed
      - 52,098 synthesized (52,070 in sign-off's count), 65,356 placed
      - 51,110, 64,002
      - flow, sign-off
    * - Synthesized cell area
-     - 842,307 um2, 56.2% of the core with the macros
+     - 838,484 um2, 55.99% of the core with the macros
+     - 842,307 um2, 56.2%
      - 829,176 um2, 55.6%
      - ``synth_stat.txt``
    * - Utilization
-     - 69.37% (cells and macros over the core)
+     - 69.33% (cells and macros over the core)
+     - 69.37%
      - 68.39%
      - sign-off
    * - Wire
-     - 3.91 m, 507,211 vias, no router violation
+     - 3.95 m, 504,053 vias, no router violation
+     - 3.91 m, 507,211 vias
      - 3.94 m, 496,147 vias
      - sign-off
    * - Block throughput
      - 1,234 cycles of 1,662
      - 1,234
+     - 1,234
      - bench, ``FIGURE block_cycles``
 
-The worst setup item of sign-off reads 0 ns at a lockup latch that borrows
-(``spi_miso_core`` to ``scan_lockup_0_0``), as in release 1.2. Global routing
-ended at -0.30 ns and -3.12 ns TNS after its repair (release 1.2: -0.28 and
--0.51 ns), with no congestion report, and the ECO closed setup in its first
-round. The ECO's edits over its three rounds and two hold passes: 16 late
-launch registers moved to earlier tree nets, 1 leaf buffer sized up, 15
-clock slew buffers, 5 tree buffers sized up, 13 cells sized for setup and
-312 hold buffers (release 1.2: 11, 2, 10, 9, 15 and 239). The early nets
-that reach gates (60 to 72 in each round) were left at their strongest
-driver, with no stage added.
+Global routing ended at -0.26 ns and -0.31 ns TNS after its repair (run AQ:
+-0.30 and -3.12 ns), with no congestion report, and the ECO closed setup in
+its first round. The worst setup item of sign-off reads 0 ns at a lockup
+latch that borrows (``spi_miso_core`` to ``scan_lockup_0_0``), as in release
+1.2.
 
 Clock tree
 ==========
 
-``make clock-report`` on the clock tree stage's database of run AQ, slow
+``make clock-report`` on the clock tree stage's database of run AR, slow
 corner, placement parasitics::
 
   clock      branch              count     min    mean     max   early
-  core_clk   free                 1279   2.291   2.538   2.717   2.021
-  core_clk   one gate             7491   2.305   2.707   3.010   2.034
-  core_clk   SRAM clock pins         8   1.910   2.007   2.056   1.677
-  fe_clk     free                  206   2.060   2.154   2.379   1.805
-  fe_clk     port registers         14   2.061   2.158   2.334   1.806
-  fe_clk     SRAM clock pins         2   2.200   2.218   2.236   1.932
-  spi_sclk   free                  140   1.660   1.687   1.803   1.438
-  spi_sclk   falling edge            2   2.358   2.358   2.358   2.066
+  core_clk   free                  958   2.286   2.534   2.643   2.017
+  core_clk   one gate             7812   2.288   2.729   2.968   2.018
+  core_clk   SRAM clock pins         8   1.928   2.067   2.158   1.693
+  fe_clk     free                  206   2.112   2.206   2.385   1.857
+  fe_clk     port registers         14   2.183   2.234   2.436   1.921
+  fe_clk     SRAM clock pins         2   2.191   2.200   2.209   1.928
+  spi_sclk   free                  140   1.775   1.800   1.871   1.544
+  spi_sclk   falling edge            2   2.332   2.332   2.332   2.044
 
-The tree has 79 gates in one level with no clone, one delay cell and no dummy
-load, as in release 1.2. The ``core_clk`` insertion is 3.010 ns (release
-1.2: 2.966 ns, at most 3.1 ns), and the SRAM clock pins arrive 0.65 to
-0.80 ns ahead of the mean register (2.707 ns). The worst enable slack of a
-gate is 0.150 ns for setup at the slow corner, at the gate of the register
-file's global settings (release 1.2: 1.125 ns, at another gate).
+The tree has 81 gates in one level with no clone, one delay cell and no dummy
+load. The ``core_clk`` insertion is 2.968 ns (run AQ: 3.010 ns,
+at most 3.1 ns), and the 320 snapshot registers leave the free branch for the
+gated one. The worst enable slack of a gate is 1.312 ns for setup at the
+slow corner (``u_gate_held``) and 0.176 ns for hold at the fast corner.
 
 The lane pairs, largest difference by bit (ns)::
 
   lane                 pk - code_4      dump_fk - fk_next
                        slow    fast     slow    fast
-  L1 lane 0            0.272   0.112    0.300   0.177
-  L1 lane 1            0.053   0.051    0.218   0.046
-  L5 lane 0            0.279   0.177    0.361   0.160
-  L5 lane 1            0.273   0.105    0.458   0.180
+  L1 lane 0            0.273   0.149    0.483   0.261
+  L1 lane 1            0.029   0.043    0.053   0.026
+  L5 lane 0            0.040   0.065    0.046   0.101
+  L5 lane 1            0.225   0.214    0.069   0.044
 
-None of the eight pairs stays within 50 ps at the slow corner (release 1.2:
-two). The placement of the new netlist differs, and the tree step moved the
-``pk`` gate of L1 lane 1 and found no tree net with room within 600 um at the
-wanted time for the other seven gates (``cts.log``)::
+Three pairs are within 50 ps at the slow corner and one at both corners (run
+AQ: none at the slow corner). The tree step moved five gates and found no
+tree net with room within 600 um at the wanted time for the two gates of L1
+lane 0 (``cts.log``)::
 
-  u_core.u_band_l1.g_lane\[0\].u_lane: pk +0.237 ns from code_4, gate left
-  u_core.u_band_l1.g_lane\[0\].u_lane: dump_fk +0.280 ns from fk_next, gate left
-  u_core.u_band_l1.g_lane\[1\].u_lane: pk -0.093 ns from code_4, gate moved to a net -0.019 ns from the wanted time
+  u_core.u_band_l1.g_lane\[0\].u_lane: pk +0.258 ns from code_4, gate left
+  u_core.u_band_l1.g_lane\[0\].u_lane: dump_fk +0.441 ns from fk_next, gate left
 
-Sign-off meets setup and hold on these bits, and the code loop keeps 1.400 ns
-of setup slack. The row stays in ``signoff/pending`` with these figures.
+In L5 lane 1 one ``code_4`` bit hangs on a branch buffer and arrives 0.2 ns
+early, which sets that pair's largest difference. Sign-off meets setup and
+hold on these bits, and the code loop keeps 1.101 ns of setup slack.
 
 Test
 ====
@@ -268,81 +334,78 @@ chain with no mismatch and no unknown::
   chain 2: 2282 flops, 0 lockup latches, 2282 shift cycles
   chain 3: 2282 flops, 1 lockup latches, 2282 shift cycles
 
-The chains hold 9,129 flip-flops (release 1.2: 8,959), since the mends add
-170. ``make x-sim`` found no control output unknown after reset (651 samples
-from 100 ns). Sign-off's netlist runs passed 20 of 20, ``test=bist`` among
-them from all four starts, with ``test_done`` after 2,568 cycles.
-
-The bench on RTL took 34.6 s of simulation for its ten runs together
-(sign-off's ``rtl_simulation_s``), near the 40 s that the runs share.
+``make x-sim`` found no control output unknown after reset (651 samples from
+100 ns). Sign-off's netlist runs passed 20 of 20, ``test=bist`` among them from all four starts. The bench on RTL took 30.8 s of simulation for its ten runs together (sign-off's ``rtl_simulation_s``, 40 s allowed).
 
 Power by cell class
 ===================
 
-``make power-classes`` on the final layout of run AQ, tracking run, typical
-corner, gate-level activity and extracted parasitics (mW):
+``make power-classes`` on the final layout, tracking run, typical corner,
+gate-level activity and extracted parasitics (mW):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Run AQ cells
+     - Run AR cells
+     - Run AR
      - Run AQ
      - Run AO
    * - Flip-flops and latches
      - 9,132
+     - 14.70
      - 16.17
      - 15.40
    * - Root, tree and leaf buffers
-     - 2,336
+     - 2,335
+     - 10.84
      - 12.05
      - 11.20
    * - ECO clock buffers
-     - 17
+     - 18
+     - 0.25
      - 0.27
      - 0.20
    * - Clock gates
-     - 79
+     - 81
+     - 0.23
      - 0.23
      - 0.23
    * - Clock delay cells, muxes and inverters
      - 6
      - 0.02
      - 0.02
+     - 0.02
    * - Logic
-     - 53,601
+     - 52,911
+     - 5.50
      - 5.35
      - 5.30
    * - Standard cells
      -
+     - 31.54
      - 34.09
      - 32.34
 
-The tracking run's standard cells draw 1.75 mW more than in release 1.2, and
-the virus run's as much (37.42 against 35.67 mW), so the ratio falls from
-1.103 to 1.098. Both workloads and the power window are those of release
-1.2. The 170 flip-flops that the mends add, 160 of them the held snapshot in
-the register file, sit on the free ``core_clk`` and clock on every edge,
-while most of the chip's flip-flops sit behind gates. They and the leaf
-buffers that they need account for the rise, which takes the tracking power
-over the 33.07 mW that the clock tree rework set (row ``tracking_power``).
-Putting the held snapshot and the snapshot on a gate that opens only for a
-snapshot burst or a commit is the next step.
+The snapshot gates take 1.47 mW off the flip-flops and 1.21 mW off the tree
+and leaf buffers, which now drive 519 leaves against 557. The virus run falls
+by as much (34.74 against 37.42 mW), so the ratio moves only from 1.098 to
+1.102. Both workloads and the power window are those of release 1.2.
 
 IR drop
 =======
 
-``make ir`` on the final layout of run AQ, fed from the six core pads of
-each rail::
+``make ir`` on the final layout of run AR, fed from the six core pads of each
+rail::
 
   run              net   worst_mv     x_um     y_um  instance
-  virus_x1.25      VDD       2.61    599.5    635.0  FILLER_68_467
-  virus_x1.25      VSS       2.69   1181.3   1349.5  FILLER_258_1679
-  tracking         VDD       1.98    599.5    635.0  FILLER_68_467
-  tracking         VSS       1.99   1181.3   1349.5  FILLER_258_1679
-  tracking_x1.625  VDD       3.22    599.5    635.0  FILLER_68_467
-  tracking_x1.625  VSS       3.24   1181.3   1349.5  FILLER_258_1679
-  worst drop 3.24 mV against 24.0 mV met
+  virus_x1.25      VDD       2.25    897.1   1005.5  FILLER_167_1087
+  virus_x1.25      VSS       2.33    647.9    639.2  clkbuf_leaf_174_core_clk_core_regs
+  tracking         VDD       1.67    897.1   1005.5  FILLER_167_1087
+  tracking         VSS       1.76    647.9    639.2  clkbuf_leaf_174_core_clk_core_regs
+  tracking_x1.625  VDD       2.70    897.1   1005.5  FILLER_167_1087
+  tracking_x1.625  VSS       2.85    650.4    638.8  FILLER_70_573
+  worst drop 2.85 mV against 24.0 mV met
 
 The figures rest on the technology LEF's abstracts of the SRAM macros and on
 their typical-corner power, so they are estimates. The maps of release 1.2
@@ -351,41 +414,52 @@ their typical-corner power, so they are estimates. The maps of release 1.2
 Stage times
 ===========
 
-The run was made on another machine than run AO, and each stage took longer.
-
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Run AR
      - Run AQ
      - Run AO
    * - Synthesis, floorplan, grid
      - 2 min
+     - 2 min
      - 43 s
    * - Placement, scan, detailed placement
+     - 11 min
      - 8 min
      - 4 min
    * - Clock trees and their repair in three modes
+     - 15 min
      - 14 min
      - 6 min
    * - Global routing with repair
+     - 10 min
      - 12 min
      - 4 min
    * - Detailed routing
+     - 61 min
      - 73 min
      - 35 min
    * - ECO: three rounds, two hold passes, their antenna steps and extractions
+     - 123 min
      - 116 min
      - 60 min
    * - Final database and GDS
+     - 5 min
      - 6 min
      - 3 min
    * - Whole sign-off
+     - 93 min
      - 90 min
      - 50 min
-   * - Scan and reset simulations, power, IR, checks and views
-     - 29 min
-     - 15 min
+
+Runs AQ and AO were made with eight threads for detailed routing and the ECO,
+run AR with twelve. Run AR shared the machine with a CI run and with the
+clock tree trials of :doc:`24-lane-gate-taps`. Its power, IR, scan and reset
+simulations, clock report, floorplan and routing-layer checks, picture and
+views were run on a copy of its build folder while its sign-off ran, with the
+same commands that ``make signoff`` gives them.
 
 Release sign-off
 ================
@@ -406,6 +480,7 @@ compared. Under the release bars an open row counts as failed::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF FAIL ibague_corr (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 
-Release 1.3 therefore fails the release bars on the routing check's
-``top_layer`` item alone, as releases 1.1 and 1.2 did. The IR maps of
-release 1.2 were not made again. ``runs/routed.png`` is the picture of run AQ.
+Run AQ therefore fails the release bars on the routing check's ``top_layer``
+item alone, as releases 1.1 and 1.2 did. The release sign-off was not run on
+run AR's build, whose clocks check fails. ``runs/routed.png`` is the picture
+of run AR.

@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run AQ, release 1.3 (commit ad1373a, `make picture`):
+The picture is the routed chip of run AR (commit 839624c, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -26,26 +26,41 @@ failing test, named in its commit. 5b9d3ea puts the host settings, their
 copies, the block counter and the context macro ports on gated clocks, because
 the power report of run H gave a virus ratio of 1.259 against 1.3
 ([runs/11-gated-settings.rst](runs/11-gated-settings.rst)). 70c4c45 gives the
-lanes and loop filters one level of clock gates (release 1.2), and c12c758,
-ba2ecc4 and dc5f2ff are the mends of release 1.3.
+lanes and loop filters one level of clock gates (release 1.2), c12c758,
+ba2ecc4 and dc5f2ff are the mends of release 1.3, and 839624c puts the
+register file's snapshot words on gates of their own, because run AQ's
+tracking power missed the clock tree rework's target.
 
-**Release 1.3** is built by run AQ: `make signoff` of commit ad1373a in a
-fresh clone with an empty `build/`, from synthesis to the views in 5 h 53 min
-([runs/release-1.3.rst](runs/release-1.3.rst)). It mends three RTL faults of
-release 1.2, each with a test in its bench run that fails on the release 1.2
-RTL: a BOC channel's DLL takes late minus early, so that BOC(1,1) channels
-track the main peak (c12c758); the AGC holds its gain code through a capture
-stop, so the gain pins never change two bits at once (ba2ecc4); and a read
-word that the SPI slave fetches ahead takes its snapshot and `REFUSED` only
-when the host clocks its first bit (dc5f2ff). The new layout is a run of its
-own from synthesis on, with the flow of release 1.2, so no ECO script or
-patch of an earlier release applies to it. Setup and hold are met in every
-mode at both corners, the code loop with 1.400 ns and the worst register
-endpoint with 0.075 ns, and its whole sign-off ends SIGNOFF OPEN on one item,
-the routing check's `top_layer`, with 27 checks passing, DRC, LVS,
-timing, port skew and IR among them. `signoff run signoff/ibague_corr.toml
---release` on its build, from a checkout of 157d4d1 with the lock and the
-record compared, fails on that item alone, with 29 checks passing.
+**Release 1.3** mends three RTL faults of release 1.2, each with a test in its
+bench run that fails on the release 1.2 RTL: a BOC channel's DLL takes late
+minus early, so that BOC(1,1) channels track the main peak (c12c758); the AGC
+holds its gain code through a capture stop, so the gain pins never change two
+bits at once (ba2ecc4); and a read word that the SPI slave fetches ahead takes
+its snapshot and `REFUSED` only when the host clocks its first bit (dc5f2ff).
+It has two builds, each a `make signoff` in a fresh clone with an empty
+`build/` ([runs/release-1.3.rst](runs/release-1.3.rst)):
+
+* Run AQ, of ad1373a, ends SIGNOFF OPEN on the routing check's `top_layer`
+  item alone, with 27 checks passing, and `--release` from a checkout of
+  157d4d1 fails on that item alone. Its tracking run draws 34.09 mW of
+  standard cells, over the clock tree rework's 33.07 mW, and its synthesized
+  cells fill 56.2% of the core, over the floorplan check's 56%.
+* Run AR, of 839624c, the present RTL, puts the 320 snapshot flip-flops of
+  the register file behind two clock gates. The tracking run then draws
+  31.54 mW and the synthesized cells fill 55.99%, so both targets are met.
+  Its whole sign-off ends SIGNOFF FAIL with 26 checks passing, DRC, LVS,
+  timing and IR among them. The `clocks` check fails on the port skew of
+  `core_clk` in the func and bist modes, 0.571 ns against 0.5 ns, and the
+  routing check's `top_layer` item is open. The new placement put the head
+  of scan chain 1, whose scan input is the port `test_si[1]`, behind the
+  dump gate of L1 lane 0, which the clock tree step left 0.44 ns late. Both
+  items are now listed in `signoff/pending`, and `signoff run --only clocks`
+  on run AR's build then ends OPEN.
+
+Setup and hold are met in every mode at both corners in both builds, and so
+are the clock slew, IR drop, DRC and LVS. A scripted ECO that moves the head
+of chain 1 to a register on time, on run AR's routed database, followed by
+its whole sign-off, is the next step.
 
 **Release 1.2** (run AO, commit f0b099a,
 [runs/release-1.2.rst](runs/release-1.2.rst)) shortened the clock tree to one
@@ -54,54 +69,57 @@ run's standard-cell power from 35.95 to 32.34 mW.
 
 The chip is **not signed off**, for these reasons:
 
-* The power-virus workload draws 1.098 times the standard-cell power of the
+* Run AR misses the `core_clk` port skew in func and bist by 71 ps at one
+  port register, the head of scan chain 1 (rows
+  `ibague_corr:clocks:port_skew/func/slow_1p08V_125C/core_clk` and the bist
+  one).
+* The power-virus workload draws 1.102 times the standard-cell power of the
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
   is most of both, and three virus patterns within its definition did not
-  reach 1.3. Even ideal clock gating would give at most 1.143 on release
-  1.3's activity, because the two workloads' data activity differs by only
-  8% ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
+  reach 1.3. Even ideal clock gating would give at most 1.136 on run AR's
+  activity, because the two workloads' data activity differs by only 7%
+  ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
   signoff` fails on this check.
 * The routing check's `top_layer` item counts the bond pads' terminals on
   TopMetal2 as wiring above Metal5, a fault of the check that is listed as
   `ibague_corr:routing:top_layer` with its stand-in (`make
   check-routing-layers`).
 
-The clock tree stage leaves `pk` up to 0.279 ns after `code_4` and `dump_fk`
-up to 0.458 ns after `fk_next` in the lanes, against the 50 ps that the design
-review asks for. Sign-off meets setup and hold on those bits, and the row
-stands in `signoff/pending`. The tracking run's standard cells draw 34.09 mW,
-over the 33.07 mW that the clock tree rework set and release 1.2 met (32.34
-mW), because the 160 flip-flops of the held snapshot clock on every edge of
-the free `core_clk` (row `tracking_power`).
+The clock tree stage leaves `dump_fk` up to 0.483 ns after `fk_next` and `pk`
+up to 0.273 ns after `code_4` in L1 lane 0, against the 50 ps that the design
+review asks for, and one pair of eight is within it at both corners. Sign-off
+meets setup and hold on those bits, and the row stands in `signoff/pending`.
+Taps of their own for the lane gates did not close it
+([runs/24-lane-gate-taps.rst](runs/24-lane-gate-taps.rst)).
 
-Earlier releases stay buildable: `git checkout f0b099a` (release 1.2) or
-`git checkout 28d6ea6` (release 1.1, run Z,
-[runs/release-1.1.rst](runs/release-1.1.rst)) and `make signoff` in an empty
-`build/` rebuild them.
+Earlier releases stay buildable: `git checkout ad1373a` (release 1.3, run
+AQ), `git checkout f0b099a` (release 1.2) or `git checkout 28d6ea6` (release
+1.1, run Z, [runs/release-1.1.rst](runs/release-1.1.rst)) and `make signoff`
+in an empty `build/` rebuild them.
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
-those of run AQ, on commit ad1373a, unless another run is named.
+those of run AR, on commit 839624c, unless another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AQ |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 34.6 s together | sign-off, run AQ |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off, run AQ |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor, a one-cycle delay of the L5 gain copy and a change of a BIST collar's element register after it is done, changes a port | sign-off, run AQ |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AQ |
-| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.075 ns, code loop 1.400 ns, gain outputs 0.522 ns | sign-off, run AQ |
-| Setup at placement | within 5% of the period (-0.38 ns) | -0.30 ns, TNS -3.12 ns and no overflow at global route | `route.log`, run AQ |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AQ |
-| Clock trees | fanout 8, slew 150 ps, port skew | met in every mode and corner, slew 134.5 ps, `fe_clk` port skew 0.133 of 0.732 ns, scan-shift port skew 0.592 of 1.5 ns | sign-off, run AQ |
-| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 3.01 ns, 1 delay cell, no dummy loads; 34.09 mW, not met (release 1.2: 32.34 mW) | `make clock-report`, `make power-classes`, run AQ |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.61 mV VDD, 2.69 mV VSS at 1.25 times the gate-level virus power; 3.22 and 3.24 mV at 1.625 times tracking; tracking 1.98 and 1.99 mV (estimates: SRAM abstracts) | `make ir`, run AQ |
-| Virus against tracking power | at least 1.3 | 1.098 (37.42 against 34.09 mW of cells, gate-level activity); at most 1.143 with ideal clock gating | `make power`, `make power-gating`, run AQ |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AQ |
-| DRC, LVS | clean | both clean | sign-off, run AQ |
-| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AQ |
-| Cells | 32,000 planned | 52,070 synthesized, 65,356 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AQ |
-| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.37% routed (run AQ) | synthesis of 839624c, run AR |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AR |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 30.8 s together | sign-off, run AR |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AR |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor, a one-cycle delay of the L5 gain copy and a change of a BIST collar's element register after it is done, changes a port | sign-off, run AR |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AR |
+| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.161 ns, code loop 1.101 ns, gain outputs 0.268 ns | sign-off, run AR |
+| Setup at placement | within 5% of the period (-0.38 ns) | -0.26 ns, TNS -0.31 ns and no overflow at global route | `route.log`, run AR |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AR |
+| Clock trees | fanout 8, slew 150 ps, port skew | slew 133.6 ps, `fe_clk` port skew 0.153 of 0.732 ns, scan-shift port skew 0.924 of 1.5 ns; `core_clk` port skew in func and bist 0.571 of 0.5 ns, not met (run AQ: 0.222 ns) | sign-off, run AR |
+| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns, 1 delay cell, no dummy loads; 31.54 mW (run AQ: 34.09 mW) | `make clock-report`, `make power-classes`, run AR |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.25 mV VDD, 2.33 mV VSS at 1.25 times the gate-level virus power; 2.70 and 2.85 mV at 1.625 times tracking; tracking 1.67 and 1.76 mV (estimates: SRAM abstracts) | `make ir`, run AR |
+| Virus against tracking power | at least 1.3 | 1.102 (34.74 against 31.54 mW of cells, gate-level activity); at most 1.136 with ideal clock gating | `make power`, `make power-gating`, run AR |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AR |
+| DRC, LVS | clean | both clean | sign-off, run AR |
+| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AR |
+| Cells | 32,000 planned | 51,269 synthesized, 64,710 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AR |
+| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.33% routed | sign-off, run AR |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
