@@ -10,7 +10,7 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 SETTINGS := flow/settings.tcl flow/open.tcl
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place cts route eco flow report check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route eco gates flow report check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -96,13 +96,13 @@ $(B)/5_route.odb: $(B)/drt.key
 # repair on the extracted detailed routes, then routing of the changed nets, in three rounds, each
 # on the extracted routes of the one before, since the nets that a round routes again are only
 # estimated there, and two hold passes, on the extracted routes of the third round and of the first
-# pass; the final stage takes the last (FINAL_FROM=5_route takes the antenna-repaired routes without
-# any)
+# pass; the gate stage below and then the final stage take the last (FINAL_FROM=5_route takes the
+# antenna-repaired routes without any)
 # The third round is there because the second's clock edits, timed on estimates, came out slower
 # once extracted (run L: 181 ps of clock slew on eight register clock pins, setup -0.10 ns). The
 # second hold pass is there because the first met setup on estimates of the nets that it routed
 # again, and one endpoint came out 0.75 ps short once extracted (run V).
-FINAL_FROM ?= 5_3_eco
+FINAL_FROM ?= 5_4_gates
 export FINAL_FROM
 $(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
@@ -123,6 +123,24 @@ $(B)/5_3_eco.odb: $(B)/eco.key
 	$(call run,ECO_IN=5_3_eco_hold ECO_PASS=last $(OPENROAD) flow/eco.tcl,eco_last)
 	$(call run,$(OPENROAD) flow/eco_antenna.tcl,eco_antenna_last)
 
+# The gates of pk and dump_fk move to the tree nets that bring their registers to the time of the
+# lane gate's, on the extracted routes of the repaired database, in two rounds, and a third round
+# repairs setup and hold on the extracted routes of the second.
+gates: $(B)/5_4_gates.odb
+$(B)/gates.key: $(B)/5_3_eco.odb flow/extract.tcl flow/eco_gates.tcl flow/eco_antenna.tcl flow/clock_balance.tcl \
+  flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
+	$(key)
+$(B)/5_4_gates.odb: $(B)/gates.key
+	$(call run,EXTRACT_IN=5_3_eco $(OPENROAD) flow/extract.tcl,extract_gates)
+	$(call run,ECO_OUT=5_4_gates_first $(OPENROAD) flow/eco_gates.tcl,eco_gates)
+	$(call run,ECO_OUT=5_4_gates_first $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_gates)
+	$(call run,EXTRACT_IN=5_4_gates_first $(OPENROAD) flow/extract.tcl,extract_gates_first)
+	$(call run,ECO_IN=5_4_gates_first ECO_OUT=5_4_gates_second $(OPENROAD) flow/eco_gates.tcl,eco_gates_second)
+	$(call run,ECO_OUT=5_4_gates_second $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_gates_second)
+	$(call run,EXTRACT_IN=5_4_gates_second $(OPENROAD) flow/extract.tcl,extract_gates_second)
+	$(call run,ECO_IN=5_4_gates_second GATE_PASS=timing $(OPENROAD) flow/eco_gates.tcl,eco_gates_timing)
+	$(call run,ECO_OUT=5_4_gates $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_gates_timing)
+
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/reports/summary.txt: $(B)/report.key
@@ -142,12 +160,15 @@ check-floorplan-test: $(B)/3_place.odb
 	grep '^FAIL  utilization of the synthesized cells .* synthesized_utilization' $(B)/logs/check_floorplan_test.log
 
 # Clock insertion delay by branch, the clock cells of the tree, the enable slack of the clock gates
-# and the arrival differences of registers in the lanes, with placement parasitics, one corner a
-# session: slow, then fast.
+# and the arrival differences of registers in the lanes, one corner a session: slow, then fast.
+# Placement parasitics serve the tree stage, and the final layout takes its extracted routes
+# (CLOCK_SPEF).
 CLOCK_ODB ?= $(B)/4_cts.odb
+CLOCK_SPEF ?=
+export CLOCK_SPEF
 CLOCK_REPORT ?= $(B)/reports/clock_report.txt
 .PHONY: clock-report
-clock-report: $(CLOCK_ODB) flow/clock_report.tcl $(SETTINGS) $(SDC)
+clock-report: $(CLOCK_ODB) $(CLOCK_SPEF) flow/clock_report.tcl $(SETTINGS) $(SDC)
 	@mkdir -p $(B)/logs $(dir $(CLOCK_REPORT))
 	$(call run,CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_REPORT).slow $(OPENROAD) \
 	  flow/clock_report.tcl,clock_report_slow)
@@ -423,7 +444,7 @@ signoff: $(B)/6_final.gds
 	$(MAKE) check-power-ratio POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power-gating POWER_ODB=$(B)/6_final.odb || status=1; \
 	$(MAKE) power-classes POWER_ODB=$(B)/6_final.odb || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report CLOCK_ODB=$(B)/6_final.odb CLOCK_SPEF=$(B)/6_final.spef || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
 	$(MAKE) views || status=1; \

@@ -11,7 +11,14 @@ read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+# placement parasitics at the tree stage, extracted ones on a routed layout
+set parasitics "placement parasitics"
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # source edges
@@ -218,7 +225,7 @@ if {[llength $macro_pins] == 0} {
 }
 
 set channel [open $::env(CLOCK_OUT) w]
-puts $channel "clock tree of $::env(CLOCK_ODB), corner $corner, func, propagated clocks, placement parasitics"
+puts $channel "clock tree of $::env(CLOCK_ODB), corner $corner, func, propagated clocks, $parasitics"
 puts $channel "insertion delay: latest arrival of the rise at the clock pin, from the source edge that makes it (ns),"
 puts $channel "with the derate of late paths; early is the earliest arrival, with the derate of early paths"
 puts $channel ""
