@@ -757,6 +757,21 @@ front-end output register keep their own, earlier arrival. A net that the
 tree builder leaves with more than eight loads is split behind buffers. The
 root buffers of each tree are placed next to the clock pad or clock mux.
 
+The tree step judges its moves on placement parasitics, which read a long
+branch to a gate as early as a short one: the dump gate of L1 lane 1 hung on a
+leaf 550 um away, which placement parasitics put on time and the routed wire
+put 0.56 ns late. After routing and repair, a gate stage (``flow/eco_gates.tcl``)
+therefore measures each lane pair on the extracted routes, and moves the gate
+of ``pk`` and of the dump registers to the tree net, or to a buffer of its own
+next to the gate fed from a tree net up to 400 um away, whose arrival brings
+the mean of its registers nearest that of ``code_4`` or ``fk_next``. A move is
+made only where it gains 15 ps. Two rounds are made, each on the extracted
+routes of the one before, since a changed net has no extracted parasitics
+until it is routed. A third round makes hold cells on the paths into the
+moved registers faster where setup fell short, one delay step at a time while
+hold keeps 0.05 ns, and repairs hold. Each round lists every register on a
+port path with its arrival against the mean of its clock's registers.
+
 In scan shift the ``fe_clk`` and ``spi_sclk`` trees hang from the ``core_clk``
 inputs of their clock muxes, and add 1.8 to 2.4 ns behind them. The tree
 builder puts those inputs on late ``core_clk`` leaves far from the muxes,
