@@ -34,7 +34,7 @@ CLOCK_NAMES = (
     (re.compile(r"clkbuf_leaf_"), "leaves"),
     (re.compile(r"clkbuf_|clksplit_\d+$"), "tree"),
     (re.compile(r"clkdly_\d+$"), "delays"),
-    (re.compile(r"clock_(repeater|slew)_\d+$|\w+_pad_buffer\d*$|.*_a_clk_delay_\d+$"), "eco"),
+    (re.compile(r"clock_(repeater|slew)_\d+$|clkgate_tap_\d+$|\w+_pad_buffer\d*$|.*_a_clk_delay_\d+$"), "eco"),
 )
 
 # cells that the netlist leaves out, since they have no signal pin
