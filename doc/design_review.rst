@@ -367,10 +367,11 @@ release 1.2 against the release 1.1 implementation.
      - Bench, coverage and mutants on the new RTL; ``make clock-report`` at
        the clock tree stage (arrival differences by bit at both corners) and
        the code loop's setup at sign-off; ``runs/22-clock-tree-rework.rst``,
-       ``runs/23-loop-adders.rst``. In run AO 2 of the 8 pairs are within
-       50 ps, and ``pk`` trails ``code_4`` by up to 0.354 ns in L1 lane 0, an
-       open row (``lane_pair_skew``), while the code loop keeps 1.423 ns and
-       hold is met (``runs/release-1.2.rst``).
+       ``runs/23-loop-adders.rst``. The gate stage lines the pairs up again
+       on the extracted routes (``runs/25-gate-stage.rst``): on the final
+       layout of run AT the worst pair is 0.211 ns and none is within 50 ps
+       at both corners, an open row (``lane_pair_skew``), while setup and hold
+       of these bits are met at sign-off.
    * - 34
      - With two gate levels at 0.65 ns each, the farthest lane leaf could not
        come under about 3.3 ns, and the SRAM branch had to stay 0.8 ns ahead

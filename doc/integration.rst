@@ -723,10 +723,12 @@ bench gives the same.
 Results
 =======
 
-The figures below are those of release 1.3, run AR: ``make signoff`` of commit
-839624c from a fresh clone with an empty ``build/`` (``runs/release-1.3.rst``).
-The test procedures above were checked on run K5 (``runs/16-test-handoff.rst``),
-whose chains, BIST and reset behaviour run AR repeats.
+The figures below are those of release 1.3, run AT: the layout of run AR
+(``make signoff`` of commit 839624c from a fresh clone) with the gate stage of
+commit 7847a8f, signed off at 6420c8a (``runs/release-1.3.rst``,
+``runs/25-gate-stage.rst``). The test procedures above were checked on run K5
+(``runs/16-test-handoff.rst``), whose chains, BIST and reset behaviour run AT
+repeats.
 
 .. list-table::
    :header-rows: 1
@@ -735,35 +737,36 @@ whose chains, BIST and reset behaviour run AR repeats.
      - Value
      - Made by
    * - Power of the virus workload
-     - 39.34 mW: cells 34.74 mW, macros 4.46 mW, pads 0.14 mW
+     - 39.39 mW: cells 34.79 mW, macros 4.46 mW, pads 0.14 mW
      - ``make power``, gate-level activity, typical corner
    * - Power of the tracking workload
-     - 35.20 mW: cells 31.54 mW, macros 3.46 mW, pads 0.21 mW
+     - 35.25 mW: cells 31.58 mW, macros 3.46 mW, pads 0.21 mW
      - ``make power``
    * - Virus against tracking, standard cells
-     - 1.102 (at least 1.3, not met)
+     - 1.101 (at least 1.3, not met)
      - ``make power``
    * - Static IR drop at 1.25 times the virus power
-     - 2.25 mV VDD, 2.33 mV VSS (at most 24 mV)
+     - 2.27 mV VDD, 2.33 mV VSS (at most 24 mV)
      - ``make ir``
    * - Static IR drop at the tracking power
-     - 1.67 mV VDD, 1.76 mV VSS
+     - 1.68 mV VDD, 1.76 mV VSS
      - ``make ir``
    * - Static IR drop at 1.625 times the tracking power (1.25 times the
        virus power that the specification assumes)
-     - 2.70 mV VDD, 2.85 mV VSS, an estimate
+     - 2.73 mV VDD, 2.85 mV VSS, an estimate
      - ``make ir``
    * - Sign-off's power and IR checks
-     - 20.10 mW, 3.06 mV VDD and 2.78 mV VSS, both pass
+     - 17.42 mW, 2.62 mV VDD and 2.48 mV VSS, both pass
      - sign-off, bench run ``test=virus``, typical corner
    * - Setup, every mode, slow corner
-     - met, worst register endpoint 0.075 ns, gain outputs 0.522 ns
+     - met, worst register endpoint 0.062 ns, code loop 0.998 ns, gain
+       outputs 0.241 ns
      - sign-off
    * - Hold, every mode and corner
      - met, worst 0.050 ns
      - sign-off
    * - Clock slew and port skew
-     - met
+     - met; slew 133.9 ps, ``core_clk`` port skew 0.195 ns (at most 0.5)
      - sign-off
    * - Memory BIST on the final netlist
      - every macro passes, ``test_done`` after 2,568 cycles
@@ -790,7 +793,7 @@ Open items
      - Figure
      - Standing
    * - Power ratio (``power_ratio``)
-     - 1.102, run AR
+     - 1.101, run AT
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles. Ideal clock gating would give at most
        1.136 (``make power-gating``).
@@ -801,14 +804,15 @@ Open items
        check-routing-layers`` finds no signal or clock wire or via above
        Metal5.
    * - Lane register pairs (``lane_pair_skew``)
-     - ``pk`` up to 0.273 ns after ``code_4`` and ``dump_fk`` up to
-       0.483 ns after ``fk_next`` at the clock tree stage, against 50 ps,
-       with one pair of eight within it at both corners
-     - In L1 lane 0 no tree net with room is near enough to either gate,
-       and one ``code_4`` bit of L5 lane 1 hangs on a branch buffer. Setup
-       and hold of these bits are met at sign-off.
+     - On the final layout with extracted parasitics, ``pk`` up to 0.211 ns
+       from ``code_4`` and ``dump_fk`` up to 0.196 ns from ``fk_next``,
+       against 50 ps, with no pair of eight within it at both corners
+     - The gate stage lines up the mean arrival of each pair, and leaves the
+       spread of a pair's bits over the leaves (up to 0.10 ns) and one
+       ``code_4`` bit of L5 lane 1 on a branch buffer. Setup and hold of
+       these bits are met at sign-off.
    * - Mutants (``mutant_gain_copy``, ``mutant_bist_element``)
-     - 28 of 30 mutants caught
+     - 29 of 30 mutants caught in run AT, 28 of 30 in run AR
      - One survivor takes ``GAINS`` one cycle later into the copy that only
        the loop filter reads. The other changes the element register of the
        L5 filter RAM's BIST collar after the collar is done. No port can show

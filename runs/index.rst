@@ -685,6 +685,16 @@ where it is worst).
      -
      -
      -
+   * - Run AT, the gate stage on run AR's build, ``make signoff`` (:doc:`25-gate-stage`, :doc:`release-1.3`)
+     - 6420c8a (layout of 7847a8f)
+     - whole sign-off, SIGNOFF OPEN on the routing ``top_layer`` item alone
+     - met signed off (worst register endpoint 0.062, code loop 0.998)
+     - 0 signed off
+     - 0.050 signed off
+     - 0
+     - 0 router violations, DRC clean
+     - 51,269 synthesized, 64,806 placed
+     - 69.40%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

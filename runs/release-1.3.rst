@@ -3,7 +3,8 @@ Release 1.3
 ===========
 
 Release 1.3 has two builds, each a ``make signoff`` in a fresh clone with
-``build/`` a link to an empty folder, on this machine's 15 cores:
+``build/`` a link to an empty folder, on this machine's 15 cores, and a
+layout step on the second:
 
 * Run AQ, of commit ad1373a, started at 21:46 and ended at 03:39 (5 h 53 min),
   with four threads a stage and eight for detailed routing and the ECO.
@@ -11,9 +12,16 @@ Release 1.3 has two builds, each a ``make signoff`` in a fresh clone with
   and the end of its sign-off at 10:31 (5 h 21 min), with twelve threads for detailed
   routing and the ECO. 839624c adds the snapshot gates below to ad1373a.
 
-Nothing was reused from an earlier build, and no ECO script or patch of an
-earlier release was applied: each RTL was laid out from synthesis on, with
-the flow of release 1.2.
+* Run AT, ``make signoff`` of 6420c8a in a clone whose ``build/`` held a copy
+  of run AR's, so that only the gate stage of 7847a8f
+  (:doc:`25-gate-stage`), the final stage, the GDS, the sign-off and the
+  checks after it ran. The gate stage took 45 min and the whole sign-off 88 min.
+
+Runs AQ and AR reused nothing from an earlier build, and no ECO script or
+patch of an earlier release was applied: each RTL was laid out from synthesis
+on, with the flow of release 1.2. Run AT takes run AR's stages up to the
+repair rounds, which a clean ``make signoff`` of 6420c8a repeats exactly at
+the pinned thread counts, and adds the gate stage.
 
 Release 1.3 differs from release 1.2 (f0b099a) in three RTL mends, each with
 a test in its bench run that fails on the release 1.2 RTL:
@@ -99,6 +107,44 @@ ad1373a, with the same two survivors.
 Verdict
 =======
 
+Whole sign-off of run AT (``make signoff`` of 6420c8a, with ``--record``),
+whose record is ``runs/signoff.csv``::
+
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  placement    3 of 3 items passed, 31 s
+  PASS  structure    7 of 7 items passed, 61 s
+  PASS  bench        15 of 15 items passed, 100 s
+  PASS  antenna      1 of 1 items passed, 113 s
+  PASS  grid         11 of 11 items passed, 113 s
+  PASS  parasitics   3 of 3 items passed, 185 s
+  PASS  electrical   28 of 28 items passed, 192 s
+  PASS  corners      15 of 15 items passed, 207 s
+  PASS  slack        60 of 60 items passed, 215 s
+  PASS  crossings    27 of 27 items passed, 223 s
+  PASS  equiv        6 of 6 items passed, 231 s
+  PASS  macros       15 of 15 items passed, 251 s
+  PASS  coverage     3 of 3 items passed, 265 s
+  PASS  constrained  26 of 26 items passed, 314 s
+  PASS  exceptions   3 of 3 items passed, 316 s
+  PASS  clocks       27 of 27 items passed, 316 s
+  PASS  sdc          31 of 31 items passed, 320 s
+  PASS  mutants      2 of 2 items passed, 369 s
+  PASS  gatesim      20 of 20 items passed, 432 s
+  PASS  power        5 of 5 items passed, 645 s
+  OPEN  routing      5 of 6 items passed, 761 s
+  PASS  ir           2 of 2 items passed, 800 s
+  PASS  rtl          6 of 6 items passed, 1029 s
+  PASS  lvs          27 of 27 items passed, 1626 s
+  PASS  drc          3 of 3 items passed, 5270 s
+  SIGNOFF OPEN ibague_corr (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Run AT ends SIGNOFF OPEN on the routing check's ``top_layer`` item alone, as
+run AQ did. The ``core_clk`` port skew is 0.195 ns in func and bist at the
+slow corner (at most 0.5 ns), at the head of scan chain 1. In run AT the
+sign-off set mutant 4 aside by its own rule and drew another, which the bench
+caught, so 29 of 30 mutants were caught.
+
 Whole sign-off of run AR (``make signoff`` of 839624c, with ``--record``)::
 
   PASS  design       14 of 14 items passed, 2 s
@@ -142,12 +188,12 @@ register, which no row listed then. The scan stitch, which orders
 the chains by location before the clock tree exists, made
 ``u_core.u_band_l1.dump_fc[44]`` the head of chain 1, so its scan input is
 the port ``test_si[1]`` and it counts as a ``core_clk`` port register in the
-func and bist modes. It sits behind the dump gate of L1 lane 0, which the
-clock tree step left 0.44 ns late (see Clock tree). In run AQ the chain heads
-lay elsewhere, and the worst ``core_clk`` port register was 0.222 ns from the
-mean. Both items are listed in ``signoff/pending``, so ``signoff run --only
-clocks`` on run AR's build ends OPEN. A scripted ECO on the routed database
-that moves an on-time register of chain 1 to its head is the next step.
+func and bist modes. It sits behind the dump gate of L1 lane 1, whose clock hung on a
+tree leaf 550 um away, on time by the placement parasitics of the clock tree
+step and 0.56 ns late on the extracted routes. In run AQ the chain heads lay
+elsewhere, and the worst ``core_clk`` port register was 0.222 ns from the
+mean. Run AT moves that gate and the other lane pair gates on the extracted
+routes (:doc:`25-gate-stage`).
 
 The routing check passes five of its six items, and its one failing item is
 the ``tool:`` row's, tried again with signoff 1.6d: the ports' terminals on
@@ -166,27 +212,24 @@ Open rows
    * - Row
      - Figure
      - Cause and status
-   * - ``ibague_corr:clocks:port_skew/func/slow_1p08V_125C/core_clk`` and
-       the bist one
-     - 0.571 ns against at most 0.5 ns, run AR
-     - The head of scan chain 1 is behind the late dump gate of L1 lane 0.
    * - ``ibague_corr:routing:top_layer``
      - 36 port terminals on the bond pads' TopMetal2
-     - A fault of the check (``tool:`` row), tried again on runs AQ and AR
+     - A fault of the check (``tool:`` row), tried again on runs AQ, AR and AT
        with signoff 1.6d.
    * - ``power_ratio``
-     - 1.102 (34.74 against 31.54 mW of standard cells), against at least
-       1.3
+     - 1.101 (34.79 against 31.58 mW of standard cells, run AT), against at
+       least 1.3
      - Clock power is most of both workloads, which clock all channels for
        the same share of each block (``make power-gating``).
    * - ``lane_pair_skew``
-     - at the clock tree stage, ``dump_fk`` up to 0.483 ns after ``fk_next``
-       and ``pk`` up to 0.273 ns after ``code_4``, against 50 ps; one pair
-       of eight within it at both corners
-     - See Clock tree and :doc:`24-lane-gate-taps`. Setup and hold of these
-       bits are met at sign-off.
+     - on the final layout of run AT with extracted parasitics, ``pk`` up to
+       0.211 ns from ``code_4`` and ``dump_fk`` up to 0.196 ns from
+       ``fk_next``, against 50 ps; no pair of eight within it at both corners
+     - See Clock tree, :doc:`24-lane-gate-taps` and :doc:`25-gate-stage`.
+       Setup and hold of these bits are met at sign-off.
    * - ``mutant_gain_copy``, ``mutant_bist_element``
-     - 28 of 30 mutants caught, 20 of 20 in control logic
+     - 29 of 30 mutants caught in run AT, 28 of 30 in run AR, 20 of 20 in
+       control logic
      - Neither survivor changes a port.
 
 Figures
@@ -196,11 +239,14 @@ Figures
    :header-rows: 1
 
    * - Figure
+     - Run AT, layout of 7847a8f
      - Run AR, 839624c
      - Run AQ, ad1373a
      - Run AO, release 1.2
      - Source
    * - Setup, slow corner
+     - met in every mode; worst register endpoint 0.062 ns (``dump_il[29]``
+       of L1), code loop 0.998 ns, gain outputs 0.241 ns
      - met in every mode; worst register endpoint 0.161 ns (``b_dp[0]`` of
        the L5 loop filter), code loop 1.101 ns, gain outputs 0.268 ns
      - met; 0.075 ns, 1.400 ns, 0.522 ns
@@ -210,8 +256,10 @@ Figures
      - 0.050 ns
      - 0.050 ns
      - 0.050 ns
+     - 0.050 ns
      - sign-off
    * - Clock slew at typical, port skew
+     - met; 133.9 ps, 0.157 ns, 0.991 ns, ``core_clk`` 0.195 ns
      - slew 133.6 of 150 ps, ``fe_clk`` port skew 0.153 of 0.732 ns,
        scan-shift port skew 0.924 of 1.5 ns, ``core_clk`` port skew in func
        and bist 0.571 of 0.5 ns (not met)
@@ -219,56 +267,67 @@ Figures
      - met; 133.1 ps, 0.123 ns, 0.866 ns
      - sign-off
    * - Power of ``test=virus``, sign-off's window
+     - 17.42 mW, of which 7.12 mW clock
      - 17.37 mW, of which 7.08 mW clock
      - 20.10 mW, of which 8.19 mW clock
      - 18.39 mW, of which 7.32 mW clock
      - sign-off
    * - Standard-cell power, gate-level activity
+     - virus 34.79 mW, tracking 31.58 mW, ratio 1.101
      - virus 34.74 mW, tracking 31.54 mW, ratio 1.102
      - virus 37.42 mW, tracking 34.09 mW, ratio 1.098
      - virus 35.67 mW, tracking 32.34 mW, ratio 1.103
      - ``make power``
    * - Static IR drop, virus at 1.25 times
+     - VDD 2.27 mV, VSS 2.33 mV
      - VDD 2.25 mV, VSS 2.33 mV (24 mV allowed)
      - VDD 2.61 mV, VSS 2.69 mV
      - VDD 2.30 mV, VSS 2.35 mV
      - ``make ir``
    * - Static IR drop, tracking at 1.625 times
+     - VDD 2.73 mV, VSS 2.85 mV
      - VDD 2.70 mV, VSS 2.85 mV
      - VDD 3.22 mV, VSS 3.24 mV
      - VDD 2.74 mV, VSS 2.87 mV
      - ``make ir``
    * - Static IR drop, tracking
+     - VDD 1.68 mV, VSS 1.76 mV
      - VDD 1.67 mV, VSS 1.76 mV
      - VDD 1.98 mV, VSS 1.99 mV
      - VDD 1.69 mV, VSS 1.77 mV
      - ``make ir``
    * - Static IR drop, sign-off's own analysis
+     - VDD 2.62 mV, VSS 2.48 mV
      - VDD 2.60 mV, VSS 2.47 mV (1.6% allowed)
      - 3.06, 2.78 mV
      - 2.66, 2.62 mV
      - sign-off
    * - Cells
+     - 51,269 in sign-off's count, 64,806 placed
      - 51,297 synthesized (51,269 in sign-off's count), 64,710 placed
      - 52,098 synthesized (52,070 in sign-off's count), 65,356 placed
      - 51,110, 64,002
      - flow, sign-off
    * - Synthesized cell area
+     - as run AR
      - 838,484 um2, 55.99% of the core with the macros
      - 842,307 um2, 56.2%
      - 829,176 um2, 55.6%
      - ``synth_stat.txt``
    * - Utilization
+     - 69.40%
      - 69.33% (cells and macros over the core)
      - 69.37%
      - 68.39%
      - sign-off
    * - Wire
+     - 3.95 m, 504,833 vias, no router violation
      - 3.95 m, 504,053 vias, no router violation
      - 3.91 m, 507,211 vias
      - 3.94 m, 496,147 vias
      - sign-off
    * - Block throughput
+     - 1,234
      - 1,234 cycles of 1,662
      - 1,234
      - 1,234
@@ -323,6 +382,15 @@ In L5 lane 1 one ``code_4`` bit hangs on a branch buffer and arrives 0.2 ns
 early, which sets that pair's largest difference. Sign-off meets setup and
 hold on these bits, and the code loop keeps 1.101 ns of setup slack.
 
+The tree step judged these pairs on placement parasitics. On run AR's final
+layout with its extracted parasitics (``make clock-report`` with
+``CLOCK_SPEF``, as ``make signoff`` now runs it) the worst pair was 0.551 ns,
+``dump_fk`` of L1 lane 1, and no pair was within 50 ps at the slow corner. The
+gate stage of run AT brought the worst pair to 0.211 ns (``pk`` of L5 lane 1)
+and the L1 dump pairs to 0.066 and 0.196 ns, with no pair within 50 ps at both
+corners (:doc:`25-gate-stage`). Sign-off meets setup and hold on these bits,
+and the code loop keeps 0.998 ns.
+
 Test
 ====
 
@@ -335,7 +403,7 @@ chain with no mismatch and no unknown::
   chain 3: 2282 flops, 1 lockup latches, 2282 shift cycles
 
 ``make x-sim`` found no control output unknown after reset (651 samples from
-100 ns). Sign-off's netlist runs passed 20 of 20, ``test=bist`` among them from all four starts. The bench on RTL took 30.8 s of simulation for its ten runs together (sign-off's ``rtl_simulation_s``, 40 s allowed).
+100 ns). Sign-off's netlist runs passed 20 of 20, ``test=bist`` among them from all four starts. The bench on RTL took 30.8 s of simulation for its ten runs together in run AR and 29.5 s in run AT (sign-off's ``rtl_simulation_s``, 40 s allowed). Run AT's scan and reset simulations give the same lines.
 
 Power by cell class
 ===================
@@ -387,6 +455,9 @@ gate-level activity and extracted parasitics (mW):
      - 34.09
      - 32.34
 
+Run AT adds four tap buffers to the ECO clock buffers (22 cells, 0.30 mW in
+both workloads), and its standard cells draw 31.58 mW.
+
 The snapshot gates take 1.47 mW off the flip-flops and 1.21 mW off the tree
 and leaf buffers, which now drive 519 leaves against 557. The virus run falls
 by as much (34.74 against 37.42 mW), so the ratio moves only from 1.098 to
@@ -406,6 +477,9 @@ rail::
   tracking_x1.625  VDD       2.70    897.1   1005.5  FILLER_167_1087
   tracking_x1.625  VSS       2.85    650.4    638.8  FILLER_70_573
   worst drop 2.85 mV against 24.0 mV met
+
+Run AT gives 2.27 and 2.33 mV at 1.25 times the virus power, 1.68 and
+1.76 mV at the tracking power, and 2.73 and 2.85 mV at 1.625 times it.
 
 The figures rest on the technology LEF's abstracts of the SRAM macros and on
 their typical-corner power, so they are estimates. The maps of release 1.2
@@ -453,6 +527,10 @@ Stage times
      - 93 min
      - 90 min
      - 50 min
+
+Run AT spent 45 min in the gate stage (three rounds of 10 to 12 min, their
+detailed routes and antenna steps), 6 min on the final database and GDS and
+88 min in the whole sign-off, with twelve threads for the stage.
 
 Runs AQ and AO were made with eight threads for detailed routing and the ECO,
 run AR with twelve. Run AR shared the machine with a CI run and with the

@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run AR (commit 839624c, `make picture`):
+The picture is the routed chip of run AT (the layout of commit 7847a8f, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -37,30 +37,29 @@ minus early, so that BOC(1,1) channels track the main peak (c12c758); the AGC
 holds its gain code through a capture stop, so the gain pins never change two
 bits at once (ba2ecc4); and a read word that the SPI slave fetches ahead takes
 its snapshot and `REFUSED` only when the host clocks its first bit (dc5f2ff).
-It has two builds, each a `make signoff` in a fresh clone with an empty
-`build/` ([runs/release-1.3.rst](runs/release-1.3.rst)):
+839624c then puts the register file's snapshot words behind clock gates of
+their own. The release was laid out three times
+([runs/release-1.3.rst](runs/release-1.3.rst)):
 
-* Run AQ, of ad1373a, ends SIGNOFF OPEN on the routing check's `top_layer`
-  item alone, with 27 checks passing, and `--release` from a checkout of
-  157d4d1 fails on that item alone. Its tracking run draws 34.09 mW of
-  standard cells, over the clock tree rework's 33.07 mW, and its synthesized
-  cells fill 56.2% of the core, over the floorplan check's 56%.
-* Run AR, of 839624c, the present RTL, puts the 320 snapshot flip-flops of
-  the register file behind two clock gates. The tracking run then draws
-  31.54 mW and the synthesized cells fill 55.99%, so both targets are met.
-  Its whole sign-off ends SIGNOFF FAIL with 26 checks passing, DRC, LVS,
-  timing and IR among them. The `clocks` check fails on the port skew of
-  `core_clk` in the func and bist modes, 0.571 ns against 0.5 ns, and the
-  routing check's `top_layer` item is open. The new placement put the head
-  of scan chain 1, whose scan input is the port `test_si[1]`, behind the
-  dump gate of L1 lane 0, which the clock tree step left 0.44 ns late. Both
-  items are now listed in `signoff/pending`, and `signoff run --only clocks`
-  on run AR's build then ends OPEN.
-
-Setup and hold are met in every mode at both corners in both builds, and so
-are the clock slew, IR drop, DRC and LVS. A scripted ECO that moves the head
-of chain 1 to a register on time, on run AR's routed database, followed by
-its whole sign-off, is the next step.
+* Run AQ, `make signoff` of ad1373a in a fresh clone, ends SIGNOFF OPEN on the
+  routing check's `top_layer` item alone, but its tracking run draws 34.09 mW
+  of standard cells, over the clock tree rework's 33.07 mW, and its
+  synthesized cells fill 56.2% of the core, over the floorplan check's 56%.
+* Run AR, `make signoff` of 839624c in a fresh clone, meets both (31.54 mW,
+  55.99%), but fails the `clocks` check on the `core_clk` port skew in func
+  and bist, 0.571 ns against 0.5 ns. The head of scan chain 1 sits behind the
+  dump gate of L1 lane 1, whose clock hangs on a tree leaf 550 um away that
+  the clock tree step, on placement parasitics, took for on time.
+* Run AT adds a gate stage after the repair rounds (`make gates`,
+  [runs/25-gate-stage.rst](runs/25-gate-stage.rst)). It measures every lane
+  pair on the extracted routes and moves the gates of `pk` and of the dump
+  registers to tree nets, or to buffers of their own, that line them up with
+  the lane gate's registers, then repairs setup and hold. `make signoff` of
+  6420c8a ran in a clone whose `build/` held run AR's stages, so the gate
+  stage, the final stage, the GDS and the sign-off ran. Its whole sign-off
+  ends SIGNOFF OPEN, with 27 checks passing and only the routing check's
+  `top_layer` item open, a fault of the check. The `core_clk` port skew is
+  0.195 ns (run AQ: 0.222 ns), and every target of run AR is met.
 
 **Release 1.2** (run AO, commit f0b099a,
 [runs/release-1.2.rst](runs/release-1.2.rst)) shortened the clock tree to one
@@ -69,15 +68,11 @@ run's standard-cell power from 35.95 to 32.34 mW.
 
 The chip is **not signed off**, for these reasons:
 
-* Run AR misses the `core_clk` port skew in func and bist by 71 ps at one
-  port register, the head of scan chain 1 (rows
-  `ibague_corr:clocks:port_skew/func/slow_1p08V_125C/core_clk` and the bist
-  one).
-* The power-virus workload draws 1.102 times the standard-cell power of the
+* The power-virus workload draws 1.101 times the standard-cell power of the
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
   is most of both, and three virus patterns within its definition did not
-  reach 1.3. Even ideal clock gating would give at most 1.136 on run AR's
+  reach 1.3. Even ideal clock gating would give at most 1.136 on run AT's
   activity, because the two workloads' data activity differs by only 7%
   ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
   signoff` fails on this check.
@@ -86,12 +81,11 @@ The chip is **not signed off**, for these reasons:
   `ibague_corr:routing:top_layer` with its stand-in (`make
   check-routing-layers`).
 
-The clock tree stage leaves `dump_fk` up to 0.483 ns after `fk_next` and `pk`
-up to 0.273 ns after `code_4` in L1 lane 0, against the 50 ps that the design
-review asks for, and one pair of eight is within it at both corners. Sign-off
-meets setup and hold on those bits, and the row stands in `signoff/pending`.
-Taps of their own for the lane gates did not close it
-([runs/24-lane-gate-taps.rst](runs/24-lane-gate-taps.rst)).
+On the final layout, with its extracted parasitics, `pk` is up to 0.211 ns
+from `code_4` and `dump_fk` up to 0.196 ns from `fk_next` (run AR: 0.551 ns),
+against the 50 ps that the design review asks for, and no pair of eight is
+within it at both corners. Sign-off meets setup and hold on those bits, and
+the row `lane_pair_skew` stands in `signoff/pending`.
 
 Earlier releases stay buildable: `git checkout ad1373a` (release 1.3, run
 AQ), `git checkout f0b099a` (release 1.2) or `git checkout 28d6ea6` (release
@@ -99,27 +93,28 @@ AQ), `git checkout f0b099a` (release 1.2) or `git checkout 28d6ea6` (release
 in an empty `build/` rebuild them.
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
-those of run AR, on commit 839624c, unless another run is named.
+those of run AT, the layout of commit 7847a8f signed off at 6420c8a, unless
+another run is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AR |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 30.8 s together | sign-off, run AR |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AR |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor, a one-cycle delay of the L5 gain copy and a change of a BIST collar's element register after it is done, changes a port | sign-off, run AR |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AR |
-| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.161 ns, code loop 1.101 ns, gain outputs 0.268 ns | sign-off, run AR |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AT |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 29.5 s together | sign-off, run AT |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AT |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port, and neither does the change of a BIST collar's element register that survived in run AR and that the sign-off set aside by its own rule in run AT | sign-off, run AT |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AT |
+| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.062 ns, code loop 0.998 ns, gain outputs 0.241 ns | sign-off, run AT |
 | Setup at placement | within 5% of the period (-0.38 ns) | -0.26 ns, TNS -0.31 ns and no overflow at global route | `route.log`, run AR |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AR |
-| Clock trees | fanout 8, slew 150 ps, port skew | slew 133.6 ps, `fe_clk` port skew 0.153 of 0.732 ns, scan-shift port skew 0.924 of 1.5 ns; `core_clk` port skew in func and bist 0.571 of 0.5 ns, not met (run AQ: 0.222 ns) | sign-off, run AR |
-| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns, 1 delay cell, no dummy loads; 31.54 mW (run AQ: 34.09 mW) | `make clock-report`, `make power-classes`, run AR |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.25 mV VDD, 2.33 mV VSS at 1.25 times the gate-level virus power; 2.70 and 2.85 mV at 1.625 times tracking; tracking 1.67 and 1.76 mV (estimates: SRAM abstracts) | `make ir`, run AR |
-| Virus against tracking power | at least 1.3 | 1.102 (34.74 against 31.54 mW of cells, gate-level activity); at most 1.136 with ideal clock gating | `make power`, `make power-gating`, run AR |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AR |
-| DRC, LVS | clean | both clean | sign-off, run AR |
-| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AR |
-| Cells | 32,000 planned | 51,269 synthesized, 64,710 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AR |
-| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.33% routed | sign-off, run AR |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AT |
+| Clock trees | fanout 8, slew 150 ps, port skew | slew 133.9 ps; port skew `core_clk` 0.195 of 0.5 ns in func and bist (run AR: 0.571 ns, not met), `fe_clk` 0.157 of 0.732 ns, scan shift 0.991 of 1.5 ns | sign-off, run AT |
+| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns at the tree stage, 1 delay cell, no dummy loads; 31.58 mW | `make clock-report` (run AR's tree stage), `make power-classes`, run AT |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.27 mV VDD, 2.33 mV VSS at 1.25 times the gate-level virus power; 2.73 and 2.85 mV at 1.625 times tracking; tracking 1.68 and 1.76 mV (estimates: SRAM abstracts) | `make ir`, run AT |
+| Virus against tracking power | at least 1.3 | 1.101 (34.79 against 31.58 mW of cells, gate-level activity); at most 1.136 with ideal clock gating | `make power`, `make power-gating`, run AT |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AT |
+| DRC, LVS | clean | both clean | sign-off, run AT |
+| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AT |
+| Cells | 32,000 planned | 51,269 synthesized, 64,806 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AT |
+| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.40% routed | sign-off, run AT |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
@@ -139,12 +134,13 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the scan and reset simulations of the final netlist, power, IR and the power ratio, the floorplan check, the routing-layer check and the views; fails where any fails, and writes each step's time to `logs/times.txt` |
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, setup repair with ideal clocks, reports and the picture, in `build/flow/` |
 | `make route` | clock trees, repair in func, shift and bist, global routing with repair on the global routes, detailed routing with antenna repair |
-| `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then two hold passes, on the extracted routes of the third round and of the first pass (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, `5_3_eco_hold.odb`, then `5_3_eco.odb`, which the final stage takes; `FINAL_FROM=5_route` leaves them out) |
+| `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then two hold passes, on the extracted routes of the third round and of the first pass (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, `5_3_eco_hold.odb`, then `5_3_eco.odb`, which the gate stage takes; `FINAL_FROM=5_route` leaves them out) |
+| `make gates` | the gate stage: the gates of `pk` and of the dump registers moved to the tree nets that line them up with `code_4` and `fk_next`, in two rounds on the extracted routes, then a round that repairs setup and hold (`5_4_gates_first.odb`, `5_4_gates_second.odb`, then `5_4_gates.odb`, which the final stage takes) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
 | `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, `power-gating` gives the ratio that ideal clock gating would reach, `power-classes` splits the standard-cell power by cell class (flip-flops, clock gates, tree, leaf, delay, dummy and ECO clock cells, logic), and `power-test` shows the models, the window, the ratio check, the gating estimate and the classes failing on bad inputs |
 | `make scan-sim x-sim` | a shift through every scan chain, and the outputs after reset, on a netlist in Icarus (`SIM_DB=` names the database) |
-| `make clock-report` | insertion delay of `CLOCK_ODB` (`4_cts.odb` by default) by clock and branch kind, the stages of the latest lane leaf and of each SRAM clock branch, the clock cells of the tree, the enable slack of every clock gate and the arrival differences of `pk` and `code_4`, `fk_next` and `dump_fk` in every lane, at the slow and the fast corner with placement parasitics, in `build/flow/reports/clock_report.txt` |
+| `make clock-report` | insertion delay of `CLOCK_ODB` (`4_cts.odb` by default) by clock and branch kind, the stages of the latest lane leaf and of each SRAM clock branch, the clock cells of the tree, the enable slack of every clock gate and the arrival differences of `pk` and `code_4`, `fk_next` and `dump_fk` in every lane, at the slow and the fast corner, with placement parasitics or the extracted ones of `CLOCK_SPEF` (`make signoff` reports the final layout so), in `build/flow/reports/clock_report.txt` |
 | `make check-floorplan` | the placed database against the floorplan, grid and scan targets (a via stack on every Metal1 rail at least every 50 um among them); a line that fails passes as listed only while its row in `signoff/pending` gives the measured figure, and `check-floorplan-test` shows it failing on a row with another figure |
 | `make check-routing-layers` | no signal or clock wire or via above Metal5 in the routed DEF; `check-routing-layers-test` shows it failing on a bad DEF |
 | `make bench-registers-test` | the crossings run of the bench on a copy of the RTL with the global settings on the falling edge of `core_clk`, which must fail at the PPS write timing check |
