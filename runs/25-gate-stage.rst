@@ -169,5 +169,11 @@ Not run or not checked
   ``Makefile`` on the second round's output; the stage key was then written
   for the committed script, whose clock rounds differ from the ones that ran
   by one unused variable.
+* ``make signoff`` of 6420c8a failed two of its own steps: the power ratio
+  check (1.101, row ``power_ratio``) and ``make power-classes``, which knew no
+  class for the tap buffers. 78a792d counts them as ECO clock buffers, and
+  the classes of run AT were made with it on a copy of the build. The scan
+  and reset simulations, power, IR, clock report, floorplan and routing-layer
+  checks and the views passed.
 * A finer move for the three means still 0.15 to 0.2 ns apart, and a per-bit
   move of the pair registers between leaves, were not tried.

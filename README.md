@@ -87,8 +87,8 @@ against the 50 ps that the design review asks for, and no pair of eight is
 within it at both corners. Sign-off meets setup and hold on those bits, and
 the row `lane_pair_skew` stands in `signoff/pending`.
 
-Earlier releases stay buildable: `git checkout ad1373a` (release 1.3, run
-AQ), `git checkout f0b099a` (release 1.2) or `git checkout 28d6ea6` (release
+Earlier builds stay buildable: `git checkout 839624c` (release 1.3, run AR),
+`git checkout ad1373a` (release 1.3, run AQ), `git checkout f0b099a` (release 1.2) or `git checkout 28d6ea6` (release
 1.1, run Z, [runs/release-1.1.rst](runs/release-1.1.rst)) and `make signoff`
 in an empty `build/` rebuild them.
 
