@@ -101,7 +101,9 @@ extracted parasitics (ns, slow/fast):
 
 The worst pair falls from 0.551 to 0.211 ns at the slow corner, within the
 0.354 ns of release 1.2, but no pair is within 50 ps at both corners, against
-at least two that release 1.2 gave at the clock tree stage. On placement
+at least two that release 1.2 gave at the clock tree stage. Run AQ's final
+layout, measured the same way, has a worst pair of 0.531 ns (``pk`` of L5
+lane 0) and no pair within 50 ps at either corner. On placement
 parasitics the same final layout has three pairs within 50 ps at both corners
 and a worst pair of 0.364 ns (``pk`` of L5 lane 1), so the two kinds of
 parasitics disagree by up to 0.15 ns on these branches. The stage lines up the
