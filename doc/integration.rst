@@ -886,7 +886,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-In run AR the views come to the following sizes.
+In run AT the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +895,7 @@ In run AR the views come to the following sizes.
      - Size
      - Read back
    * - Abstract
-     - 287 kB
+     - 294 kB
      - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
    * - Netlists
      - 9.5 MB, 16.6 MB
@@ -905,7 +905,7 @@ In run AR the views come to the following sizes.
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
      - 76 MB
-     - 64,934 nets, none unannotated
+     - 65,029 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift
