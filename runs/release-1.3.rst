@@ -140,7 +140,10 @@ whose record is ``runs/signoff.csv``::
   SIGNOFF OPEN ibague_corr (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Run AT ends SIGNOFF OPEN on the routing check's ``top_layer`` item alone, as
-run AQ did. The ``core_clk`` port skew is 0.195 ns in func and bist at the
+run AQ did. ``signoff run --release`` from a checkout of 301146b beside the
+project, on run AT's build, passes 29 checks, the lock and the record of
+``runs/signoff.csv`` among them, and fails on that item alone, since a release
+takes no open row. The ``core_clk`` port skew is 0.195 ns in func and bist at the
 slow corner (at most 0.5 ns), at the head of scan chain 1. In run AT the
 sign-off set mutant 4 aside by its own rule and drew another, which the bench
 caught, so 29 of 30 mutants were caught.

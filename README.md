@@ -58,7 +58,8 @@ their own. The release was laid out three times
   6420c8a ran in a clone whose `build/` held run AR's stages, so the gate
   stage, the final stage, the GDS and the sign-off ran. Its whole sign-off
   ends SIGNOFF OPEN, with 27 checks passing and only the routing check's
-  `top_layer` item open, a fault of the check. The `core_clk` port skew is
+  `top_layer` item open, a fault of the check, and `--release` fails on
+  that item alone. The `core_clk` port skew is
   0.195 ns (run AQ: 0.222 ns), and every target of run AR is met.
 
 **Release 1.2** (run AO, commit f0b099a,
