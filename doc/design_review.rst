@@ -228,10 +228,10 @@ release 1.2 against the release 1.1 implementation.
      - high
      - ``make power`` simulates the final netlist over a steady-state window
        of each workload, and ``make ir`` takes those powers. With gate-level
-       activity the ratio is 1.102, and three virus patterns within its
-       definition did not reach 1.3, so the target stands in
-       ``signoff/pending``. Ideal clock gating would give at most 1.161,
-       so no gating was added.
+       activity the ratio is 1.101 (run AT), and three virus patterns within
+       its definition did not reach 1.3, so the target stands in
+       ``signoff/pending``. Ideal clock gating would give at most 1.136 on
+       the same activity, so no gating was added.
      - ``make power``, ``make check-power-ratio``, ``make power-gating``,
        ``runs/13-gate-level-power.rst``, ``runs/20-power-ratio-bound.rst``.
    * - 23
