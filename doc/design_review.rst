@@ -8,8 +8,9 @@ severity, the fix and the test or run that covers it. Rows 12 to 17 come from a
 second reading of the plan, rows 18 and 19 from the floorplan changes that the
 routing runs called for, rows 20 to 25 from a reading of the signed-off
 run K5 and its reports, rows 26 to 29 from the setup misses and the IR map
-of runs L and M, and rows 32 to 36 from a reading of the clock tree rework of
-release 1.2 against the release 1.1 implementation.
+of runs L and M, rows 32 to 36 from a reading of the clock tree rework of
+release 1.2 against the release 1.1 implementation, and row 37 from the code
+loop at code rates that are simple fractions of the sample rate.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +405,19 @@ release 1.2 against the release 1.1 implementation.
      - ``make clock-report`` (enable setup slack at the slow corner, hold at
        the fast corner) at the clock tree stage, and sign-off's setup and hold.
        Run AO: 1.125 ns and 0.127 ns at worst (``runs/release-1.2.rst``).
+   * - 37
+     - A BOC channel started 0.21 chip behind the signal at 0.4 chip per
+       sample ends 0.7 to 1.0 chip off, out of lock, in the model without
+       noise, while the plan gave a pull-in range of a quarter chip. At a code
+       rate of ``p/q`` chip per sample the samples meet the code at ``q``
+       phases only, so the discriminator moves in steps of ``1/q`` chip, and
+       at 0.4 chip per sample the step from 0.2 to 0.3 chip already pushes
+       the replica away from the main peak.
+     - medium
+     - The plan gives the pull-in range and lock offset by code rate. The
+       host starts a BOC channel within 1/6 chip of the signal and keeps BOC
+       off near 1/8, 1/4, 3/8 and 1/2 chip per sample. The RTL is unchanged,
+       since it follows the plan's arithmetic.
+     - ``python3 -m model.pull_in``: 0.200 chip at 0.4 chip per sample, 0.165
+       at 1/3 and 1/6, 0.0125 at 1/4, 0.235 at 0.4007 and 0.245 at 1.023
+       Mchip/s and 40.96 Msps.

@@ -543,10 +543,54 @@ for ``|e|`` up to half a chip and keeps its sign out to 1.5 chips. The BOC
 discriminator is ``2e`` for ``|e|`` up to 1/6 chip, then
 ``sign(e) (1 - 4|e|)`` up to half a chip, and from a quarter chip out to 1.5
 chips it never pulls toward the peak. Both have the slope 2 at lock, so the
-code gains mean the same with BOC on and off. The pull-in range of a BOC
-channel is therefore ``|e| < 1/4`` chip, and the host must start it within a
-quarter chip of the signal. Beyond that the loop drives the replica away from
-the main peak.
+code gains mean the same with BOC on and off. Beyond a quarter chip the BOC
+loop drives the replica away from the main peak.
+
+These shapes hold where the samples of an epoch meet the code at phases spread
+over the whole chip, as at 1.023 Mchip/s and 40.96 Msps. At a code rate of
+``p/q`` chip per sample in lowest terms, the samples meet the code at ``q``
+phases only, and both discriminators change with ``e`` in steps of ``1/q``
+chip. Near such a rate the phases stay in ``q`` clusters until they move by
+``1/q`` chip over an epoch, which happens ``p / (q^2 LEN)`` chip per sample
+away from it. The table gives the reference model's ranges at the worst
+alignment of the samples, from the DD of one clean epoch at each error
+(``python3 -m model.pull_in``). They were taken with a code of 256 chips at
+every ``p/q`` below 1/2 with ``q`` up to 24 (BPSK up to 12), near 1/8, 1/6,
+1/4, 1/3, 3/8 and 1/2, and at rates far from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code rate (chip per sample)
+     - BOC pull-in range (chip)
+     - Lock offset (chip)
+   * - ``p/q``, ``q`` odd
+     - ``1/4 - 1/(4q)``
+     - up to ``1/(2q)``
+   * - ``p/q``, ``q`` twice an odd number
+     - ``1/4 - 1/(2q)``
+     - up to ``1/q``
+   * - ``p/q``, ``q`` a multiple of 4
+     - at least ``1/4 - 1/q``
+     - up to ``1/q``
+   * - just below 1/2
+     - none
+     - no lock with BOC, up to 1/2 without
+   * - near one of the above
+     - at least that of the nearest
+     - at most that of the nearest
+   * - far from every ``p/q`` with ``q`` up to 24
+     - 0.23 to 0.25
+     - under 0.03
+
+The lock offset is how far from a clean signal the loop comes to rest, with
+BOC on or off. The BPSK pull-in range stays at one chip or more (1.0 just below 1/2 chip
+per sample, 1.16 at 1/3). The host must therefore start a BOC channel within
+1/6 chip of the signal. It must not turn BOC on at a code rate within
+``p / (q^2 LEN)`` chip per sample of 1/8, 1/4, 3/8 or 1/2, that is with
+``FK`` within ``2^26/LEN``, ``2^28/LEN``, ``3 x 2^26/LEN`` and ``2^30/LEN``
+of ``2^29``, ``2^30``, ``3 x 2^29`` and ``2^31``, where the range is under
+1/6 chip or none.
 
 Filter RAM
 ----------

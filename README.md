@@ -147,6 +147,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make bench-registers-test` | the crossings run of the bench on a copy of the RTL with the global settings on the falling edge of `core_clk`, which must fail at the PPS write timing check |
 | `make views` | the chip's LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, the SDC of each mode and both netlists, in `build/flow/views/`, each read back in OpenROAD or OpenSTA ([doc/integration.rst](doc/integration.rst), Views); `check-views-test` shows the read-back failing on a bad design |
 | `python3 -m model.cases` | the lane vectors in `tests/cases/lane/` |
+| `python3 -m model.pull_in RATE` | the code loop's pull-in range and lock offset at a code rate in chip per sample (`--bpsk` with BOC off), from the model ([doc/plan.rst](doc/plan.rst), Loop filter) |
 | `python3 tb/make_cases.py` | the bench cases in `tests/cases/` |
 | `bash tb/unit/run_lane.sh` | the lane against the model's vectors |
 | `signoff run signoff/ibague_corr.toml` | the whole sign-off, on `build/flow/6_final.odb` and `6_final.gds` |
