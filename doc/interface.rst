@@ -379,7 +379,9 @@ A channel is started by writing its five context words and its two filter state
 words while it is disabled, then setting its ``ENABLE`` bit. It takes part from
 the next block start, which ``EN_EFF`` shows. It is stopped by clearing
 ``ENABLE``. It then runs to the end of the current block, and its context may
-be written again once ``EN_EFF`` is clear.
+be written again once ``EN_EFF`` is clear. A channel with BOC on must be started
+within the code error and away from the code rates that the plan's Loop filter
+section gives, or its code loop can lose the main peak.
 
 Interrupt and pulse per second
 ==============================
