@@ -280,11 +280,14 @@ proc feed_pad {inst net other} {
         lappend blocks [die_to_pad $inst {*}[lrange $shape 1 4]]
       }
     }
-    # own wires that come near the feed without touching it would leave a gap below the spacing
+    # own wires that come near the feed without touching it would leave a gap below the spacing, and so
+    # would the pad connections of pdngen, which run inside the feed from the pad side and are narrower
+    # than its strips
     foreach shape [dict get $shapes [$net getName]] {
       if {[lindex $shape 0] eq $layer && ![lindex $shape 6]} {
         set box [die_to_pad $inst {*}[lrange $shape 1 4]]
-        if {![overlaps $feed $box 1]} {
+        set from_pad [expr {[lindex $shape 5] ne "RING" && [lindex $box 1] < [lindex $ring_rect 1]}]
+        if {![overlaps $feed $box 1] || $from_pad} {
           lappend blocks $box
         }
       }
