@@ -82,7 +82,8 @@ $(B)/4_cts.odb: $(B)/repair.key
 	$(call run,$(OPENROAD) flow/repair_shift.tcl,repair_shift)
 	$(call run,$(OPENROAD) flow/repair_bist.tcl,repair_bist)
 
-$(B)/grt.key: $(B)/4_cts.odb flow/route.tcl flow/route_shift.tcl flow/global_route.tcl flow/buffer_chains.tcl $(SETTINGS) $(SDC) FORCE
+$(B)/grt.key: $(B)/4_cts.odb flow/route.tcl flow/route_shift.tcl flow/global_route.tcl flow/buffer_chains.tcl \
+  flow/macro_diodes.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_1_grt.odb: $(B)/grt.key
 	$(call run,$(OPENROAD) flow/route.tcl,route)
@@ -104,7 +105,8 @@ $(B)/5_route.odb: $(B)/drt.key
 # again, and one endpoint came out 0.75 ps short once extracted (run V).
 FINAL_FROM ?= 5_4_gates
 export FINAL_FROM
-$(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl $(SETTINGS) $(SDC) FORCE
+$(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl \
+  flow/macro_diodes.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_3_eco.odb: $(B)/eco.key
 	$(call run,EXTRACT_IN=5_route $(OPENROAD) flow/extract.tcl,extract_route)
@@ -128,7 +130,7 @@ $(B)/5_3_eco.odb: $(B)/eco.key
 # repairs setup and hold on the extracted routes of the second.
 gates: $(B)/5_4_gates.odb
 $(B)/gates.key: $(B)/5_3_eco.odb flow/extract.tcl flow/eco_gates.tcl flow/eco_antenna.tcl flow/clock_balance.tcl \
-  flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
+  flow/global_route.tcl flow/macro_diodes.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_4_gates.odb: $(B)/gates.key
 	$(call run,EXTRACT_IN=5_3_eco $(OPENROAD) flow/extract.tcl,extract_gates)
@@ -431,6 +433,53 @@ check-views-test:
 	grep '^FAIL net of u_and/X has no parasitics' $(B)/logs/check_views_sta_test.log
 	grep "^FAIL read_sdc .* port 'c' not found" $(B)/logs/check_views_sta_test.log
 
+# Antenna ratios and the TopMetal2 space beside wide lines, on the GDS with the macros' own wiring.
+# check_antennas sees only the abstracts of the macros, the kit's antenna deck counts a diode or a
+# driver that only a higher metal joins to the gate, and its TM2.bR rule skips gaps inside one
+# merged shape. The antenna deck is the kit's with that one change, made here at run time, and a
+# ratio up to 1.1 times the limit stands.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+G := $(B)/gds_checks
+
+.PHONY: check-antennas-gds check-wide-space check-gds-test
+
+check-antennas-gds: $(G)/antennas.txt
+	@cat $<
+
+$(G)/strict_antenna.drc: $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	grep -q "put('has_diode', 0)" $@.new && grep -q '{ "d" => diode, var =>' $@.new \
+	  && grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.new \
+	  || { echo "FAIL the kit's antenna deck no longer takes the change"; exit 1; }
+	mv $@.new $@
+
+$(B)/antennas_gds.key: $(B)/6_final.gds $(G)/strict_antenna.drc FORCE
+	$(key)
+$(G)/antennas.lyrdb: $(B)/antennas_gds.key
+	$(call run,klayout -b -r $(abspath $(G)/strict_antenna.drc) -rd input=$(abspath $(B)/6_final.gds) \
+	  -rd topcell=$(DESIGN) -rd report=$(abspath $@),antennas_gds)
+$(G)/antennas.txt: $(G)/antennas.lyrdb flow/check_antennas_gds.py
+	python3 flow/check_antennas_gds.py --report $< > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+check-wide-space: $(B)/6_final.gds flow/check_wide_space.py
+	python3 flow/check_wide_space.py --gds $(B)/6_final.gds --top $(DESIGN) --rules $(KIT_DECKS)/sg13g2_tech_default.json
+
+# Both checks must fail on the small layouts of tests/cases/gds, written here: a gate on a long
+# Metal1 wire without a diode, and two wide TopMetal2 lines 3.76 um apart.
+check-gds-test: $(G)/strict_antenna.drc
+	@mkdir -p $(G)/cases
+	python3 tests/cases/gds/make_cases.py $(abspath $(G)/cases)
+	! python3 flow/check_wide_space.py --gds $(G)/cases/wide_space.gds --top gds_case \
+	  --rules $(KIT_DECKS)/sg13g2_tech_default.json > $(G)/cases/wide_space.log
+	grep '^FAIL TM2.bR: 3.76 um' $(G)/cases/wide_space.log
+	klayout -b -r $(abspath $<) -rd input=$(abspath $(G)/cases/antenna.gds) -rd topcell=gds_case \
+	  -rd report=$(abspath $(G)/cases/antenna.lyrdb) > $(G)/cases/antenna_deck.log 2>&1
+	! python3 flow/check_antennas_gds.py --report $(G)/cases/antenna.lyrdb > $(G)/cases/antenna.log
+	grep '^FAIL Ant.b_Metal1: ratio 461.5 against 200' $(G)/cases/antenna.log
+
 # the whole sign-off and the project's own checks on the final chip; every step runs, and the
 # target fails if any of them failed
 .PHONY: signoff
@@ -447,5 +496,7 @@ signoff: $(B)/6_final.gds
 	$(MAKE) clock-report CLOCK_ODB=$(B)/6_final.odb CLOCK_SPEF=$(B)/6_final.spef || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-routing-layers || status=1; \
+	$(MAKE) check-wide-space || status=1; \
+	$(MAKE) check-antennas-gds || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
