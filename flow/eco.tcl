@@ -1144,6 +1144,10 @@ route_changes
 # above that loss.
 repair_timing -hold -hold_margin 0.05
 report_state "hold"
+
+# diodes at the macro pins of nets that the repairs split
+source flow/macro_diodes.tcl
+place_macro_diodes
 legalize_changes
 check_placement -verbose
 set changed [changed_cells]

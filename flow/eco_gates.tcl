@@ -439,6 +439,12 @@ if {$gate_pass eq "timing"} {
   report_state "hold"
 }
 
+# diodes at the macro pins of nets that the repairs split
+source flow/macro_diodes.tcl
+if {[place_macro_diodes] > 0} {
+  legalize_changes
+}
+
 # the wires of every net on a changed cell and of every net that a gate left or joined
 set changed [changed_cells]
 puts "new, resized or moved cells: [llength $changed]"

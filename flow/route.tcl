@@ -27,6 +27,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   [$bterm getNet] setSpecial
 }
 
+# diodes at the macros, legalized among the placed cells
+source flow/macro_diodes.tcl
+place_macro_diodes
+detailed_placement
+check_placement -verbose
+
 source flow/global_route.tcl
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/reports/congestion.rpt
 estimate_parasitics -global_routing
