@@ -1035,6 +1035,14 @@ TopMetal1 straps start with VDD, so that the outermost straps of both nets lie
 within 48 um of their ring segment. The floorplan check holds every rail to a
 stack at least every 50 um, and within 40 um of an end that stops at a macro.
 
+The macros' abstracts carry no wiring inside the macro, so the router's antenna
+check cannot see the metal that a macro pin adds to a gate. Every macro input
+that is not tied by a tie cell of its own therefore has an antenna diode
+beside its pin, outside the halo, and every register that a macro output drives
+has one beside it. The antenna ratios are checked on the GDS, with the macros'
+own layout in place, by the kit's antenna deck with a diode counted only from
+the metal that joins it to the gate.
+
 Sizes and margins
 =================
 

@@ -67,6 +67,15 @@ their own. The release was laid out three times
 level of gates, with no dummy loads and one delay cell, and took the tracking
 run's standard-cell power from 35.95 to 32.34 mW.
 
+The GDS of run AT breaks two of the kit's rules that sign-off does not
+check, listed under Known issues below. The flow now puts antenna diodes
+beside the macro pins (fb7ff18) and keeps the pad feeds 5 um from pdngen's
+pad connections on TopMetal2 (c2405e4), and `make signoff` runs two checks of
+its own on the GDS for both ([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst)).
+Run AU, `make signoff` of fb7ff18 from an empty `build/`, lays the chip out
+with these changes. It has not reached sign-off at this commit, so the
+figures below remain those of run AT.
+
 The chip is **not signed off**, for these reasons:
 
 * The power-virus workload draws 1.101 times the standard-cell power of the
@@ -122,6 +131,24 @@ at three lanes and 48,524 at two
 ([record](runs/01-first-synthesis.rst)), so the chip tracks 32 channels rather
 than 48.
 
+## Known issues
+
+The layout of run AT (7847a8f, signed off at 6420c8a) breaks these rules of
+the kit, which sign-off does not check:
+
+* Antenna ratio, counted with the metal and gates inside the macros and with
+  a driver or diode counted only from the metal that joins it: 244 on Metal3
+  against 200 at `A_ADDR[7]` of the L5 sample buffer (net `net13858`), and 232
+  at `B_ADDR[7]` of the L1 sample buffer (net `net17031`).
+* `ibague_corr:drc:rule/TM2.bR`: 2 of 'Min. space beside a line wider than
+  5.0 um, over a run of more than 50.0 um, is 5.0 um' at (1924.26, 1242.20)
+  and (322.44, 1386.20), gaps of 3.76 um between a pad feed and pdngen's pad
+  connection at `vss_5` and `vss_1`.
+
+Both causes are mended in the flow. On the power grid of c2405e4 `make
+check-wide-space` finds no TM2.bR space, and the antenna ratios of a new
+layout are judged by `make check-antennas-gds` once run AU has written its GDS.
+
 ## Using the repository
 
 The tools are those of the machine image: Yosys with `read_slang`, OpenROAD,
@@ -131,8 +158,8 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the test command: model checks, lane vectors, sign-off of lock, design, bench, coverage and mutants, the flow through placement, early sign-off, the floorplan check and its test |
-| `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the scan and reset simulations of the final netlist, power, IR and the power ratio, the floorplan check, the routing-layer check and the views; fails where any fails, and writes each step's time to `logs/times.txt` |
+| `.ci/run` | the test command: model checks, lane vectors, sign-off of lock, design, bench, coverage and mutants, the flow through placement, early sign-off, the floorplan check, and the tests of the project's own checks on bad inputs |
+| `make signoff` | from a clean checkout, every stage to GDS, then the whole sign-off (recorded in `runs/signoff.csv`), the scan and reset simulations of the final netlist, power, IR and the power ratio, the floorplan check, the routing-layer check, the GDS antenna and TopMetal2 checks and the views; fails where any fails, and writes each step's time to `logs/times.txt` |
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, setup repair with ideal clocks, reports and the picture, in `build/flow/` |
 | `make route` | clock trees, repair in func, shift and bist, global routing with repair on the global routes, detailed routing with antenna repair |
 | `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then two hold passes, on the extracted routes of the third round and of the first pass (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, `5_3_eco_hold.odb`, then `5_3_eco.odb`, which the gate stage takes; `FINAL_FROM=5_route` leaves them out) |
@@ -143,6 +170,7 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make scan-sim x-sim` | a shift through every scan chain, and the outputs after reset, on a netlist in Icarus (`SIM_DB=` names the database) |
 | `make clock-report` | insertion delay of `CLOCK_ODB` (`4_cts.odb` by default) by clock and branch kind, the stages of the latest lane leaf and of each SRAM clock branch, the clock cells of the tree, the enable slack of every clock gate and the arrival differences of `pk` and `code_4`, `fk_next` and `dump_fk` in every lane, at the slow and the fast corner, with placement parasitics or the extracted ones of `CLOCK_SPEF` (`make signoff` reports the final layout so), in `build/flow/reports/clock_report.txt` |
 | `make check-floorplan` | the placed database against the floorplan, grid and scan targets (a via stack on every Metal1 rail at least every 50 um among them); a line that fails passes as listed only while its row in `signoff/pending` gives the measured figure, and `check-floorplan-test` shows it failing on a row with another figure |
+| `make check-antennas-gds check-wide-space` | antenna ratios of the final GDS, macros' own layout included, from the kit's antenna deck with a diode or driver counted only from the metal that joins it (a ratio up to 1.1 times the limit stands and is listed), and the kit's TM2.bR rule (5 um beside a TopMetal2 line wider than 5 um over more than 50 um) with gaps inside one merged shape included; `check-gds-test` shows both failing on small layouts |
 | `make check-routing-layers` | no signal or clock wire or via above Metal5 in the routed DEF; `check-routing-layers-test` shows it failing on a bad DEF |
 | `make bench-registers-test` | the crossings run of the bench on a copy of the RTL with the global settings on the falling edge of `core_clk`, which must fail at the PPS write timing check |
 | `make views` | the chip's LEF abstract, Liberty models and SPEF at the slow, typical and fast corners, the SDC of each mode and both netlists, in `build/flow/views/`, each read back in OpenROAD or OpenSTA ([doc/integration.rst](doc/integration.rst), Views); `check-views-test` shows the read-back failing on a bad design |
