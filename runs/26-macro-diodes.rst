@@ -109,9 +109,75 @@ shape included.
    * - Power grid stage of c2405e4
      - 0
 
-State of the run
-================
+Results
+=======
 
-At commit time run AU had passed the repair rounds (the last with no setup miss
-and 0.05 ns of hold slack on its estimates) and was in the gate
-stage. Its GDS, sign-off and the two GDS checks had not run.
+Run AU started at 14:35 and reached the GDS at 20:43 (detailed routing 50
+min, the five repair rounds 2 h 57 min, the gate stage 1 h 41 min). Sign-off
+then ran in groups side by side, each with ``--only``, and the project's
+checks after it, so the run is no sign-off and recorded no figures in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run AT (7847a8f)
+     - Run AU (fb7ff18)
+   * - TM2.bR spaces (``make check-wide-space``)
+     - 2, 3.76 um
+     - 0
+   * - ``placement``, ``macros``, ``grid``, ``antenna``, ``parasitics``, ``corners``
+     - pass
+     - pass
+   * - ``slack``: worst setup and hold, every mode and corner
+     - met, hold 0.050 ns
+     - met, hold 0.052 ns
+   * - ``clocks`` (port skew)
+     - pass
+     - pass
+   * - ``electrical``
+     - pass
+     - fail: 246 pins over the slew limit at the slow corner (worst
+       ``A_BIST_WEN`` of the L1 outer context macro, 1.527 ns against
+       0.595 ns) and 34 over the capacitance limit (worst ``A_DOUT[12]`` of
+       the same macro, 154.3 fF against 64 fF)
+   * - ``routing``
+     - open on ``top_layer`` alone
+     - open on ``top_layer`` alone
+   * - ``lvs``
+     - pass
+     - pass
+   * - Static IR drop at 1.25 times the virus power, VDD and VSS
+     - 2.27 and 2.33 mV
+     - 2.51 and 2.38 mV
+   * - Virus against tracking standard-cell power
+     - 1.101
+     - 1.101 (34.99 against 31.79 mW)
+   * - ``make scan-sim x-sim`` on the final netlist
+     - pass
+     - pass
+   * - Diodes in the final layout
+     -
+     - 6,207, of which 5,942 placed by ``flow/macro_diodes.tcl``
+
+The ``electrical`` misses come from the diodes of the repair rounds. Each
+round that adds one at a split macro net legalizes it with every other cell
+locked, and it lands 40 to 130 um from its pin. The next round finds no diode
+within 40 um and adds another, so 487 pins took a new diode in each of the
+last five rounds, and nets into and out of the macros carry several diodes
+with long branches. On the final layout 577 of the 1,188 macro inputs have a
+diode within 30 um and 404 only beyond 40 um.
+
+Not run on run AU: the function, logic, ``sdc``, ``constrained``,
+``exceptions`` and project groups of sign-off, whose inputs the two mends do
+not change apart from the diode cells in the netlists, the clock report and
+the views.
+
+Next
+====
+
+The repair rounds should keep one diode at each macro pin: move the diode that
+a split leaves on the driver's side to the pin, or judge the reach by the
+wire that joins them, and add a diode only to a net that has none. Then the
+layout is run again through sign-off, with the GDS checks.

@@ -695,15 +695,15 @@ where it is worst).
      - 0 router violations, DRC clean
      - 51,269 synthesized, 64,806 placed
      - 69.40%
-   * - Run AU, diodes at the macros and the feeds' TopMetal2 space, ``make signoff`` (:doc:`26-macro-diodes`)
+   * - Run AU, diodes at the macros and the feeds' TopMetal2 space, ``make signoff`` stopped at the GDS, sign-off by groups (:doc:`26-macro-diodes`)
      - fb7ff18
-     - gate stage at this commit
-     - -0.12 at global route, after its repair
-     - -0.36 at global route
-     - 0.05 at global route
-     - no congestion report
-     -
-     - 1,247 macro diodes at global route
+     - GDS; sign-off fails ``electrical`` (246 slew, 34 capacitance misses at macro pins)
+     - met (sign-off's ``slack``)
+     - 0
+     - 0.052
+     - no congestion report at global route
+     - LVS clean
+     - 6,207 diodes, 5,942 at the macros
      -
 
 The cell counts of placed runs include the scan flops, the repair buffers and

@@ -72,9 +72,12 @@ check, listed under Known issues below. The flow now puts antenna diodes
 beside the macro pins (fb7ff18) and keeps the pad feeds 5 um from pdngen's
 pad connections on TopMetal2 (c2405e4), and `make signoff` runs two checks of
 its own on the GDS for both ([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst)).
-Run AU, `make signoff` of fb7ff18 from an empty `build/`, lays the chip out
-with these changes. It has not reached sign-off at this commit, so the
-figures below remain those of run AT.
+Run AU, `make signoff` of fb7ff18 from an empty `build/`, laid the chip out
+with these changes. Its GDS has no TM2.bR space, but its sign-off fails the
+`electrical` check on 246 slew and 34 capacitance misses at the macro pins,
+because the repair rounds add a diode at every split macro net in each round,
+far from its pin. The release therefore stays the layout of run AT, and the
+figures below are run AT's.
 
 The chip is **not signed off**, for these reasons:
 
@@ -145,9 +148,10 @@ the kit, which sign-off does not check:
   and (322.44, 1386.20), gaps of 3.76 um between a pad feed and pdngen's pad
   connection at `vss_5` and `vss_1`.
 
-Both causes are mended in the flow. On the power grid of c2405e4 `make
-check-wide-space` finds no TM2.bR space, and the antenna ratios of a new
-layout are judged by `make check-antennas-gds` once run AU has written its GDS.
+Both causes are mended in the flow. On the GDS of run AU `make
+check-wide-space` finds no TM2.bR space (run AT: the two above). Run AU's
+antenna ratios are in [runs/26-macro-diodes.rst](runs/26-macro-diodes.rst),
+and its layout fails the `electrical` check, listed in `signoff/pending`.
 
 ## Using the repository
 
