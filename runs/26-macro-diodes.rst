@@ -127,6 +127,11 @@ checks after it, so the run is no sign-off and recorded no figures in
    * - TM2.bR spaces (``make check-wide-space``)
      - 2, 3.76 um
      - 0
+   * - Antenna ratios of the GDS (``make check-antennas-gds``)
+     - 244 and 232 on Metal3 at two sample buffer address pins, against 200
+     - none over 1.1 times the limit; two gates of one cell at (999.98,
+       772.0 to 774.3) with 203.7 and two at (512.35, 1342.5 to 1344.0) with
+       200.1, from Metal4 up, stand within it
    * - ``placement``, ``macros``, ``grid``, ``antenna``, ``parasitics``, ``corners``
      - pass
      - pass

@@ -150,8 +150,9 @@ the kit, which sign-off does not check:
 
 Both causes are mended in the flow. On the GDS of run AU `make
 check-wide-space` finds no TM2.bR space (run AT: the two above). Run AU's
-antenna ratios are in [runs/26-macro-diodes.rst](runs/26-macro-diodes.rst),
-and its layout fails the `electrical` check, listed in `signoff/pending`.
+antenna ratios, from `make check-antennas-gds`, are all within 1.1 times the
+limit, four gates of two cells at 200.1 and 203.7 against 200
+([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst)), and its layout fails the `electrical` check, listed in `signoff/pending`.
 
 ## Using the repository
 
