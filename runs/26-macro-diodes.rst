@@ -174,7 +174,9 @@ last five rounds, and nets into and out of the macros carry several diodes
 with long branches. On the final layout 577 of the 1,188 macro inputs have a
 diode within 30 um and 404 only beyond 40 um.
 
-Not run on run AU: the function, logic, ``sdc``, ``constrained``,
+Sign-off's ``drc`` check of run AU's GDS started at 20:44 and had not ended
+when this record was written, 75 minutes later, so the kit's DRC deck has no
+result on this layout. Not run on run AU: the function, logic, ``sdc``, ``constrained``,
 ``exceptions`` and project groups of sign-off, whose inputs the two mends do
 not change apart from the diode cells in the netlists, the clock report and
 the views.
