@@ -106,7 +106,7 @@ $(B)/5_route.odb: $(B)/drt.key
 FINAL_FROM ?= 5_4_gates
 export FINAL_FROM
 $(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl \
-  flow/macro_diodes.tcl $(SETTINGS) $(SDC) FORCE
+  flow/macro_diodes.tcl flow/eco_diodes.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_3_eco.odb: $(B)/eco.key
 	$(call run,EXTRACT_IN=5_route $(OPENROAD) flow/extract.tcl,extract_route)
@@ -130,7 +130,7 @@ $(B)/5_3_eco.odb: $(B)/eco.key
 # repairs setup and hold on the extracted routes of the second.
 gates: $(B)/5_4_gates.odb
 $(B)/gates.key: $(B)/5_3_eco.odb flow/extract.tcl flow/eco_gates.tcl flow/eco_antenna.tcl flow/clock_balance.tcl \
-  flow/global_route.tcl flow/macro_diodes.tcl $(SETTINGS) $(SDC) FORCE
+  flow/global_route.tcl flow/macro_diodes.tcl flow/eco_diodes.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
 $(B)/5_4_gates.odb: $(B)/gates.key
 	$(call run,EXTRACT_IN=5_3_eco $(OPENROAD) flow/extract.tcl,extract_gates)

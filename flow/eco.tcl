@@ -1146,8 +1146,11 @@ repair_timing -hold -hold_margin 0.05
 report_state "hold"
 
 # diodes at the macro pins of nets that the repairs split
-source flow/macro_diodes.tcl
-place_macro_diodes
+source flow/eco_diodes.tcl
+mend_macro_diodes
+foreach name $diode_nets {
+  dict set bypassed_nets $name 1
+}
 legalize_changes
 check_placement -verbose
 set changed [changed_cells]

@@ -440,9 +440,12 @@ if {$gate_pass eq "timing"} {
 }
 
 # diodes at the macro pins of nets that the repairs split
-source flow/macro_diodes.tcl
-if {[place_macro_diodes] > 0} {
+source flow/eco_diodes.tcl
+if {[mend_macro_diodes] > 0} {
   legalize_changes
+}
+foreach name $diode_nets {
+  dict set touched_nets $name 1
 }
 
 # the wires of every net on a changed cell and of every net that a gate left or joined
