@@ -778,8 +778,10 @@ repeats.
      - 651 samples from 100 ns, none unknown
      - ``make x-sim``
    * - DRC and LVS
-     - both clean
-     - sign-off
+     - LVS clean and the kit's DRC deck passes, but the GDS breaks the
+       antenna rule at two macro pins and TM2.bR in two places, see Open
+       items (not met)
+     - sign-off, ``make check-antennas-gds``, ``make check-wide-space``
 
 Open items
 ----------
@@ -817,6 +819,13 @@ Open items
        the loop filter reads. The other changes the element register of the
        L5 filter RAM's BIST collar after the collar is done. No port can show
        either.
+
+The GDS of the release breaks two rules of the kit that sign-off does not
+check: the antenna ratio at ``A_ADDR[7]`` of the L5 sample buffer and at
+``B_ADDR[7]`` of the L1 sample buffer, counted with the macros' own wiring
+(``make check-antennas-gds``), and TM2.bR beside the pad feeds of ``vss_5``
+and ``vss_1`` (``make check-wide-space``). The README gives their figures
+under Known issues.
 
 The test hand-off leaves these open as well:
 

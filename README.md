@@ -123,8 +123,8 @@ another run is named.
 | Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns at the tree stage, 1 delay cell, no dummy loads; 31.58 mW | `make clock-report` (run AR's tree stage), `make power-classes`, run AT |
 | Static IR drop | 24 mV at 1.25 times the virus power | 2.27 mV VDD, 2.33 mV VSS at 1.25 times the gate-level virus power; 2.73 and 2.85 mV at 1.625 times tracking; tracking 1.68 and 1.76 mV (estimates: SRAM abstracts) | `make ir`, run AT |
 | Virus against tracking power | at least 1.3 | 1.101 (34.79 against 31.58 mW of cells, gate-level activity); at most 1.136 with ideal clock gating | `make power`, `make power-gating`, run AT |
-| Routing | Metal1 to Metal5, no violation | 0 router violations; no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; no antenna violation | sign-off, run AT |
-| DRC, LVS | clean | both clean | sign-off, run AT |
+| Routing | Metal1 to Metal5, no violation | not met: 0 router violations and no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; sign-off's `check_antennas` passes, but the GDS breaks the antenna rule at two macro pins (Known issues, `make check-antennas-gds`) | sign-off, run AT |
+| DRC, LVS | clean | not met: LVS clean and the kit's DRC deck passes, but the GDS breaks TM2.bR in two places (Known issues, `make check-wide-space`) | sign-off, run AT |
 | Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AT |
 | Cells | 32,000 planned | 51,269 synthesized, 64,806 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AT |
 | Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.40% routed | sign-off, run AT |
@@ -152,7 +152,10 @@ Both causes are mended in the flow. On the GDS of run AU `make
 check-wide-space` finds no TM2.bR space (run AT: the two above). Run AU's
 antenna ratios, from `make check-antennas-gds`, are all within 1.1 times the
 limit, four gates of two cells at 200.1 and 203.7 against 200
-([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst)), and its layout fails the `electrical` check, listed in `signoff/pending`.
+([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst)). Its layout fails
+the slew and capacitance items of the `electrical` check, which stand in
+`signoff/pending` as `ibague_corr:electrical:slew/*` and
+`ibague_corr:electrical:capacitance/*`.
 
 ## Using the repository
 
