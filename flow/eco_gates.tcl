@@ -433,6 +433,58 @@ if {$gate_pass eq "timing"} {
   }
   report_state "hold cells trimmed"
 
+  # buffers before macro inputs near their slew limit
+  # A buf_1 that fans one BIST pattern bit out to six context macro pins reached 0.5962 ns against
+  # the macro's 0.5952 ns on the final routes (run AV), and some twenty more stood within 10%. Such a
+  # driver becomes a buf_4 at 90% of the macro's tightest input limit, before the hold repair below
+  # sees the faster inputs.
+  set macro_slew_limits [dict create]
+  foreach lib [dict get $corner_libs slow] {
+    set file [open $lib]
+    set cell_name ""
+    while {[gets $file line] >= 0} {
+      regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell_name
+      if {[regexp {^\s*max_transition\s*:\s*"?([0-9.]+)"?} $line -> value]
+          && (![dict exists $macro_slew_limits $cell_name] || [dict get $macro_slew_limits $cell_name] > $value)} {
+        dict set macro_slew_limits $cell_name $value
+      }
+    }
+    close $file
+  }
+  set sized [dict create]
+  set left 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || ![dict exists $macro_slew_limits $master]} {
+      continue
+    }
+    set bound [expr {0.9 * [dict get $macro_slew_limits $master]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set driver [$net getFirstOutput]
+      if {$pin eq "" || $driver eq "NULL" || $driver eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= $bound || [dict exists $sized [[$driver getInst] getName]]} {
+        continue
+      }
+      if {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        dict set sized [[$driver getInst] getName] 1
+      } else {
+        puts "macro input near its slew limit, driver not a small buffer: [get_full_name $pin] $slew ns"
+        incr left
+      }
+    }
+  }
+  puts "buffers before macro inputs sized to buf_4: [dict size $sized], other drivers left: $left"
+  report_state "macro input slew"
+
   # hold of the paths launched below a gate that moved earlier
   repair_timing -hold -hold_margin $hold_margin
   legalize_changes
