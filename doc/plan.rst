@@ -1037,9 +1037,13 @@ stack at least every 50 um, and within 40 um of an end that stops at a macro.
 
 The macros' abstracts carry no wiring inside the macro, so the router's antenna
 check cannot see the metal that a macro pin adds to a gate. Every macro input
-that is not tied by a tie cell of its own therefore has an antenna diode
+that is not tied by a tie cell of its own therefore gets an antenna diode
 beside its pin, outside the halo, and every register that a macro output drives
-has one beside it. The antenna ratios are checked on the GDS, with the macros'
+gets one beside it, before global routing. Legalization leaves some of them
+farther away among the registers at the pin edges. When a repair buffer splits
+such a net, the diode left on the driver's side is moved to the pin's net, and
+a new diode is added only where a net holds fewer diodes than pins that need
+one. The antenna ratios are checked on the GDS, with the macros'
 own layout in place, by the kit's antenna deck with a diode counted only from
 the metal that joins it to the gate.
 
