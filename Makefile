@@ -10,7 +10,7 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 SETTINGS := flow/settings.tcl flow/open.tcl
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan pdn place cts route eco gates flow report check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route eco gates tidy flow report check-floorplan FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_1_floorplan.odb
@@ -103,7 +103,7 @@ $(B)/5_route.odb: $(B)/drt.key
 # once extracted (run L: 181 ps of clock slew on eight register clock pins, setup -0.10 ns). The
 # second hold pass is there because the first met setup on estimates of the nets that it routed
 # again, and one endpoint came out 0.75 ps short once extracted (run V).
-FINAL_FROM ?= 5_4_gates
+FINAL_FROM ?= 5_5_tidy
 export FINAL_FROM
 $(B)/eco.key: $(B)/5_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/clock_balance.tcl \
   flow/macro_diodes.tcl flow/eco_diodes.tcl $(SETTINGS) $(SDC) FORCE
@@ -142,6 +142,14 @@ $(B)/5_4_gates.odb: $(B)/gates.key
 	$(call run,EXTRACT_IN=5_4_gates_second $(OPENROAD) flow/extract.tcl,extract_gates_second)
 	$(call run,ECO_IN=5_4_gates_second GATE_PASS=timing $(OPENROAD) flow/eco_gates.tcl,eco_gates_timing)
 	$(call run,ECO_OUT=5_4_gates $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_gates_timing)
+
+# Buffers that the diode moves leave without a load go, and the nets that fed them are routed again.
+tidy: $(B)/5_5_tidy.odb
+$(B)/tidy.key: $(B)/5_4_gates.odb flow/eco_tidy.tcl flow/eco_antenna.tcl flow/global_route.tcl $(SETTINGS) FORCE
+	$(key)
+$(B)/5_5_tidy.odb: $(B)/tidy.key
+	$(call run,$(OPENROAD) flow/eco_tidy.tcl,eco_tidy)
+	$(call run,ECO_OUT=5_5_tidy $(OPENROAD) flow/eco_antenna.tcl,eco_antenna_tidy)
 
 $(B)/report.key: $(B)/3_place.odb flow/report_timing.tcl flow/picture.tcl $(SETTINGS) $(SDC) FORCE
 	$(key)
