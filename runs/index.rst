@@ -705,6 +705,26 @@ where it is worst).
      - LVS clean
      - 6,207 diodes, 5,942 at the macros
      -
+   * - Run AV, one diode per macro pin in the repair rounds, ``make signoff`` in run AU's build from the repair rounds on (:doc:`27-repair-diodes`)
+     - d19a1e4
+     - whole sign-off, SIGNOFF FAIL on ``electrical`` (6 slew pins, 1 ps over)
+     - met signed off (worst register endpoint 0.094)
+     - 0 signed off
+     - 0.050 signed off
+     - no congestion report at global route
+     - 0 router violations, DRC clean
+     - 1,738 diodes, 1,505 at the macros
+     -
+   * - Run AW, buffers before macro inputs sized, gate stage on run AV (:doc:`27-repair-diodes`)
+     - 2dc2314
+     - whole sign-off, electrical met; ``make views`` fails on two buffers that drive nothing
+     - met signed off (worst register endpoint 0.094, code loop 0.843)
+     - 0 signed off
+     - 0.050 signed off
+     - no congestion report at global route
+     - 0 router violations
+     - 51,269 synthesized, 66,374 placed
+     - 69.68%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

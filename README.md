@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run AT (the layout of commit 7847a8f, `make picture`):
+The picture is the routed chip of run AW (the layout of commit 2dc2314, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -38,7 +38,7 @@ holds its gain code through a capture stop, so the gain pins never change two
 bits at once (ba2ecc4); and a read word that the SPI slave fetches ahead takes
 its snapshot and `REFUSED` only when the host clocks its first bit (dc5f2ff).
 839624c then puts the register file's snapshot words behind clock gates of
-their own. The release was laid out three times
+their own. The release was laid out in these runs
 ([runs/release-1.3.rst](runs/release-1.3.rst)):
 
 * Run AQ, `make signoff` of ad1373a in a fresh clone, ends SIGNOFF OPEN on the
@@ -61,6 +61,8 @@ their own. The release was laid out three times
   `top_layer` item open, a fault of the check, and `--release` fails on
   that item alone. The `core_clk` port skew is
   0.195 ns (run AQ: 0.222 ns), and every target of run AR is met.
+* Runs AU to AW put antenna diodes beside the macro pins and keep them
+  through the repair rounds, below. Run AW is the release layout.
 
 **Release 1.2** (run AO, commit f0b099a,
 [runs/release-1.2.rst](runs/release-1.2.rst)) shortened the clock tree to one
@@ -69,15 +71,20 @@ run's standard-cell power from 35.95 to 32.34 mW.
 
 The GDS of run AT breaks two of the kit's rules that sign-off does not
 check, listed under Known issues below. The flow now puts antenna diodes
-beside the macro pins (fb7ff18) and keeps the pad feeds 5 um from pdngen's
-pad connections on TopMetal2 (c2405e4), and `make signoff` runs two checks of
-its own on the GDS for both ([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst)).
-Run AU, `make signoff` of fb7ff18 from an empty `build/`, laid the chip out
-with these changes. Its GDS has no TM2.bR space, but its sign-off fails the
-`electrical` check on 246 slew and 34 capacitance misses at the macro pins,
-because the repair rounds add a diode at every split macro net in each round,
-far from its pin. The release therefore stays the layout of run AT, and the
-figures below are run AT's.
+beside the macro pins (fb7ff18), keeps one per pin through the repair rounds
+(d19a1e4), sizes the buffers that drive macro inputs near their slew limit
+(2dc2314) and keeps the pad feeds 5 um from pdngen's pad connections on
+TopMetal2 (c2405e4). `make signoff` runs two checks of its own on the GDS for
+both ([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst),
+[runs/27-repair-diodes.rst](runs/27-repair-diodes.rst)). Run AW is the
+layout of 2dc2314. Its stages up to detailed routing are those of run AU
+(`make signoff` of fb7ff18 from an empty `build/`), whose inputs 2dc2314
+leaves unchanged, and its repair rounds those of run AV (d19a1e4). Its GDS
+passes both checks, and sign-off passes every check that ended on it, with
+the routing check's `top_layer` item open. Its `drc` and `mutants` checks
+were stopped before they ended (run AV, with the same diodes, passed both),
+and `make views` fails on two buffers that drive nothing, which the tidy
+stage of f817c97 removes.
 
 The chip is **not signed off**, for these reasons:
 
@@ -85,7 +92,7 @@ The chip is **not signed off**, for these reasons:
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
   is most of both, and three virus patterns within its definition did not
-  reach 1.3. Even ideal clock gating would give at most 1.136 on run AT's
+  reach 1.3. Even ideal clock gating would give at most 1.135 on run AW's
   activity, because the two workloads' data activity differs by only 7%
   ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
   signoff` fails on this check.
@@ -94,11 +101,11 @@ The chip is **not signed off**, for these reasons:
   `ibague_corr:routing:top_layer` with its stand-in (`make
   check-routing-layers`).
 
-On the final layout, with its extracted parasitics, `pk` is up to 0.211 ns
-from `code_4` and `dump_fk` up to 0.196 ns from `fk_next` (run AR: 0.551 ns),
-against the 50 ps that the design review asks for, and no pair of eight is
-within it at both corners. Sign-off meets setup and hold on those bits, and
-the row `lane_pair_skew` stands in `signoff/pending`.
+On the final layout, with its extracted parasitics, `dump_fk` is up to
+0.379 ns from `fk_next` (L1 lane 0) and `pk` up to 0.228 ns from `code_4`
+(L5 lane 1), against the 50 ps that the design review asks for, and two
+pairs of eight are within it at both corners. Sign-off meets setup and hold on
+those bits, and the row `lane_pair_skew` stands in `signoff/pending`.
 
 Earlier builds stay buildable: `git checkout 839624c` (release 1.3, run AR),
 `git checkout ad1373a` (release 1.3, run AQ), `git checkout f0b099a` (release 1.2) or `git checkout 28d6ea6` (release
@@ -106,8 +113,8 @@ Earlier builds stay buildable: `git checkout 839624c` (release 1.3, run AR),
 in an empty `build/` rebuild them.
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
-those of run AT, the layout of commit 7847a8f signed off at 6420c8a, unless
-another run is named.
+those of run AW, the layout and sign-off of commit 2dc2314, unless another run
+is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -116,18 +123,18 @@ another run is named.
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AT |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port, and neither does the change of a BIST collar's element register that survived in run AR and that the sign-off set aside by its own rule in run AT | sign-off, run AT |
 | Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AT |
-| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.062 ns, code loop 0.998 ns, gain outputs 0.241 ns | sign-off, run AT |
+| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.094 ns (`s1[0]` of L5 lane 1), gain outputs 0.193 ns; code loop 0.843 ns (`advance[1]` of L5 lane 1, `report_checks` on the extracted routes of `make power`) | sign-off, run AW |
 | Setup at placement | within 5% of the period (-0.38 ns) | -0.26 ns, TNS -0.31 ns and no overflow at global route | `route.log`, run AR |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AT |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AW |
 | Clock trees | fanout 8, slew 150 ps, port skew | slew 133.9 ps; port skew `core_clk` 0.195 of 0.5 ns in func and bist (run AR: 0.571 ns, not met), `fe_clk` 0.157 of 0.732 ns, scan shift 0.991 of 1.5 ns | sign-off, run AT |
-| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns at the tree stage, 1 delay cell, no dummy loads; 31.58 mW | `make clock-report` (run AR's tree stage), `make power-classes`, run AT |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.27 mV VDD, 2.33 mV VSS at 1.25 times the gate-level virus power; 2.73 and 2.85 mV at 1.625 times tracking; tracking 1.68 and 1.76 mV (estimates: SRAM abstracts) | `make ir`, run AT |
-| Virus against tracking power | at least 1.3 | 1.101 (34.79 against 31.58 mW of cells, gate-level activity); at most 1.136 with ideal clock gating | `make power`, `make power-gating`, run AT |
-| Routing | Metal1 to Metal5, no violation | not met: 0 router violations and no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; sign-off's `check_antennas` passes, but the GDS breaks the antenna rule at two macro pins (Known issues, `make check-antennas-gds`) | sign-off, run AT |
-| DRC, LVS | clean | not met: LVS clean and the kit's DRC deck passes, but the GDS breaks TM2.bR in two places (Known issues, `make check-wide-space`) | sign-off, run AT |
-| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AT |
-| Cells | 32,000 planned | 51,269 synthesized, 64,806 placed (pads, clock tree, repair buffers and diodes included) | sign-off, run AT |
-| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.40% routed | sign-off, run AT |
+| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns at the tree stage, 1 delay cell, no dummy loads; 31.63 mW | `make clock-report` (run AR's tree stage), `make power-classes`, run AW |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.39 mV VDD, 2.35 mV VSS at 1.25 times the gate-level virus power; 2.88 and 2.88 mV at 1.625 times tracking; tracking 1.77 and 1.77 mV (estimates: SRAM abstracts) | `make ir`, run AW |
+| Virus against tracking power | at least 1.3 | 1.101 (34.82 against 31.63 mW of cells, gate-level activity); at most 1.135 with ideal clock gating | `make power`, `make power-gating`, run AW |
+| Routing | Metal1 to Metal5, no violation | 0 router violations and no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; `check_antennas` passes, and on the GDS, macros' own layout included, no antenna ratio is over 1.1 times the limit (`make check-antennas-gds`) | sign-off, run AW |
+| DRC, LVS | clean | LVS clean (run AW); the kit's DRC deck passes on run AV, and run AW's was stopped before it ended; no TM2.bR space (`make check-wide-space`) | sign-off, runs AV and AW |
+| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AW |
+| Cells | 32,000 planned | 51,269 synthesized, 66,374 placed (pads, clock tree, repair buffers and 1,738 diodes included) | sign-off and the final database, run AW |
+| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.68% routed | sign-off and the final database, run AW |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
@@ -136,8 +143,8 @@ than 48.
 
 ## Known issues
 
-The layout of run AT (7847a8f, signed off at 6420c8a) breaks these rules of
-the kit, which sign-off does not check:
+The layout of run AT (7847a8f, signed off at 6420c8a), the release layout
+before run AW, breaks these rules of the kit, which sign-off does not check:
 
 * Antenna ratio, counted with the metal and gates inside the macros and with
   a driver or diode counted only from the metal that joins it: 244 on Metal3
@@ -148,14 +155,11 @@ the kit, which sign-off does not check:
   and (322.44, 1386.20), gaps of 3.76 um between a pad feed and pdngen's pad
   connection at `vss_5` and `vss_1`.
 
-Both causes are mended in the flow. On the GDS of run AU `make
-check-wide-space` finds no TM2.bR space (run AT: the two above). Run AU's
-antenna ratios, from `make check-antennas-gds`, are all within 1.1 times the
-limit, four gates of two cells at 200.1 and 203.7 against 200
-([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst)). Its layout fails
-the slew and capacitance items of the `electrical` check, which stand in
-`signoff/pending` as `ibague_corr:electrical:slew/*` and
-`ibague_corr:electrical:capacitance/*`.
+The GDS of run AW breaks neither. `make check-wide-space` finds no TM2.bR
+space, and `make check-antennas-gds` finds no antenna ratio over 1.1 times
+the limit. Four gates of two cells stand within that allowance, at 200.3
+and 200.1 against 200
+([runs/27-repair-diodes.rst](runs/27-repair-diodes.rst)).
 
 ## Using the repository
 
