@@ -723,12 +723,11 @@ bench gives the same.
 Results
 =======
 
-The figures below are those of release 1.3, run AT: the layout of run AR
-(``make signoff`` of commit 839624c from a fresh clone) with the gate stage of
-commit 7847a8f, signed off at 6420c8a (``runs/release-1.3.rst``,
-``runs/25-gate-stage.rst``). The test procedures above were checked on run K5
-(``runs/16-test-handoff.rst``), whose chains, BIST and reset behaviour run AT
-repeats.
+The figures below are those of release 1.3, run AX: the layout and sign-off
+of commit f817c97, with antenna diodes at the macro pins
+(``runs/26-macro-diodes.rst``, ``runs/27-repair-diodes.rst``). The test
+procedures above were checked on run K5 (``runs/16-test-handoff.rst``), whose
+chains, BIST and reset behaviour run AX repeats.
 
 .. list-table::
    :header-rows: 1
@@ -737,36 +736,36 @@ repeats.
      - Value
      - Made by
    * - Power of the virus workload
-     - 39.39 mW: cells 34.79 mW, macros 4.46 mW, pads 0.14 mW
+     - 39.42 mW: cells 34.82 mW, macros 4.46 mW, pads 0.14 mW
      - ``make power``, gate-level activity, typical corner
    * - Power of the tracking workload
-     - 35.25 mW: cells 31.58 mW, macros 3.46 mW, pads 0.21 mW
+     - 35.29 mW: cells 31.63 mW, macros 3.46 mW, pads 0.21 mW
      - ``make power``
    * - Virus against tracking, standard cells
      - 1.101 (at least 1.3, not met)
      - ``make power``
    * - Static IR drop at 1.25 times the virus power
-     - 2.27 mV VDD, 2.33 mV VSS (at most 24 mV)
+     - 2.39 mV VDD, 2.35 mV VSS (at most 24 mV)
      - ``make ir``
    * - Static IR drop at the tracking power
-     - 1.68 mV VDD, 1.76 mV VSS
+     - 1.77 mV VDD, 1.77 mV VSS
      - ``make ir``
    * - Static IR drop at 1.625 times the tracking power (1.25 times the
        virus power that the specification assumes)
-     - 2.73 mV VDD, 2.85 mV VSS, an estimate
+     - 2.88 mV VDD, 2.88 mV VSS, an estimate
      - ``make ir``
    * - Sign-off's power and IR checks
-     - 17.42 mW, 2.62 mV VDD and 2.48 mV VSS, both pass
+     - 17.46 mW, 2.70 mV VDD and 2.51 mV VSS, both pass
      - sign-off, bench run ``test=virus``, typical corner
    * - Setup, every mode, slow corner
-     - met, worst register endpoint 0.062 ns, code loop 0.998 ns, gain
-       outputs 0.241 ns
+     - met, worst register endpoint 0.094 ns, gain outputs 0.193 ns, code
+       loop 0.843 ns (``report_checks`` on the extracted routes)
      - sign-off
    * - Hold, every mode and corner
      - met, worst 0.050 ns
      - sign-off
    * - Clock slew and port skew
-     - met; slew 133.9 ps, ``core_clk`` port skew 0.195 ns (at most 0.5)
+     - met; slew 127.7 ps, ``core_clk`` port skew 0.181 ns (at most 0.5)
      - sign-off
    * - Memory BIST on the final netlist
      - every macro passes, ``test_done`` after 2,568 cycles
@@ -778,10 +777,12 @@ repeats.
      - 651 samples from 100 ns, none unknown
      - ``make x-sim``
    * - DRC and LVS
-     - LVS clean and the kit's DRC deck passes, but the GDS breaks the
-       antenna rule at two macro pins and TM2.bR in two places, see Open
-       items (not met)
-     - sign-off, ``make check-antennas-gds``, ``make check-wide-space``
+     - both clean
+     - sign-off
+   * - Antenna ratios with the macros' own layout, TopMetal2 wide-line space
+     - none over 1.1 times the limit, four gates at 200.1 and 200.3 against
+       200; no TM2.bR space
+     - ``make check-antennas-gds``, ``make check-wide-space``
 
 Open items
 ----------
@@ -795,10 +796,10 @@ Open items
      - Figure
      - Standing
    * - Power ratio (``power_ratio``)
-     - 1.101, run AT
+     - 1.101, run AX
      - Clock power is most of both workloads, since both clock all 32
        channels for the same cycles. Ideal clock gating would give at most
-       1.136 (``make power-gating``).
+       1.135 (``make power-gating``).
    * - Routing check, wires above Metal5 (``ibague_corr:routing:top_layer``)
      - 36 port nets counted above Metal5
      - The check counts the ports' terminals on the bond pads' TopMetal2,
@@ -806,26 +807,17 @@ Open items
        check-routing-layers`` finds no signal or clock wire or via above
        Metal5.
    * - Lane register pairs (``lane_pair_skew``)
-     - On the final layout with extracted parasitics, ``pk`` up to 0.211 ns
-       from ``code_4`` and ``dump_fk`` up to 0.196 ns from ``fk_next``,
-       against 50 ps, with no pair of eight within it at both corners
-     - The gate stage lines up the mean arrival of each pair, and leaves the
-       spread of a pair's bits over the leaves (up to 0.10 ns) and one
-       ``code_4`` bit of L5 lane 1 on a branch buffer. Setup and hold of
-       these bits are met at sign-off.
+     - On the final layout with extracted parasitics, ``dump_fk`` up to
+       0.379 ns from ``fk_next`` (L1 lane 0) and ``pk`` up to 0.228 ns from
+       ``code_4`` (L5 lane 1), against 50 ps, with two pairs of eight within
+       it at both corners
+     - Setup and hold of these bits are met at sign-off.
    * - Mutants (``mutant_gain_copy``, ``mutant_bist_element``)
-     - 29 of 30 mutants caught in run AT, 28 of 30 in run AR
+     - 28 of 30 mutants caught in run AX, as in run AR
      - One survivor takes ``GAINS`` one cycle later into the copy that only
        the loop filter reads. The other changes the element register of the
        L5 filter RAM's BIST collar after the collar is done. No port can show
        either.
-
-The GDS of the release breaks two rules of the kit that sign-off does not
-check: the antenna ratio at ``A_ADDR[7]`` of the L5 sample buffer and at
-``B_ADDR[7]`` of the L1 sample buffer, counted with the macros' own wiring
-(``make check-antennas-gds``), and TM2.bR beside the pad feeds of ``vss_5``
-and ``vss_1`` (``make check-wide-space``). The README gives their figures
-under Known issues.
 
 The test hand-off leaves these open as well:
 
@@ -895,7 +887,7 @@ and the three SDC files are read on it with no warning. ``make
 check-views-test`` shows these checks failing on the small design in
 ``tests/cases/views/``.
 
-In run AT the views come to the following sizes.
+In run AX the views come to the following sizes.
 
 .. list-table::
    :header-rows: 1
@@ -904,17 +896,17 @@ In run AT the views come to the following sizes.
      - Size
      - Read back
    * - Abstract
-     - 294 kB
+     - 300 kB
      - 40 pins, 36 ports of ``ibague_corr.v`` and 40 of ``ibague_corr_pg.v``
    * - Netlists
-     - 9.5 MB, 16.6 MB
+     - 9.6 MB, 16.6 MB
      - linked in OpenROAD and OpenSTA
    * - Timing model, each corner
      - 26 kB
      - 48 pins (buses and their bits), 54 arc sets
    * - SPEF, each corner
-     - 76 MB
-     - 65,029 nets, none unannotated
+     - 77 MB
+     - 64,961 nets, none unannotated
    * - SDC, each mode
      - 11 kB
      - 3 clocks in func and bist, 1 in shift

@@ -146,3 +146,51 @@ load, and a net with a driver alone has no wire. The tidy stage
 stage, with any buffer above that they leave idle, routes the nets that fed
 them again and repairs antennas. Run AX is that stage, the final stage, the
 GDS and sign-off of f817c97 on run AW's gate stage.
+
+Run AX: the tidy stage
+======================
+
+The tidy stage of run AX removed the two buffers, routed the two nets that
+fed them again with no router violation, and found no antenna violation
+(9 min 57 s). The final stage, the GDS, the whole sign-off (``signoff run
+--record`` with its own ``--out``) and the project's checks then ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run AX (f817c97)
+   * - Sign-off
+     - SIGNOFF OPEN, 28 checks passing and the routing check's ``top_layer``
+       item open; ``drc`` clean in 5,185 s, LVS clean, mutants 28 of 30
+       caught (survivors 4 and 7, both listed)
+   * - ``make views``
+     - pass, 64,961 nets with parasitics, none unannotated
+   * - Setup, worst register endpoint (sign-off)
+     - 0.094 ns (``s1[0]`` of L5 lane 1), gain outputs 0.193 ns; code loop
+       0.843 ns (``advance[1]`` of L5 lane 1, ``report_checks`` on the
+       extracted routes of ``make power``)
+   * - Hold (sign-off)
+     - 0.050 ns
+   * - Antenna ratios of the GDS (``make check-antennas-gds``)
+     - none over 220; two gates at 200.3 and two at 200.1 stand, at
+       (637.155, 1592.1 to 1594.6) and (512.35, 1342.5 to 1345.1)
+   * - TM2.bR spaces (``make check-wide-space``)
+     - 0
+   * - Static IR drop at 1.25 times the virus power, VDD and VSS
+     - 2.39 and 2.35 mV
+   * - Virus against tracking standard-cell power
+     - 1.101 (34.82 against 31.63 mW), at most 1.135 with ideal clock gating
+   * - ``make scan-sim x-sim``, ``check-floorplan``, ``check-routing-layers``
+     - pass
+   * - Cells, routed utilization
+     - 66,372 placed, 1,738 diodes (1,505 at the macros), 69.68%
+
+``make check-power-ratio`` fails as before, on the ratio that
+``power_ratio`` lists. ``make clock-report`` gives the same lane pairs as
+run AW: ``dump_fk`` up to 0.379 ns from ``fk_next`` in L1 lane 0 and ``pk``
+up to 0.228 ns from ``code_4`` in L5 lane 1, with two pairs of eight within
+50 ps at both corners (run AT: 0.196 and 0.211 ns, none within). The gate
+stage of run AW was run on run AV's repair rounds and left the dump
+registers of L1 lane 0 later than before. This stays listed as
+``lane_pair_skew``.

@@ -725,6 +725,16 @@ where it is worst).
      - 0 router violations
      - 51,269 synthesized, 66,374 placed
      - 69.68%
+   * - Run AX, the tidy stage on run AW, the release layout (:doc:`27-repair-diodes`)
+     - f817c97
+     - whole sign-off, SIGNOFF OPEN on the routing ``top_layer`` item alone; both GDS checks pass
+     - met signed off (worst register endpoint 0.094, code loop 0.843)
+     - 0 signed off
+     - 0.050 signed off
+     - no congestion report at global route
+     - 0 router violations, DRC clean
+     - 51,269 synthesized, 66,372 placed
+     - 69.68%
 
 The cell counts of placed runs include the scan flops, the repair buffers and
 the pads. Utilization counts placed cells and macros over the core.

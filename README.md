@@ -10,7 +10,7 @@ SG13G2, with a 133 MHz core clock and eight SRAM macros.
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed chip of run AW (the layout of commit 2dc2314, `make picture`):
+The picture is the routed chip of run AX (the layout of commit f817c97, `make picture`):
 the L1 band in the south half and the L5 band in the north half, each with its
 sample buffer and filter RAM at the outer edge and its two context macros on
 either side of its lanes, the two inner context macros back to back at the
@@ -61,8 +61,8 @@ their own. The release was laid out in these runs
   `top_layer` item open, a fault of the check, and `--release` fails on
   that item alone. The `core_clk` port skew is
   0.195 ns (run AQ: 0.222 ns), and every target of run AR is met.
-* Runs AU to AW put antenna diodes beside the macro pins and keep them
-  through the repair rounds, below. Run AW is the release layout.
+* Runs AU to AX put antenna diodes beside the macro pins and keep them
+  through the repair rounds, below. Run AX is the release layout.
 
 **Release 1.2** (run AO, commit f0b099a,
 [runs/release-1.2.rst](runs/release-1.2.rst)) shortened the clock tree to one
@@ -76,15 +76,13 @@ beside the macro pins (fb7ff18), keeps one per pin through the repair rounds
 (2dc2314) and keeps the pad feeds 5 um from pdngen's pad connections on
 TopMetal2 (c2405e4). `make signoff` runs two checks of its own on the GDS for
 both ([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst),
-[runs/27-repair-diodes.rst](runs/27-repair-diodes.rst)). Run AW is the
-layout of 2dc2314. Its stages up to detailed routing are those of run AU
-(`make signoff` of fb7ff18 from an empty `build/`), whose inputs 2dc2314
-leaves unchanged, and its repair rounds those of run AV (d19a1e4). Its GDS
-passes both checks, and sign-off passes every check that ended on it, with
-the routing check's `top_layer` item open. Its `drc` and `mutants` checks
-were stopped before they ended (run AV, with the same diodes, passed both),
-and `make views` fails on two buffers that drive nothing, which the tidy
-stage of f817c97 removes.
+[runs/27-repair-diodes.rst](runs/27-repair-diodes.rst)). Run AX is the
+layout of f817c97, the release layout. Its stages up to detailed routing are
+those of run AU (`make signoff` of fb7ff18 from an empty `build/`), its
+repair rounds those of run AV (d19a1e4) and its gate stage that of run AW
+(2dc2314), since f817c97 leaves the inputs of those stages unchanged. Its GDS
+passes both checks, and its whole sign-off ends SIGNOFF OPEN with 28 checks
+passing and the routing check's `top_layer` item alone open.
 
 The chip is **not signed off**, for these reasons:
 
@@ -92,7 +90,7 @@ The chip is **not signed off**, for these reasons:
   tracking run, against at least 1.3, both measured from gate-level activity
   ([runs/13-gate-level-power.rst](runs/13-gate-level-power.rst)). Clock power
   is most of both, and three virus patterns within its definition did not
-  reach 1.3. Even ideal clock gating would give at most 1.135 on run AW's
+  reach 1.3. Even ideal clock gating would give at most 1.135 on run AX's
   activity, because the two workloads' data activity differs by only 7%
   ([runs/20-power-ratio-bound.rst](runs/20-power-ratio-bound.rst)). `make
   signoff` fails on this check.
@@ -113,28 +111,28 @@ Earlier builds stay buildable: `git checkout 839624c` (release 1.3, run AR),
 in an empty `build/` rebuild them.
 
 Every miss stands in `signoff/pending` with its figure. The figures below are
-those of run AW, the layout and sign-off of commit 2dc2314, unless another run
+those of run AX, the layout and sign-off of commit f817c97, unless another run
 is named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AT |
-| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 29.5 s together | sign-off, run AT |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AT |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20; the survivor, a one-cycle delay of the L5 gain copy, changes no port, and neither does the change of a BIST collar's element register that survived in run AR and that the sign-off set aside by its own rule in run AT | sign-off, run AT |
-| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AT |
-| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.094 ns (`s1[0]` of L5 lane 1), gain outputs 0.193 ns; code loop 0.843 ns (`advance[1]` of L5 lane 1, `report_checks` on the extracted routes of `make power`) | sign-off, run AW |
+| Block throughput | at most 1,662 `core_clk` cycles a block | 1,234 cycles (`FIGURE block_cycles`) | sign-off, run AX |
+| Bench on RTL | every run passes, under 40 s | 10 of 10 pass, 37.4 s together | sign-off, run AX |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off, run AX |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; neither survivor changes a port: one delays the L5 gain copy by a cycle, the other changes a BIST collar's element register after the collar is done | sign-off, run AX |
+| Bench on netlists | every run passes on the synthesized and final netlists | 20 of 20, four starts each; BIST passes on every macro | sign-off, run AX |
+| Setup, slow corner | WNS 0 in every mode | met in every mode; worst register endpoint 0.094 ns (`s1[0]` of L5 lane 1), gain outputs 0.193 ns; code loop 0.843 ns (`advance[1]` of L5 lane 1, `report_checks` on the extracted routes of `make power`) | sign-off, run AX |
 | Setup at placement | within 5% of the period (-0.38 ns) | -0.26 ns, TNS -0.31 ns and no overflow at global route | `route.log`, run AR |
-| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AW |
-| Clock trees | fanout 8, slew 150 ps, port skew | slew 133.9 ps; port skew `core_clk` 0.195 of 0.5 ns in func and bist (run AR: 0.571 ns, not met), `fe_clk` 0.157 of 0.732 ns, scan shift 0.991 of 1.5 ns | sign-off, run AT |
-| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns at the tree stage, 1 delay cell, no dummy loads; 31.63 mW | `make clock-report` (run AR's tree stage), `make power-classes`, run AW |
-| Static IR drop | 24 mV at 1.25 times the virus power | 2.39 mV VDD, 2.35 mV VSS at 1.25 times the gate-level virus power; 2.88 and 2.88 mV at 1.625 times tracking; tracking 1.77 and 1.77 mV (estimates: SRAM abstracts) | `make ir`, run AW |
-| Virus against tracking power | at least 1.3 | 1.101 (34.82 against 31.63 mW of cells, gate-level activity); at most 1.135 with ideal clock gating | `make power`, `make power-gating`, run AW |
-| Routing | Metal1 to Metal5, no violation | 0 router violations and no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; `check_antennas` passes, and on the GDS, macros' own layout included, no antenna ratio is over 1.1 times the limit (`make check-antennas-gds`) | sign-off, run AW |
-| DRC, LVS | clean | LVS clean (run AW); the kit's DRC deck passes on run AV, and run AW's was stopped before it ended; no TM2.bR space (`make check-wide-space`) | sign-off, runs AV and AW |
-| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AW |
-| Cells | 32,000 planned | 51,269 synthesized, 66,374 placed (pads, clock tree, repair buffers and 1,738 diodes included) | sign-off and the final database, run AW |
-| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.68% routed | sign-off and the final database, run AW |
+| Hold | 0 at both corners | met in every mode and corner, worst 0.050 ns | sign-off, run AX |
+| Clock trees | fanout 8, slew 150 ps, port skew | slew 127.7 ps; port skew `core_clk` 0.181 of 0.5 ns in func and bist (run AR: 0.571 ns, not met), `fe_clk` 0.172 of 0.732 ns, scan shift 1.193 of 1.5 ns | sign-off, run AX |
+| Clock tree rework | `core_clk` insertion at most 3.1 ns, at most 200 delay cells, no dummy loads, tracking cells at most 33.07 mW | 2.968 ns at the tree stage, 1 delay cell, no dummy loads; 31.63 mW | `make clock-report` (run AR's tree stage), `make power-classes`, run AX |
+| Static IR drop | 24 mV at 1.25 times the virus power | 2.39 mV VDD, 2.35 mV VSS at 1.25 times the gate-level virus power; 2.88 and 2.88 mV at 1.625 times tracking; tracking 1.77 and 1.77 mV (estimates: SRAM abstracts) | `make ir`, run AX |
+| Virus against tracking power | at least 1.3 | 1.101 (34.82 against 31.63 mW of cells, gate-level activity); at most 1.135 with ideal clock gating | `make power`, `make power-gating`, run AX |
+| Routing | Metal1 to Metal5, no violation | 0 router violations and no wire above Metal5 (`make check-routing-layers`), while the check's `top_layer` item counts 36 port terminals on the bond pads' TopMetal2; `check_antennas` passes, and on the GDS, macros' own layout included, no antenna ratio is over 1.1 times the limit (`make check-antennas-gds`) | sign-off, run AX |
+| DRC, LVS | clean | both clean; no TM2.bR space (`make check-wide-space`) | sign-off, run AX |
+| Scan | four chains within one flop | 2,282 or 2,283 flops a chain, three lockup latches; `make scan-sim` and `make x-sim` pass on the final netlist | run AX |
+| Cells | 32,000 planned | 51,269 synthesized, 66,372 placed (pads, clock tree, repair buffers and 1,738 diodes included) | sign-off and the final database, run AX |
+| Die | square, 54% utilization at the start | 2,247 um, 55.99% synthesized (838,484 um2 of cells, at most 56% in `make check-floorplan`), 69.68% routed | sign-off and the final database, run AX |
 
 The lane count was set to 2 at the first synthesis, which counted 61,297 cells
 at three lanes and 48,524 at two
@@ -144,7 +142,7 @@ than 48.
 ## Known issues
 
 The layout of run AT (7847a8f, signed off at 6420c8a), the release layout
-before run AW, breaks these rules of the kit, which sign-off does not check:
+before run AX, breaks these rules of the kit, which sign-off does not check:
 
 * Antenna ratio, counted with the metal and gates inside the macros and with
   a driver or diode counted only from the metal that joins it: 244 on Metal3
@@ -155,7 +153,7 @@ before run AW, breaks these rules of the kit, which sign-off does not check:
   and (322.44, 1386.20), gaps of 3.76 um between a pad feed and pdngen's pad
   connection at `vss_5` and `vss_1`.
 
-The GDS of run AW breaks neither. `make check-wide-space` finds no TM2.bR
+The GDS of run AX breaks neither. `make check-wide-space` finds no TM2.bR
 space, and `make check-antennas-gds` finds no antenna ratio over 1.1 times
 the limit. Four gates of two cells stand within that allowance, at 200.3
 and 200.1 against 200
@@ -175,7 +173,8 @@ command `signoff` is required, and only its SIGNOFF PASS counts as signed off.
 | `make flow` | synthesis, floorplan, power grid, placement, scan stitching, setup repair with ideal clocks, reports and the picture, in `build/flow/` |
 | `make route` | clock trees, repair in func, shift and bist, global routing with repair on the global routes, detailed routing with antenna repair |
 | `make eco` | extraction and three rounds of repair in every mode, each routing its changed nets and repairing antennas, each after the first on the extracted routes of the one before, then two hold passes, on the extracted routes of the third round and of the first pass (`5_3_eco_first.odb`, `5_3_eco_second.odb`, `5_3_eco_third.odb`, `5_3_eco_hold.odb`, then `5_3_eco.odb`, which the gate stage takes; `FINAL_FROM=5_route` leaves them out) |
-| `make gates` | the gate stage: the gates of `pk` and of the dump registers moved to the tree nets that line them up with `code_4` and `fk_next`, in two rounds on the extracted routes, then a round that repairs setup and hold (`5_4_gates_first.odb`, `5_4_gates_second.odb`, then `5_4_gates.odb`, which the final stage takes) |
+| `make gates` | the gate stage: the gates of `pk` and of the dump registers moved to the tree nets that line them up with `code_4` and `fk_next`, in two rounds on the extracted routes, then a round that sizes the buffers before macro inputs near their slew limit and repairs setup and hold (`5_4_gates_first.odb`, `5_4_gates_second.odb`, then `5_4_gates.odb`) |
+| `make tidy` | the buffers that drive nothing removed, the nets that fed them routed again and antennas repaired (`5_5_tidy.odb`, which the final stage takes) |
 | `make gds` | final database (with bars across the pad-feed joints), DEF and netlists, then the GDS with seal ring and fill |
 | `make picture` | the routed chip as a picture |
 | `make power ir` | virus and tracking power from a gate-level simulation of the final netlist over each workload's steady-state window, static IR drop at 1.25 times the virus power and at the tracking power, with maps; `check-power-ratio` holds the ratio to 1.3, `power-gating` gives the ratio that ideal clock gating would reach, `power-classes` splits the standard-cell power by cell class (flip-flops, clock gates, tree, leaf, delay, dummy and ECO clock cells, logic), and `power-test` shows the models, the window, the ratio check, the gating estimate and the classes failing on bad inputs |
