@@ -73,7 +73,8 @@ The GDS of run AT breaks two of the kit's rules that sign-off does not
 check, listed under Known issues below. The flow now puts antenna diodes
 beside the macro pins (fb7ff18), keeps one per pin through the repair rounds
 (d19a1e4), sizes the buffers that drive macro inputs near their slew limit
-(2dc2314) and keeps the pad feeds 5 um from pdngen's pad connections on
+(2dc2314), removes buffers that the diode moves leave without a load
+(f817c97) and keeps the pad feeds 5 um from pdngen's pad connections on
 TopMetal2 (c2405e4). `make signoff` runs two checks of its own on the GDS for
 both ([runs/26-macro-diodes.rst](runs/26-macro-diodes.rst),
 [runs/27-repair-diodes.rst](runs/27-repair-diodes.rst)). Run AX is the
